@@ -1,0 +1,106 @@
+Koyukuk-HDR specification
+=========================
+
+Koyukuk-HDR is the per-copy header store of a router's traffic manager for BIER multicast. It stores each packet's 64-byte BIER header once, and for every copy sends a rewritten header on the copy's egress pipe, followed by the copy's payload, at one 256-bit beat per cycle per pipe (about 270 Gb/s at 1.06 GHz). It also keeps a reference count per payload and frees the payload pointer to the buffer manager when the last copy has left. The block is built in ASAP7 for 1.06 GHz at the slow corner (SS, 0.63 V, 100 C).
+
+The design has two levels. Eight instances of one hardened egress partition (``khdr_part``), one per egress pipe, each hold a header store, a copy queue, an egress joiner and the reference counts of 128 payload handles. The top level (``khdr_top``) holds the ingress, the copy sequencer, the header bus, the count router, the free merge and the top's register ring station. The ports, registers and the outcome of every meeting of requests are given in the Koyukuk-HDR interface specification. This document gives the structure, the timing and the physical plan.
+
+Data flow
+---------
+
+1. Ingress. The lookup stage sends each packet's header as two beats (beat 0 with the encapsulation and BIER fixed fields, payload pointer and length; beat 1 with the 256-bit BitString), then one copy transfer per copy with its forwarding bit mask, pipe and neighbor. A skid buffer behind a registered ``ing_ready`` takes the transfers.
+2. Payload handle. On beat 0 the top takes a payload handle, {home[2:0], index[6:0]}, from a small grant FIFO per partition, choosing the home round-robin among those with a handle waiting. Each home keeps its own free list of its 128 handle indices and feeds the top's FIFO as credits allow.
+3. Copy sequencer. For each copy the new BitString is the remaining BitString AND the mask, and the mask's bits are then cleared from the remaining BitString. A copy whose new BitString is zero goes to its partition as a discard entry, because its payload source still delivers one payload for it. Every copy transfer takes one copy-queue credit of its partition. The header bus carries one copy every two cycles.
+4. Header bus. One 256-bit trunk runs east along the spine, registered at the west end and once at mid-spine. Each partition has its own select line. Beat 0 leaves one edge after the copy is accepted, with neighbor, handle, entry kind and pointer, and beat 1 (the new BitString) follows on the next edge.
+5. Partition receive. The partition registers the bus at its pins, reads the 64x28 label table with the neighbor from that register, merges the label into bits 255:228 of beat 0, and writes the two beats into a slot in two consecutive cycles.
+6. Header store. 256 slots of 64 bytes. Bank 0 holds the even slots and bank 1 the odd ones, and each bank is two 256x128 macros side by side (256 bits a row, two rows a slot). The slot allocator writes into the bank that egress will not read in those two cycles, and egress defers a read by one cycle where it would meet a write in progress. A slot is taken only against a queue credit, so at most ``COPY_QUEUE_DEPTH`` slots are in use and each bank always has at least 80 free.
+7. Copy queue. A FIFO of ``COPY_QUEUE_DEPTH`` entries {kind, slot, handle, pointer}. An entry is freed, and its credit returned to the top, when its copy's last beat leaves or its discarded payload has been consumed.
+8. Egress joiner. It reads the head copy's header while the previous copy's payload is still leaving, sends the two header beats, and then the payload realigned by a byte shifter so that the payload bytes follow the header with no gap. Payloads are paired with copies by their tag, the payload pointer.
+9. Counts. Each finished copy sends a decrement for its handle to the top. When the last copy transfer of a packet is accepted, the sequencer sends SET with the number of copy transfers, the pointer and the length. The count router delivers one operation a cycle to each home, merging decrements of one handle that arrive in the same cycle.
+10. Count unit. The home's 128x64 two-port table holds {count, set flag, pointer, length} per handle. Each operation is read in one cycle and written in the next, and the result is forwarded to an operation on the same handle in the following cycle. A count of zero with the set flag frees the pointer (``pf_``) and returns the handle index to the free list.
+11. Free merge. The top queues the frees of the eight homes and presents one a cycle on ``free_``.
+12. Register ring. A 64-bit ring in the ``ring_clk`` domain passes through the top's station and the eight partitions' stations. A station reaches the core domain through a request and acknowledge handshake.
+
+Every link between the top and a partition is registered at both ends and uses credits, so no combinational path crosses a partition edge.
+
+Header latency
+--------------
+
+The limit is 9 ``clk`` edges from acceptance of a copy at ``ing_`` to the write of its header in the farthest partition, for a copy whose partition holds a credit.
+
+====  ==============================================================
+Edge  Event
+====  ==============================================================
+0     copy accepted at ``ing_``, its partition holding a credit
+1     beat 0 in the west bus register, new BitString computed
+2     beat 0 in the mid-spine register, beat 1 in the west register
+3     beat 0 in the partition's input register
+4     label table samples the neighbor
+5     merged beat 0 in the bank's write register
+6     beat 0 written
+7     beat 1 written
+====  ==============================================================
+
+Partitions west of mid-spine (pipes 0, 1, 4 and 5) take the bus from the west register, one edge earlier. The longest registered hop on the trunk is about 330 um, which a buffered route on M4 or M6 crosses in well under half a period at SS, so no further spine register is planned.
+
+Memories
+--------
+
+==============  ===========================  =========  =======================
+Use             Macro                        Per part   Wrapper
+==============  ===========================  =========  =======================
+header store    fakeram_256x128              4          ``khdr_sram_256x128``
+counts          fakeregfile_128x64 (1R, 1W)  1          ``khdr_rf_128x64``
+labels          fakeram7_64x28               1          ``khdr_sram_64x28``
+==============  ===========================  =========  =======================
+
+The kit ships no usable simulation model of fakeregfile_128x64 or fakeram7_64x28, so the project has its own models of all three macros. In them a write returns the row's old contents on the read port, and a read of the two-port table at the edge that writes the same row returns the old row. Each macro has only a typical Liberty view, so timing derates those instances by 10%. Figures that rest on these views are estimates.
+
+Clock gates (``khdr_clock_gate``, the kit's ICGx1 with its test enable on ``test_mode``), synchronizers (``khdr_sync``) and reset synchronizers (``khdr_reset_sync``) are wrappers too.
+
+Clocks and modes
+----------------
+
+==============  ============================  ===============  ==============
+Clock           Source                        ``func``         ``shift``
+==============  ============================  ===============  ==============
+``clk``         west edge, spine tree         0.943 ns         10 ns
+``ring_clk``    east edge, own small tree     10 ns            10 ns
+==============  ============================  ===============  ==============
+
+``ring_clk`` is asynchronous to ``clk``. Uncertainty is 30 ps for setup and 8 ps for hold in every mode, at the SS and FF corners, with 5% on-chip variation on cells and nets. In mode ``func`` both ``test_mode`` and ``scan_en`` are 0, and in ``shift`` both are 1.
+
+The top's ``clk`` tree runs along the spine and feeds each partition's ``clk`` pin and the top's own registers. Its latency to the partition pins is balanced against the partitions' internal insertion delay. SRAM clock pins hang on the register tree. Wide registers are clock-gated by their valid, and the SRAM enables are low when idle, because standard-cell power with no copies in flight must stay under 15% of full load.
+
+Clock-domain crossings are the ring stations' request and acknowledge, each through a two-flop synchronizer, with the frame fields held stable as qualified data, and the reset synchronizers.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are asserted asynchronously and released through a two-stage reset synchronizer in each domain that they reset, in each level, so no synchronized reset crosses the die. The ASAP7 scan flop has no asynchronous reset, so every register is reset synchronously from its domain's synchronized reset, and only the reset synchronizers take the raw reset. ``test_mode`` bypasses them. Each ring station also synchronizes ``rst_n`` into ``ring_clk`` itself.
+
+The effect of each reset, the windows in which transfers and frames are lost, and the minimum lengths (20 ns for each reset, with both clocks running) are given in the Koyukuk-HDR interface specification, section Resets. The minimum length covers two ``ring_clk`` edges, which is what the ring stations' core-reset synchronizer and the handshake need, and over twenty ``clk`` edges. Every ready output is a register ANDed with ``rst_n``, so it falls as soon as the reset asserts. A clock gate's enable includes its domain's reset, so gated registers are reset too.
+
+After the core reset each partition clears its 128 count entries and then hands out its handles and credits. The top's credit and grant counts start at zero, so the top never sends to a partition that is still in reset.
+
+Scan
+----
+
+Each partition has four scan chains and the top two. Flops are replaced by scan flops after the floorplan and stitched by placement after global placement. The ASAP7 scan flop has only an inverted output, so chains invert. Lockup latches are inserted where a chain changes clock.
+
+Floorplan
+---------
+
+Partition. A rectangle of width to height 6:5 at 54% utilization, counting cells, taps and macros in the placed design. The first outline is about 150 x 125 um and is set again from the first placed run. In its own frame the spine edge is north and the outer edge south. Each bank's two SRAMs face each other across a channel, pins inward, one bank on the west side and one on the east side, with the bank's write and read registers in its channel. The receive logic, label table and count table sit along the north edge, and the copy queue, joiner and shifter along the south edge. Signals use M1 to M6. The power grid has M1 rails and M5 and M6 straps, with macro grids over the SRAMs, and the partition's supply pins are its M6 straps.
+
+Top. Two rows of four partitions around a central spine, with channels of at most 12 um between partitions and between a partition and the die edge. The spine is sized from its wiring: the bus trunk, the count, credit, grant and free links, the ring and the scan chains come to about 1,000 to 1,200 east-west wires in the widest section, about 45 um of routing on M4 and M6 at the usual routing derate, so the spine is about 60 um tall with the top's logic. The south row (pipes 0 to 3, west to east) is placed R0 and the north row (pipes 4 to 7, west to east) is mirrored about the x axis, so that every partition's spine edge faces the spine. Ingress, the sequencer and the west bus register sit at the west end of the spine, the count router in the middle, and the free merge and the top's ring station at the east end. Each pipe's payload and egress pins sit on the die edge beside its partition's outer edge. Signals use M1 to M7, and M8 and M9 carry power only.
+
+Power
+-----
+
+Static IR drop is at most 3% of the supply per rail, shared as 1.0% inside a partition and 2.0% in the top's grid. Macro power is taken as 4 mW per 256x128, 2 mW per 128x64 and 0.5 mW per 64x28. Cells use RVT and LVT first, with SLVT at most 28% of cells.
+
+Sizing
+------
+
+``COPY_QUEUE_DEPTH`` in ``khdr_pkg`` (planned 32, accepted 16 to 48) sizes the copy queue. The partition is instantiated without a parameter override.
