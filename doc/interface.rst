@@ -127,7 +127,7 @@ The partition pairs the payload at the head of its input with the copy at the he
 Frees
 -----
 
-When every copy transfer of a packet has finished, the packet's payload pointer and length are presented on ``free_valid``, ``free_pointer`` and ``free_length``. A copy finishes when the last beat of its egress copy leaves, or, for a discarded copy, when its payload has been consumed. Each pointer is freed exactly once, and never before the last beat of its last copy's payload has been consumed. Frees from different packets may leave in any order. ``free_valid`` is cleared at the first ``clk`` edge after ``rst_n`` asserts.
+When every copy transfer of a packet has finished, the packet's payload pointer and length are presented on ``free_valid``, ``free_pointer`` and ``free_length``. A copy finishes when the last beat of its egress copy leaves, or, for a discarded copy, when its payload has been consumed. Each pointer is freed exactly once, and never before the last beat of its last copy's payload has been consumed. Frees from different packets may leave in any order. With no other traffic and ``free_ready`` held at 1, the free is presented at most 32 ``clk`` cycles after the last beat of the packet's last copy has left egress or, where that copy was discarded, after its payload's last beat was taken. ``free_valid`` is cleared at the first ``clk`` edge after ``rst_n`` asserts.
 
 Register ring
 -------------
@@ -218,7 +218,7 @@ A copy accepted at ingress at edge 0 while its pipe's partition holds a copy-que
 Partition ports
 ---------------
 
-Every partition port is registered beside its pin. Every link between the top and a partition is registered at both ends and uses credits, not a ready. The top's credit counters start at zero after the core reset, and a partition hands out its credits only after its own reset has ended and its count entries are cleared. Credits travel as one-cycle pulses, one credit each.
+Every partition port is registered beside its pin. Every link between the top and a partition is registered at both ends and uses credits, not a ready. The top's credit counters start at zero after the core reset, and a partition hands out its credits only after its own reset has ended and its count entries are cleared. A credit line returns one credit for each cycle in which it is 1, and can be 1 for several cycles in a row.
 
 =========================  =====  =====  ==================================================
 Port                       Dir    Width  Description
