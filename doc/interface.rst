@@ -90,6 +90,8 @@ Bits 255:228 of beat 0 are the label field, which each copy's header carries wit
 
 For each copy the top computes the copy's BitString as the remaining BitString AND the mask, and then clears those bits from the remaining BitString. The remaining BitString starts as beat 1. A copy whose BitString is zero is a discarded copy: no header is sent for it, but its pipe still receives its payload and consumes it (see Payload). Every copy transfer, sent or discarded, counts toward the packet's reference count.
 
+A discarded copy holds the header bus for two cycles, as a sent copy does. The last copy of a packet also waits until the previous packet's SET has been taken by the count router.
+
 A transfer whose kind is not the one expected (beat 0 at the start of a packet, then beat 1, then copies until one with ``ing_last`` = 1) is accepted and ignored, and counts in the register ``INGRESS_ERRORS``. Kind 3 is never expected.
 
 ``ing_ready`` is a register output, ANDed with ``rst_n``. It does not depend on the current transfer's fields. It can be low while the top waits for a payload handle (needed before beat 0 is used), for a copy-queue credit of a copy's pipe, or for the header bus, which takes one copy every two cycles. With every credit free and a handle waiting, the top accepts a copy of a packet at least every second cycle, so the longest gap between two accepted copies of one packet is two cycles.
@@ -150,7 +152,7 @@ A station that receives a frame with status 0 and hop 0 performs the access, hol
 
 The ring master keeps one frame in the ring at a time. A frame that arrives while a station holds another is lost.
 
-Top station registers (hop 0). All are 32-bit counters that wrap, are cleared by the core reset and are read-only.
+Top station registers (hop 0). All are 32-bit counters that wrap, are cleared by the core reset and are read-only. A counter can trail the port event that it counts by a few cycles, so its value is exact once traffic has stopped for 64 ``clk`` cycles.
 
 =======  ===================  ==========================================================
 Addr     Name                 Counts
