@@ -7,6 +7,7 @@ module khdr_reset_sync (
 
   logic first_stage;
   logic second_stage;
+  logic functional_mode;
 
   // asserts at once, releases on the second edge after rst_n rises
   always_ff @(posedge clk or negedge rst_n) begin
@@ -19,7 +20,20 @@ module khdr_reset_sync (
     end
   end
 
-  // scan and capture drive the raw reset straight in
-  assign rst_n_sync = test_mode ? rst_n : second_stage;
+  // scan and capture drive the raw reset straight in. The bypass is built
+  // from kit cells so that synthesis adds no consensus term, which would
+  // keep a functional timing arc from rst_n to every synchronous reset.
+  INVx1_ASAP7_75t_R u_mode_inverter (
+    .A (test_mode),
+    .Y (functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n),
+    .B1 (functional_mode),
+    .B2 (second_stage),
+    .Y  (rst_n_sync)
+  );
 
 endmodule
