@@ -1,0 +1,12 @@
+source flow/khdr_top/settings.tcl
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $abstract/$block_master.lef
+read_def $build/8_resize.def
+
+# supply straps and taps hidden
+set hidden {Nets/Power Nets/Ground Instances/Physical/*}
+save_image -resolution 0.25 {*}[concat {*}[lmap control $hidden {list -display_option [list $control false]}]] $build/placed.png

@@ -1,0 +1,55 @@
+source flow/khdr_top/settings.tcl
+read_db $build/7_scan_stitch.odb
+source flow/khdr_top/load.tcl
+read_sdc $sdc
+source flow/khdr_top/rc.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+estimate_parasitics -placement
+buffer_ports -inputs -buffer_cell $input_buffer
+buffer_ports -outputs -buffer_cell $output_buffer
+repair_design -max_wire_length $max_wire_length
+estimate_parasitics -placement
+file mkdir $build/reports
+report_failing_paths -format tsv -scene ss -file $build/reports/failing_ss_repair_design.tsv
+puts [format "ss setup after repair_design: worst %.1f ps, total %.1f ps" [worst_slack -max -corner ss] [total_negative_slack -max -corner ss]]
+
+# the raw and synchronized resets span the die, and slew repair alone leaves them as long chains of buffers
+repair_timing -setup -skip_pin_swap
+detailed_placement
+global_connect
+check_placement -verbose
+
+# timing with ideal clocks
+estimate_parasitics -placement
+report_checks -path_delay max -corner ss -group_path_count 60 -digits 1 -fields {slew cap fanout} > $build/reports/setup_ss.txt
+report_checks -path_delay max -corner ff -group_path_count 10 -digits 1 > $build/reports/setup_ff.txt
+report_checks -path_delay min -corner ff -group_path_count 20 -digits 1 > $build/reports/hold_ff.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/electrical.txt
+report_failing_paths -format tsv -scene ss -file $build/reports/failing_ss.tsv
+foreach corner {ss ff} {
+  puts [format "%s setup: worst %.1f ps, total %.1f ps; hold: worst %.1f ps" $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+
+# cells by threshold voltage
+set block [ord::get_db_block]
+set counts [dict create R 0 L 0 SL 0]
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt] && ![string match TAPCELL* [$master getName]]} {
+    dict incr counts $vt
+  }
+}
+set cells [tcl::mathop::+ {*}[dict values $counts]]
+puts [format "top cells %d: RVT %d, LVT %d, SLVT %d (%.1f%%), %.1f um2 with taps" $cells [dict get $counts R] [dict get $counts L] \
+  [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / $cells}] $area]
+
+write_db $build/8_resize.odb
+write_def $build/8_resize.def

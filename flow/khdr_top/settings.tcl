@@ -1,0 +1,63 @@
+set build build/top
+set abstract $build/abstract
+set netlist $build/synth/khdr_top.v
+set sdc constraints/khdr_top/func.sdc
+set platform $env(FLOW_HOME)/platforms/asap7
+
+# libraries
+set library_families {SEQ 220123 SIMPLE 211120 AO 211120 OA 211120 INVBUF 220122}
+set macro_masters {fakeram_256x128 fakeregfile_128x64 fakeram7_64x28}
+set block_master khdr_part
+set block_layers {M1 M2 M3 M4 M5 M6}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL*}
+
+# floorplan
+set channel 12.0
+set spine_wires 1150
+set spine_layers {M4 M6}
+set routing_derate 0.7
+set spine_logic_density 0.5
+set layout_growth 1.3
+set core_margin 1.08
+
+# pins
+set edge_pin_layers {west M4 east M4 north M5 south M5}
+set pin_margin 6.0
+set west_pins {scan_in* scan_out* scan_en test_mode rst_n clk ing_*}
+set east_pins {ring_clk ring_rst_n ring_i_* ring_o_* free_*}
+
+# taps
+set tap_distance 25
+set block_halo 1.08
+
+# grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m3_strap_width 0.09
+set m3_strap_spacing 0.072
+set m3_strap_pitch 10.8
+set m3_strap_offset 2.7
+set m8_strap_width 1.6
+set m8_strap_spacing 1.0
+set m8_strap_pitch 27.0
+set m8_strap_offset 5.0
+set m9_strap_width 1.6
+set m9_strap_spacing 1.0
+set m9_strap_pitch 27.0
+set m9_strap_offset 5.0
+
+# placement
+set east_end_units {u_free_merge u_ring_station u_ring_reset_sync}
+set place_density 0.45
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# repair
+set input_buffer BUFx2_ASAP7_75t_R
+set output_buffer BUFx3_ASAP7_75t_R
+
+# repeater spacing of least delay per micron for the platform's signal wire values and a buffer of about 30 ps
+set max_wire_length 100
+
+# scan
+set scan_chains 2
