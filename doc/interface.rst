@@ -109,7 +109,7 @@ Beat       Contents
 3 and on   the payload bytes, packed from byte 0 of beat 3 with no gap; ``egrN_eop`` = 1 on the last
 =========  ========================================================================
 
-With L payload bytes the copy has 2 + ceil(L / 32) beats, and ``egrN_empty`` on the last beat is (32 - L mod 32) mod 32. ``egrN_empty`` is 0 on every other beat. The header beats of a copy may leave while the payload of the same copy has not yet arrived.
+With L payload bytes the copy has 2 + ceil(L / 32) beats, and ``egrN_empty`` on the last beat is (32 - L mod 32) mod 32. ``egrN_empty`` is 0 on every other beat, and the unused bytes of the last beat are 0. The header beats of a copy may leave while the payload of the same copy has not yet arrived.
 
 While a pipe holds a queued copy and its payload source offers that copy's payload, the pipe sends one beat at every edge: there is no idle cycle between the two header beats, between the header and the payload, within the payload, or between the last beat of one copy and the first of the next.
 
@@ -124,7 +124,7 @@ The partition pairs the payload at the head of its input with the copy at the he
 * The tag equals the copy's pointer, and the copy is discarded: the payload is consumed and not sent.
 * The tag differs: the payload is consumed and not sent, the register ``MISMATCHES`` counts it, and the copy waits for the next payload.
 
-``payN_ready`` is a register output, ANDed with ``rst_n``. It is 0 while the partition's copy queue is empty.
+``payN_ready`` is a register output, ANDed with ``rst_n``. It is 0 while the partition's copy queue is empty, and it can fall for a cycle while ``payN_valid`` is 0. The partition takes the first beat after an end of payload, or after the core reset, as the first beat of the next payload, so ``payN_sop`` is not checked.
 
 Frees
 -----
@@ -177,7 +177,7 @@ Addr         Name                 Contents
 0x43         ``FREES``            frees sent by this home
 ===========  ===================  ==========================================================
 
-A write to a read-only register, or any access to another address, answers with status 3 and changes nothing. A label read or write answers with status 1 after the table has been accessed. A label table's contents are unknown after power-up until written.
+A write to a read-only register, or any access to another address, answers with status 3 and changes nothing. A write answer and a status 3 answer carry the request's data field unchanged. Label writes ignore bits 31:28. A label read or write answers with status 1 after the table has been accessed. A label table's contents are unknown after power-up until written.
 
 Scan
 ----
@@ -198,19 +198,30 @@ Minimum lengths: ``rst_n`` and ``ring_rst_n`` must each stay 0 for at least 20 n
 Requests that meet
 ------------------
 
-=============================================  =====================================================================
-Case                                           Outcome
-=============================================  =====================================================================
-SET and decrements on one handle               Applied in the order in which they reach the home. Decrements that arrive before SET make the count negative. The free is sent once the count is zero and SET has been applied, whichever comes last.
-Decrements from several pipes in one cycle     Decrements of one handle that reach the top's count router in the same cycle are merged into one operation. A copy to all eight pipes can land eight decrements in one cycle; the handle still frees exactly once.
-Operations on one handle in consecutive cycles The home forwards each result to the next operation on the same handle, so back-to-back operations see each other's result.
-Label write against a lookup                   The lookup has priority and the ring write waits for a free cycle. A copy whose lookup takes place after the write reads the new label; one whose lookup takes place before reads the old label. A copy accepted at ingress after the write's answer has left ``ring_o`` always carries the new label.
-Header write against an egress read            The slot allocator writes a header into the bank that egress is not reading, and egress defers a read by one cycle when it would meet a write. Neither the order nor the contents on egress change.
-Free against a grant in one home               A handle index freed at one edge can be granted from the next edge on. A handle is never granted while in use.
-Ring access against a core reset               If the core reset of the addressed station is seen at any ``ring_clk`` edge during the access, the frame answers with status 2, and a write may or may not have been done. A read never returns cleared data with status 1.
-Ring access against a ring reset               The frame is lost (see Resets).
-Two frames at one station                      The later frame is lost.
-=============================================  =====================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - SET and decrements on one handle
+     - Applied in the order in which they reach the home. Decrements that arrive before SET make the count negative. The free is sent once the count is zero and SET has been applied, whichever comes last.
+   * - Decrements from several pipes in one cycle
+     - Decrements of one handle that reach the top's count router in the same cycle are merged into one operation. A copy to all eight pipes can land eight decrements in one cycle; the handle still frees exactly once.
+   * - Operations on one handle in consecutive cycles
+     - The home forwards each result to the next operation on the same handle, so back-to-back operations see each other's result.
+   * - Label write against a lookup
+     - The lookup has priority and the ring write waits for a free cycle. A copy whose lookup takes place after the write reads the new label; one whose lookup takes place before reads the old label. A copy accepted at ingress after the write's answer has left ``ring_o`` always carries the new label.
+   * - Header write against an egress read
+     - The slot allocator writes a header into the bank that egress is not reading, and egress defers a read by one cycle when it would meet a write. Neither the order nor the contents on egress change.
+   * - Free against a grant in one home
+     - A handle index freed at one edge can be granted from the next edge on. A handle is never granted while in use.
+   * - Ring access against a core reset
+     - An access overlapped by a core reset answers with status 2, and a write may or may not have been done. A reset that begins less than three ``ring_clk`` cycles before the answer leaves may instead let it leave with status 1 and the data read before the reset. A read never returns data cleared by the reset with status 1. While the core reset is in force, a frame for the station is answered at once with status 2.
+   * - Ring access against a ring reset
+     - The frame is lost (see Resets).
+   * - Two frames at one station
+     - The later frame is lost.
 
 Header latency
 --------------
@@ -222,43 +233,43 @@ Partition ports
 
 Every partition port is registered beside its pin. Every link between the top and a partition is registered at both ends and uses credits, not a ready. The top's credit counters start at zero after the core reset, and a partition hands out its credits only after its own reset has ended and its count entries are cleared. A credit line returns one credit for each cycle in which it is 1, and can be 1 for several cycles in a row.
 
-=========================  =====  =====  ==================================================
-Port                       Dir    Width  Description
-=========================  =====  =====  ==================================================
-``clk``, ``rst_n``         in     1      core clock and reset
-``ring_clk``, ``ring_rst_n`` in   1      ring clock and reset
-``test_mode``, ``scan_en`` in     1      test controls
-``scan_in``, ``scan_out``  in/out 4      the partition's four chains
-``hb_valid``               in     1      header bus beat for this partition (its own select line)
-``hb_first``               in     1      1 on beat 0, which carries the control fields
-``hb_discard``             in     1      with beat 0: a discarded copy, no beat 1 follows
-``hb_neighbor``            in     6      with beat 0: neighbor
-``hb_handle``              in     10     with beat 0: payload handle {home, index}
-``hb_pointer``             in     24     with beat 0: payload pointer
-``hb_data``                in     256    beat 0 of the packet, or the copy's BitString
-``cr_valid``               out    1      one copy-queue entry is free
-``cd_valid``               out    1      decrement of one handle
-``cd_handle``              out    10     handle to decrement
-``cd_credit``              in     1      the top has taken one decrement
-``co_valid``               in     1      count operation for this home
-``co_set``                 in     1      1 SET, 0 decrement
-``co_index``               in     7      handle index within this home
-``co_amount``              in     12     copy transfers for SET (1 to 4095), decrements merged (1 to 8)
-``co_pointer``             in     24     with SET: payload pointer
-``co_length``              in     14     with SET: payload length
-``co_credit``              out    1      the partition has taken one count operation
-``hg_valid``               out    1      handle grant
-``hg_index``               out    7      granted handle index
-``hg_credit``              in     1      the top has used one granted handle
-``pf_valid``               out    1      free of one payload
-``pf_pointer``             out    24     freed pointer
-``pf_length``              out    14     freed length
-``pf_credit``              in     1      the top has passed on one free
-``ring_i_valid``, ``ring_i_data``  in  1, 64   ring frame from the previous station
-``ring_o_valid``, ``ring_o_data``  out 1, 64   ring frame to the next station
-``pay_*``                  in/out        as ``payN_*`` at the top
-``egr_*``                  out           as ``egrN_*`` at the top
-=========================  =====  =====  ==================================================
+=================================  ======  =====  ==================================================
+Port                               Dir     Width  Description
+=================================  ======  =====  ==================================================
+``clk``, ``rst_n``                 in      1      core clock and reset
+``ring_clk``, ``ring_rst_n``       in      1      ring clock and reset
+``test_mode``, ``scan_en``         in      1      test controls
+``scan_in``, ``scan_out``          in/out  4      the partition's four chains
+``hb_valid``                       in      1      header bus beat for this partition (its own select line)
+``hb_first``                       in      1      1 on beat 0, which carries the control fields
+``hb_discard``                     in      1      with beat 0: a discarded copy, no beat 1 follows
+``hb_neighbor``                    in      6      with beat 0: neighbor
+``hb_handle``                      in      10     with beat 0: payload handle {home, index}
+``hb_pointer``                     in      24     with beat 0: payload pointer
+``hb_data``                        in      256    beat 0 of the packet, or the copy's BitString
+``cr_valid``                       out     1      one copy-queue entry is free
+``cd_valid``                       out     1      decrement of one handle
+``cd_handle``                      out     10     handle to decrement
+``cd_credit``                      in      1      the top has taken one decrement
+``co_valid``                       in      1      count operation for this home
+``co_set``                         in      1      1 SET, 0 decrement
+``co_index``                       in      7      handle index within this home
+``co_amount``                      in      12     copy transfers for SET (1 to 4095), decrements merged (1 to 8)
+``co_pointer``                     in      24     with SET: payload pointer
+``co_length``                      in      14     with SET: payload length
+``co_credit``                      out     1      the partition has taken one count operation
+``hg_valid``                       out     1      handle grant
+``hg_index``                       out     7      granted handle index
+``hg_credit``                      in      1      the top has used one granted handle
+``pf_valid``                       out     1      free of one payload
+``pf_pointer``                     out     24     freed pointer
+``pf_length``                      out     14     freed length
+``pf_credit``                      in      1      the top has passed on one free
+``ring_i_valid``, ``ring_i_data``  in      1, 64  ring frame from the previous station
+``ring_o_valid``, ``ring_o_data``  out     1, 64  ring frame to the next station
+``pay_*``                          in/out         as ``payN_*`` at the top
+``egr_*``                          out            as ``egrN_*`` at the top
+=================================  ======  =====  ==================================================
 
 Header bus. A sent copy is two consecutive beats: beat 0 with ``hb_first`` = 1 and the control fields, then beat 1 with the BitString. A discarded copy is beat 0 alone, with ``hb_discard`` = 1. The top never sends more copies to a partition than it holds credits for, so the partition takes every beat.
 

@@ -6,8 +6,10 @@ module khdr_part
   input  logic                      ring_clk,
   input  logic                      ring_rst_n,
   input  logic                      test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                      scan_en,
   input  logic [PART_SCAN_CHAINS-1:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [PART_SCAN_CHAINS-1:0] scan_out,
 
   // header bus
@@ -57,7 +59,9 @@ module khdr_part
   input  logic                      pay_valid,
   output logic                      pay_ready,
   input  logic [DATA_WIDTH-1:0]     pay_data,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                      pay_sop,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                      pay_eop,
   input  logic [EMPTY_WIDTH-1:0]    pay_empty,
   input  logic [EMPTY_WIDTH-1:0]    pay_offset,
@@ -70,5 +74,289 @@ module khdr_part
   output logic                      egr_eop,
   output logic [EMPTY_WIDTH-1:0]    egr_empty
 );
+
+  localparam int POSITION_WIDTH = $clog2(COPY_QUEUE_DEPTH);
+
+  logic                      rst_n_sync;
+  logic                      ring_rst_n_sync;
+  logic                      init_done;
+
+  logic                      lookup_valid;
+  logic [NEIGHBOR_WIDTH-1:0] lookup_neighbor;
+  logic [LABEL_WIDTH-1:0]    lookup_label;
+  logic                      allocate;
+  logic [SLOT_WIDTH-1:0]     allocated_slot;
+
+  logic                      push_valid;
+  logic                      push_discard;
+  logic [SLOT_WIDTH-1:0]     push_slot;
+  logic [HANDLE_WIDTH-1:0]   push_handle;
+  logic [POINTER_WIDTH-1:0]  push_pointer;
+  logic                      queue_occupied_next;
+
+  logic                      write_valid;
+  logic                      write_bank;
+  logic [SLOT_WIDTH-1:0]     write_row;
+  logic [DATA_WIDTH-1:0]     write_data;
+  logic                      store_read_valid;
+  logic                      store_read_bank;
+  logic [SLOT_WIDTH-1:0]     store_read_row;
+  logic [DATA_WIDTH-1:0]     store_read_data;
+
+  logic                      read_valid;
+  logic                      read_discard;
+  logic [SLOT_WIDTH-1:0]     read_slot;
+  logic [POSITION_WIDTH-1:0] read_position;
+  logic                      read_take;
+  logic                      read_ahead_valid;
+  logic                      read_ahead_bank;
+  logic                      pair_valid;
+  logic                      pair_discard;
+  logic [POINTER_WIDTH-1:0]  pair_pointer;
+  logic [POSITION_WIDTH-1:0] pair_position;
+  logic                      pair_take;
+  logic                      sent_done;
+  logic [POSITION_WIDTH-1:0] sent_position;
+  logic                      discard_done;
+  logic [POSITION_WIDTH-1:0] discard_position;
+  logic                      mismatch_event;
+  logic                      free_event;
+
+  logic                      access_valid;
+  logic                      access_write;
+  logic [7:0]                access_address;
+  logic [31:0]               access_write_data;
+  logic                      access_done;
+  logic                      access_error;
+  logic [31:0]               access_read_data;
+  logic                      label_request;
+  logic                      label_write;
+  logic [NEIGHBOR_WIDTH-1:0] label_neighbor;
+  logic [LABEL_WIDTH-1:0]    label_write_data;
+  logic                      label_done;
+  logic [LABEL_WIDTH-1:0]    label_read_data;
+
+  // scan chains are stitched in layout
+  assign scan_out = '0;
+
+  // resets
+  khdr_reset_sync u_core_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (rst_n_sync)
+  );
+
+  khdr_reset_sync u_ring_reset (
+    .clk        (ring_clk),
+    .rst_n      (ring_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (ring_rst_n_sync)
+  );
+
+  // header path
+  khdr_receive u_receive (
+    .clk             (clk),
+    .rst_n_sync      (rst_n_sync),
+    .test_mode       (test_mode),
+    .hb_valid        (hb_valid),
+    .hb_first        (hb_first),
+    .hb_discard      (hb_discard),
+    .hb_neighbor     (hb_neighbor),
+    .hb_handle       (hb_handle),
+    .hb_pointer      (hb_pointer),
+    .hb_data         (hb_data),
+    .lookup_valid    (lookup_valid),
+    .lookup_neighbor (lookup_neighbor),
+    .lookup_label    (lookup_label),
+    .allocate        (allocate),
+    .allocated_slot  (allocated_slot),
+    .push_valid      (push_valid),
+    .push_discard    (push_discard),
+    .push_slot       (push_slot),
+    .push_handle     (push_handle),
+    .push_pointer    (push_pointer),
+    .write_valid     (write_valid),
+    .write_bank      (write_bank),
+    .write_row       (write_row),
+    .write_data      (write_data)
+  );
+
+  khdr_label_table u_label_table (
+    .clk               (clk),
+    .rst_n_sync        (rst_n_sync),
+    .lookup_valid      (lookup_valid),
+    .lookup_neighbor   (lookup_neighbor),
+    .lookup_label      (lookup_label),
+    .access_request    (label_request),
+    .access_write      (label_write),
+    .access_neighbor   (label_neighbor),
+    .access_write_data (label_write_data),
+    .access_done       (label_done),
+    .access_read_data  (label_read_data)
+  );
+
+  // the write goes to the bank that the next header read does not use
+  khdr_slot_allocator u_slot_allocator (
+    .clk         (clk),
+    .rst_n_sync  (rst_n_sync),
+    .allocate    (allocate),
+    .avoid_valid (read_ahead_valid),
+    .avoid_bank  (read_ahead_bank),
+    .slot        (allocated_slot)
+  );
+
+  khdr_header_store u_header_store (
+    .clk         (clk),
+    .rst_n_sync  (rst_n_sync),
+    .write_valid (write_valid),
+    .write_bank  (write_bank),
+    .write_row   (write_row),
+    .write_data  (write_data),
+    .read_valid  (store_read_valid),
+    .read_bank   (store_read_bank),
+    .read_row    (store_read_row),
+    .read_data   (store_read_data)
+  );
+
+  // copies
+  khdr_copy_queue u_copy_queue (
+    .clk              (clk),
+    .rst_n_sync       (rst_n_sync),
+    .test_mode        (test_mode),
+    .init_done        (init_done),
+    .push_valid       (push_valid),
+    .push_discard     (push_discard),
+    .push_slot        (push_slot),
+    .push_handle      (push_handle),
+    .push_pointer     (push_pointer),
+    .occupied_next    (queue_occupied_next),
+    .read_valid       (read_valid),
+    .read_discard     (read_discard),
+    .read_slot        (read_slot),
+    .read_position    (read_position),
+    .read_take        (read_take),
+    .read_ahead_valid (read_ahead_valid),
+    .read_ahead_bank  (read_ahead_bank),
+    .pair_valid       (pair_valid),
+    .pair_discard     (pair_discard),
+    .pair_pointer     (pair_pointer),
+    .pair_position    (pair_position),
+    .pair_take        (pair_take),
+    .sent_done        (sent_done),
+    .sent_position    (sent_position),
+    .discard_done     (discard_done),
+    .discard_position (discard_position),
+    .cr_valid         (cr_valid),
+    .cd_valid         (cd_valid),
+    .cd_handle        (cd_handle),
+    .cd_credit        (cd_credit)
+  );
+
+  khdr_egress_joiner u_egress_joiner (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .rst_n_sync          (rst_n_sync),
+    .test_mode           (test_mode),
+    .read_valid          (read_valid),
+    .read_discard        (read_discard),
+    .read_slot           (read_slot),
+    .read_position       (read_position),
+    .read_take           (read_take),
+    .pair_valid          (pair_valid),
+    .pair_discard        (pair_discard),
+    .pair_pointer        (pair_pointer),
+    .pair_position       (pair_position),
+    .pair_take           (pair_take),
+    .sent_done           (sent_done),
+    .sent_position       (sent_position),
+    .discard_done        (discard_done),
+    .discard_position    (discard_position),
+    .mismatch_event      (mismatch_event),
+    .queue_occupied_next (queue_occupied_next),
+    .write_valid         (write_valid),
+    .write_bank          (write_bank),
+    .store_read_valid    (store_read_valid),
+    .store_read_bank     (store_read_bank),
+    .store_read_row      (store_read_row),
+    .store_read_data     (store_read_data),
+    .pay_valid           (pay_valid),
+    .pay_ready           (pay_ready),
+    .pay_data            (pay_data),
+    .pay_eop             (pay_eop),
+    .pay_empty           (pay_empty),
+    .pay_offset          (pay_offset),
+    .pay_tag             (pay_tag),
+    .egr_valid           (egr_valid),
+    .egr_data            (egr_data),
+    .egr_sop             (egr_sop),
+    .egr_eop             (egr_eop),
+    .egr_empty           (egr_empty)
+  );
+
+  // counts
+  khdr_count_unit u_count_unit (
+    .clk        (clk),
+    .rst_n_sync (rst_n_sync),
+    .init_done  (init_done),
+    .co_valid   (co_valid),
+    .co_set     (co_set),
+    .co_index   (co_index),
+    .co_amount  (co_amount),
+    .co_pointer (co_pointer),
+    .co_length  (co_length),
+    .co_credit  (co_credit),
+    .hg_valid   (hg_valid),
+    .hg_index   (hg_index),
+    .hg_credit  (hg_credit),
+    .pf_valid   (pf_valid),
+    .pf_pointer (pf_pointer),
+    .pf_length  (pf_length),
+    .pf_credit  (pf_credit),
+    .free_event (free_event)
+  );
+
+  // register ring
+  khdr_ring_station u_ring_station (
+    .ring_clk          (ring_clk),
+    .ring_rst_n_sync   (ring_rst_n_sync),
+    .rst_n             (rst_n),
+    .test_mode         (test_mode),
+    .ring_i_valid      (ring_i_valid),
+    .ring_i_data       (ring_i_data),
+    .ring_o_valid      (ring_o_valid),
+    .ring_o_data       (ring_o_data),
+    .clk               (clk),
+    .rst_n_sync        (rst_n_sync),
+    .access_valid      (access_valid),
+    .access_write      (access_write),
+    .access_address    (access_address),
+    .access_write_data (access_write_data),
+    .access_done       (access_done),
+    .access_error      (access_error),
+    .access_read_data  (access_read_data)
+  );
+
+  khdr_part_registers u_part_registers (
+    .clk               (clk),
+    .rst_n_sync        (rst_n_sync),
+    .sent_event        (sent_done),
+    .discard_event     (discard_done),
+    .mismatch_event    (mismatch_event),
+    .free_event        (free_event),
+    .access_valid      (access_valid),
+    .access_write      (access_write),
+    .access_address    (access_address),
+    .access_write_data (access_write_data),
+    .access_done       (access_done),
+    .access_error      (access_error),
+    .access_read_data  (access_read_data),
+    .label_request     (label_request),
+    .label_write       (label_write),
+    .label_neighbor    (label_neighbor),
+    .label_write_data  (label_write_data),
+    .label_done        (label_done),
+    .label_read_data   (label_read_data)
+  );
 
 endmodule
