@@ -284,14 +284,25 @@ module khdr_count_router
   // decrement credits
   // a source can earn two credits in one cycle (a merged-away decrement and a pop of its
   // own buffer), so unpaid credits are counted and returned one a cycle
+  logic [NUM_PIPES-1:0]                 popped_q;
   logic [NUM_PIPES-1:0][OWED_WIDTH-1:0] owed_q;
   logic [NUM_PIPES-1:0][OWED_WIDTH-1:0] owed_total;
+
+  // the pop is registered to keep the arbiter out of the credit path, and its credit
+  // returns one cycle later
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      popped_q <= '0;
+    end else begin
+      popped_q <= pop[NUM_PIPES-1:0];
+    end
+  end
 
   always_comb begin
     for (int source = 0; source < NUM_PIPES; source++) begin
       owed_total[source] = owed_q[source]
                          + OWED_WIDTH'(merged_away[source])
-                         + OWED_WIDTH'(pop[source]);
+                         + OWED_WIDTH'(popped_q[source]);
     end
   end
 

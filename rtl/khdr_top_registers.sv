@@ -20,13 +20,37 @@ module khdr_top_registers
   output logic [31:0] access_read_data
 );
 
+  // events from across the spine are registered here, so their wires and the 32-bit
+  // increments are in different cycles
+  logic packet_event_q;
+  logic copy_event_q;
+  logic discard_event_q;
+  logic free_event_q;
+  logic ingress_error_event_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      packet_event_q <= 1'b0;
+      copy_event_q <= 1'b0;
+      discard_event_q <= 1'b0;
+      free_event_q <= 1'b0;
+      ingress_error_event_q <= 1'b0;
+    end else begin
+      packet_event_q <= packet_event;
+      copy_event_q <= copy_event;
+      discard_event_q <= discard_event;
+      free_event_q <= free_event;
+      ingress_error_event_q <= ingress_error_event;
+    end
+  end
+
+  // counters
   logic [31:0] packets_q;
   logic [31:0] copies_q;
   logic [31:0] discards_q;
   logic [31:0] frees_q;
   logic [31:0] ingress_errors_q;
 
-  // counters
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       packets_q <= '0;
@@ -35,11 +59,21 @@ module khdr_top_registers
       frees_q <= '0;
       ingress_errors_q <= '0;
     end else begin
-      packets_q <= packets_q + 32'(packet_event);
-      copies_q <= copies_q + 32'(copy_event);
-      discards_q <= discards_q + 32'(discard_event);
-      frees_q <= frees_q + 32'(free_event);
-      ingress_errors_q <= ingress_errors_q + 32'(ingress_error_event);
+      if (packet_event_q) begin
+        packets_q <= packets_q + 32'd1;
+      end
+      if (copy_event_q) begin
+        copies_q <= copies_q + 32'd1;
+      end
+      if (discard_event_q) begin
+        discards_q <= discards_q + 32'd1;
+      end
+      if (free_event_q) begin
+        frees_q <= frees_q + 32'd1;
+      end
+      if (ingress_error_event_q) begin
+        ingress_errors_q <= ingress_errors_q + 32'd1;
+      end
     end
   end
 
