@@ -1,0 +1,8 @@
+create_clock -name clk -period 943 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+# functional mode holds the scan enable and the test controls of clock gates and reset synchronizers at 0
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [info script]] common.sdc]

@@ -1,0 +1,63 @@
+Port budgets
+============
+
+The partition is built once and placed eight times, so one constraint set must hold for every copy, the mirrored north row included. Each port delay is counted from the mean clock arrival at the registers of the level that is being timed (the SDC takes it from ``at_mean_arrival``). The top's ``clk`` tree is balanced so that the mean arrival at each partition's registers equals the mean arrival at the top's own registers, which makes a partition budget and the top's share of the same path add up to one period. Mirroring about the x axis keeps every pin's x coordinate, so the north row sees the same spine routes and the same channel as the south row.
+
+This is the first budget, derived from the top's port budgets, which are the specification's limits, and from the floorplan, before any flat timing. It is revised once from the first flat timing with extracted parasitics, and both tables are kept here.
+
+Top budgets
+-----------
+
+These are the specification's limits at the die edge, in ps, against the mean arrival at the top's registers.
+
+=============================  =========  =============  ==============
+Ports                          Clock      Input max/min  Output max/min
+=============================  =========  =============  ==============
+``ing_*``                      ``clk``    380 / 0        380 / 0
+``payN_*``                     ``clk``    470 / 0        470 / 0
+``egrN_*``                     ``clk``                   425 / 0
+``free_*``                     ``clk``    470 / 0        470 / 0
+``ring_i_*``, ``ring_o_*``     ring_clk   4000 / 0       4000 / 0
+``scan_in``, ``scan_out``      ``clk``    380 / 0        380 / 0
+ring chains of ``scan_*``      ring_clk   4000 / 0       4000 / 0
+=============================  =========  =============  ==============
+
+The scan ports sit on the west edge with the ingress and take its budget. The top's chain 1 and the last chain of each partition (chains 5, 9 and so on to 33) hold the ``ring_clk`` flops and take the ring's budget. In mode ``func`` the scan outputs are not timed for setup, since the tester reads them in ``shift`` only.
+
+Derivation
+----------
+
+The core period is 943 ps, and 30 ps of setup uncertainty leaves 913 ps for every register-to-register path. Every partition port is registered beside its pin, so the partition's share of a path is a port buffer, a few um of wire and the setup time of one register, or the clock-to-output of one register and a port buffer.
+
+Spine links (``hb_``, ``co_``, ``cd_``, ``hg_``, ``pf_``, ``cr_``) are registered at both ends. The partition keeps 333 ps, and the top gets 580 ps, which must hold the clock-to-output of the top's register (about 65 ps at SS), the longest registered hop and the difference between the two levels' mean arrivals. The header bus reaches the west partitions from the west register and the east partitions from the mid-spine register, so its longest hop is about 330 um: from either register to the far end of the pin row of the second partition east of it. A route of that length, buffered on M4 or M6 every 110 um or so, takes about 210 ps at SS, which leaves the top about 280 ps of margin for its longer credit and count links. The minimum input delay is 20 ps, below the clock-to-output of any register at FF.
+
+Payload and egress ports cross only the channel between the outer edge and the die edge, at most 12 um, with the top's port buffer. The partition budget is the top's budget plus 50 ps: 30 ps for that route and buffer at SS, and 20 ps for the difference between the two levels' mean arrivals. The minimum input delay is 10 ps, the top's port buffer at FF.
+
+The register ring runs at 10 ns. Every hop between stations is registered at both ends and keeps the top's 4 ns each way, which leaves the partition about 6 ns.
+
+The resets are asserted asynchronously and released through synchronizers. They have no budget, and every path from them is bounded to one core period (943 ps) with no hold check. Crossings between ``clk`` and ``ring_clk`` pass a synchronizer or a held handshake and are bounded the same way.
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` (a repeater of the top), and every output drives 5 fF (the top's buffer beside the pin and a few um of wire). The top's own ports drive 10 fF.
+
+First partition budget
+----------------------
+
+In ps, against the mean arrival at the partition's registers, the same in modes ``func`` and ``shift``.
+
+=========================  ===========  ========  =============  ==============  ================
+Group                      Edge         Clock     Input max/min  Output max/min  Partition share
+=========================  ===========  ========  =============  ==============  ================
+Header bus ``hb_*``        north        ``clk``   580 / 20                       333
+Count operations ``co_*``  north        ``clk``   580 / 20       580 / 0         333
+Decrements ``cd_*``        north        ``clk``   580 / 20       580 / 0         333
+Grants ``hg_*``            north        ``clk``   580 / 20       580 / 0         333
+Frees ``pf_*``             north        ``clk``   580 / 20       580 / 0         333
+Credits ``cr_valid``       north        ``clk``                  580 / 0         333
+Ring ``ring_i_*``          north        ring_clk  4000 / 20                      5970
+Ring ``ring_o_*``          north        ring_clk                 4000 / 0        5970
+Scan chains 0 to 2         north        ``clk``   580 / 20       580 / 0         333
+Scan chain 3               north        ring_clk  4000 / 20      4000 / 0        5970
+Payload ``pay_*``          south        ``clk``   520 / 10       520 / 0         393
+Egress ``egr_*``           south        ``clk``                  475 / 0         438
+Resets                     north        both      bound 943                      
+=========================  ===========  ========  =============  ==============  ================

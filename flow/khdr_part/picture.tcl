@@ -1,0 +1,11 @@
+source flow/khdr_part/settings.tcl
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $build/9_resize.def
+save_image -resolution 0.1 $build/khdr_part.png

@@ -1,0 +1,64 @@
+set build build/part
+set netlist build/synth/khdr_part/khdr_part.v
+set sdc constraints/khdr_part/func.sdc
+set platform $env(FLOW_HOME)/platforms/asap7
+
+# libraries
+set corners {ss SS ff FF}
+set library_families {SEQ 220123 SIMPLE 211120 AO 211120 OA 211120 INVBUF 220122}
+set macro_masters {fakeram_256x128 fakeregfile_128x64 fakeram7_64x28}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL*}
+
+# floorplan, outline from the first placed run at 54% of cells, taps and macros
+set die_width 144.6
+set die_height 120.9
+set core_margin 1.08
+set target_utilization 0.54
+set utilization_tolerance 0.03
+
+# macros
+set macro_halo 2.0
+set bank_channel 20.0
+set macro_edge_gap 2.0
+
+# pins, west to east on each edge
+set pin_layer M5
+set pin_size {0.024 0.192}
+set pin_margin 4.0
+set spine_pins {
+  ring_i_valid ring_i_data* rst_n ring_rst_n ring_clk test_mode scan_en scan_in* scan_out*
+  hb_valid hb_first hb_discard hb_neighbor* hb_handle* hb_pointer* hb_data[255:128] clk hb_data[127:0]
+  co_valid co_set co_index* co_amount* co_pointer* co_length* co_credit
+  cd_valid cd_handle* cd_credit hg_valid hg_index* hg_credit
+  pf_valid pf_pointer* pf_length* pf_credit cr_valid ring_o_valid ring_o_data*
+}
+set outer_pins {
+  pay_valid pay_sop pay_eop pay_empty* pay_offset* pay_tag* pay_ready
+  {pay_data egr_data} egr_valid egr_sop egr_eop egr_empty*
+}
+
+# taps
+set tap_distance 25
+
+# grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.3
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.4
+set m6_strap_offset 0.513
+
+# placement
+set place_density 0.62
+set input_buffer BUFx2_ASAP7_75t_R
+set output_buffer BUFx3_ASAP7_75t_R
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# scan
+set scan_chains 4
+set scan_band 2.7
