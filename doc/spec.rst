@@ -103,4 +103,28 @@ Static IR drop is at most 3% of the supply per rail, shared as 1.0% inside a par
 Sizing
 ------
 
-``COPY_QUEUE_DEPTH`` in ``khdr_pkg`` (planned 32, accepted 16 to 48) sizes the copy queue. The partition is instantiated without a parameter override.
+``COPY_QUEUE_DEPTH`` in ``khdr_pkg`` sizes the copy queue, and the partition is instantiated without a parameter override. The requirements plan 32 entries, accept 16 to 48, and plan about 22,000 cells per partition. The depth is set to the value in that range whose partition comes nearest 22,000 cells at the first synthesis.
+
+The first synthesis (SS, RVT and LVT first, registers kept under their own names) gave these cells by unit. Macros count as one cell each, and scan flops, taps and repair come later.
+
+==========================  ========  ========
+Unit                        Depth 32  Depth 48
+==========================  ========  ========
+partition level                  731       724
+``u_copy_queue``               2,737     3,825
+``u_core_reset``                   6         6
+``u_count_unit``               3,430     3,450
+``u_egress_joiner``            5,636     5,571
+``u_header_store``               288       289
+``u_label_table``                136       135
+``u_part_registers``             819       780
+``u_receive``                  1,454     1,453
+``u_ring_reset``                   6         6
+``u_ring_station``               353       388
+``u_slot_allocator``              52        47
+total                         15,648    16,674
+==========================  ========  ========
+
+A queue entry costs about 68 cells, so the whole accepted range moves the partition by about 2,200 cells, and no depth comes within 10% of 22,000. The depth is therefore 48, the nearest, and the planned size of the partition is corrected to about 17,000 cells (16,674 at the first synthesis). Nothing was added or removed for size. At depth 48 each bank still has at least 80 free slots, because at most 48 of its 128 slots are in use.
+
+The top's own logic came to 15,609 cells at its first synthesis, against the planned 14,000, most of it in the count router (4,765) and the free merge (2,980), whose link buffers the specification sizes.

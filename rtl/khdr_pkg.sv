@@ -1,7 +1,7 @@
 package khdr_pkg;
 
   // sizing
-  localparam int COPY_QUEUE_DEPTH = 32;
+  localparam int COPY_QUEUE_DEPTH = 48;
   localparam int NUM_PIPES = 8;
   localparam int PIPE_WIDTH = 3;
 

@@ -9,9 +9,9 @@ set library_families {SEQ 220123 SIMPLE 211120 AO 211120 OA 211120 INVBUF 220122
 set macro_masters {fakeram_256x128 fakeregfile_128x64 fakeram7_64x28}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL*}
 
-# floorplan, outline from the first placed run at 54% of cells, taps and macros
-set die_width 144.6
-set die_height 120.9
+# floorplan, outline from the placed run at queue depth 48, 54% of cells, taps and macros
+set die_width 147.6
+set die_height 123.0
 set core_margin 1.08
 set target_utilization 0.54
 set utilization_tolerance 0.03
