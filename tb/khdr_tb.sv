@@ -1,0 +1,1828 @@
+`define KHDR_PIPE_PORTS(n) \
+    .pay``n``_valid  (pay_valid[n]), \
+    .pay``n``_ready  (pay_ready[n]), \
+    .pay``n``_data   (pay_data[n]), \
+    .pay``n``_sop    (pay_sop[n]), \
+    .pay``n``_eop    (pay_eop[n]), \
+    .pay``n``_empty  (pay_empty[n]), \
+    .pay``n``_offset (pay_offset[n]), \
+    .pay``n``_tag    (pay_tag[n]), \
+    .egr``n``_valid  (egr_valid[n]), \
+    .egr``n``_data   (egr_data[n]), \
+    .egr``n``_sop    (egr_sop[n]), \
+    .egr``n``_eop    (egr_eop[n]), \
+    .egr``n``_empty  (egr_empty[n]),
+
+module khdr_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import khdr_pkg::*;
+  import khdr_model_pkg::*;
+
+  localparam realtime RESET_MINIMUM_NS = 20.0;
+  localparam int RING_TIMEOUT = 40;
+  localparam int READY_DEADLINE = 400;
+  localparam int FREE_LATENCY_LIMIT = 32;
+  localparam int DRAIN_LIMIT = 8000;
+
+  // workload figures: a copy counts as queued this long after acceptance, and its payload as waiting
+  // this long after it is first offered
+  localparam int QUEUED_MARGIN = 14;
+  localparam int OFFER_MARGIN = 3;
+
+  // the copy interval is measured only while the next copy's pipe had this many queue entries to spare
+  localparam int CREDIT_MARGIN = 8;
+
+  typedef struct {
+    bit [1:0] kind;
+    beat_t data;
+    bit [PIPE_WIDTH-1:0] pipe;
+    bit [NEIGHBOR_WIDTH-1:0] neighbor;
+    bit last;
+    pointer_t pointer;
+    length_t length;
+  } ingress_item_t;
+
+  typedef struct {
+    int pipe;
+    int neighbor;
+    bit sent;
+  } copy_plan_t;
+
+  // ports
+
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [ALL_SCAN_CHAINS-1:0] scan_in = '0;
+  logic [ALL_SCAN_CHAINS-1:0] scan_out;
+
+  logic ing_valid = 1'b0;
+  logic ing_ready;
+  logic [1:0] ing_kind = '0;
+  logic [DATA_WIDTH-1:0] ing_data = '0;
+  logic [PIPE_WIDTH-1:0] ing_pipe = '0;
+  logic [NEIGHBOR_WIDTH-1:0] ing_neighbor = '0;
+  logic ing_last = 1'b0;
+  logic [POINTER_WIDTH-1:0] ing_pointer = '0;
+  logic [LENGTH_WIDTH-1:0] ing_length = '0;
+
+  logic pay_valid [NUM_PIPES];
+  logic pay_ready [NUM_PIPES];
+  logic [DATA_WIDTH-1:0] pay_data [NUM_PIPES];
+  logic pay_sop [NUM_PIPES];
+  logic pay_eop [NUM_PIPES];
+  logic [EMPTY_WIDTH-1:0] pay_empty [NUM_PIPES];
+  logic [EMPTY_WIDTH-1:0] pay_offset [NUM_PIPES];
+  logic [POINTER_WIDTH-1:0] pay_tag [NUM_PIPES];
+  logic egr_valid [NUM_PIPES];
+  logic [DATA_WIDTH-1:0] egr_data [NUM_PIPES];
+  logic egr_sop [NUM_PIPES];
+  logic egr_eop [NUM_PIPES];
+  logic [EMPTY_WIDTH-1:0] egr_empty [NUM_PIPES];
+
+  logic free_valid;
+  logic free_ready;
+  logic [POINTER_WIDTH-1:0] free_pointer;
+  logic [LENGTH_WIDTH-1:0] free_length;
+
+  logic ring_i_valid = 1'b0;
+  logic [RING_WIDTH-1:0] ring_i_data = '0;
+  logic ring_o_valid;
+  logic [RING_WIDTH-1:0] ring_o_data;
+
+  khdr_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .ing_valid     (ing_valid),
+    .ing_ready     (ing_ready),
+    .ing_kind      (ing_kind),
+    .ing_data      (ing_data),
+    .ing_pipe      (ing_pipe),
+    .ing_neighbor  (ing_neighbor),
+    .ing_last      (ing_last),
+    .ing_pointer   (ing_pointer),
+    .ing_length    (ing_length),
+    `KHDR_PIPE_PORTS(0)
+    `KHDR_PIPE_PORTS(1)
+    `KHDR_PIPE_PORTS(2)
+    `KHDR_PIPE_PORTS(3)
+    `KHDR_PIPE_PORTS(4)
+    `KHDR_PIPE_PORTS(5)
+    `KHDR_PIPE_PORTS(6)
+    `KHDR_PIPE_PORTS(7)
+    .free_valid    (free_valid),
+    .free_ready    (free_ready),
+    .free_pointer  (free_pointer),
+    .free_length   (free_length),
+    .ring_i_valid  (ring_i_valid),
+    .ring_i_data   (ring_i_data),
+    .ring_o_valid  (ring_o_valid),
+    .ring_o_data   (ring_o_data)
+  );
+
+  // run state
+
+  string test_name = "random";
+  int seed = 1;
+  realtime period_ns = 0.943;
+  realtime clock_high_ns = 0.471;
+  realtime clock_low_ns = 0.472;
+  realtime ring_phase_ns = 1.0;
+  bit running = 1'b0;
+  bit clocks_running = 1'b0;
+  bit failed = 1'b0;
+  longint watchdog_cycles = 200000;
+
+  khdr_model model;
+  khdr_random stimulus;
+  khdr_random noise;
+  khdr_random ring_noise;
+
+  // stimulus knobs
+
+  int ingress_gap_pct = 0;
+  int payload_gap_pct = 0;
+  int free_ready_pct = 100;
+  int free_ready_force = -1;
+  int discard_pct = 0;
+  int mismatch_pct = 0;
+  int error_pct = 0;
+  int min_copies = 1;
+  int max_copies = 8;
+  int length_min = 1;
+  int short_max = 256;
+  int long_max = 2048;
+  int long_pct = 10;
+  int hot_pipe = -1;
+  int hot_pipe_pct = 0;
+  int fixed_offset = -1;
+  int offset_plan [$];
+  int neighbor_pool [$];
+  pointer_t next_pointer = '0;
+
+  // ingress driver
+
+  ingress_item_t ingress_queue [$];
+  ingress_item_t ingress_current;
+  bit ingress_busy = 1'b0;
+  bit ingress_abandon = 1'b0;
+  bit ingress_hold = 1'b0;
+  int ingress_gap = 0;
+
+  // payload sources and buffer manager
+
+  khdr_payload source_queue [NUM_PIPES][$];
+  int source_beat [NUM_PIPES];
+  logic source_valid [NUM_PIPES];
+  bit source_driving [NUM_PIPES];
+  bit source_hold [NUM_PIPES];
+  bit source_hold_eop [NUM_PIPES];
+  int inject_mismatch [NUM_PIPES];
+  bit source_keep_in_reset = 1'b0;
+  logic manager_ready = 1'b0;
+
+  for (genvar pipe = 0; pipe < NUM_PIPES; pipe++) begin : g_source
+    assign pay_valid[pipe] = source_valid[pipe] & (rst_n | source_keep_in_reset);
+  end
+  assign free_ready = manager_ready & rst_n;
+
+  // reset tracking and timing figures
+
+  int core_reset_edges = 0;
+  int core_release_edges = 0;
+  bit ready_seen = 1'b0;
+  int free_latency_limit = 0;
+  bit measure = 1'b0;
+  longint copy_interval_max = 0;
+  longint copy_intervals = 0;
+  longint egress_idle = 0;
+  longint last_copy_cycle = 0;
+  int interval_snapshot [NUM_PIPES];
+
+  // register ring
+
+  khdr_frame ring_queue [$];
+  longint ring_queue_at [$];
+  khdr_frame ring_flight [$];
+  khdr_frame ring_driving;
+  longint ring_cycle = 0;
+  int ring_reset_edges = 0;
+  int ring_release_edges = 0;
+  bit ring_judged = 1'b0;
+  bit ring_busy = 1'b0;
+  int unsigned ring_identity = 0;
+  bit ring_background_on = 1'b0;
+  bit ring_background_done = 1'b1;
+  bit traffic_on = 1'b0;
+  bit labels_done = 1'b1;
+
+  initial begin
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
+      source_beat[pipe] = 0;
+      source_valid[pipe] = 1'b0;
+      source_driving[pipe] = 1'b0;
+      source_hold[pipe] = 1'b0;
+      source_hold_eop[pipe] = 1'b0;
+      inject_mismatch[pipe] = 0;
+      interval_snapshot[pipe] = 0;
+      pay_data[pipe] = '0;
+      pay_sop[pipe] = 1'b0;
+      pay_eop[pipe] = 1'b0;
+      pay_empty[pipe] = '0;
+      pay_offset[pipe] = '0;
+      pay_tag[pipe] = '0;
+    end
+  end
+
+  // reporting
+
+  function automatic void fail(string reason);
+    if (failed)
+      return;
+    failed = 1'b1;
+    $display("BENCH FAIL cycle %0d (%0t): %s", model == null ? 0 : model.cycle, $realtime, reason);
+    $error("%s", reason);
+    $finish;
+  endfunction
+
+  function automatic void check(string error);
+    if (error != "")
+      fail(error);
+  endfunction
+
+  // clocks
+
+  initial begin
+    wait (clocks_running);
+    forever begin
+      #(clock_low_ns) clk = 1'b1;
+      #(clock_high_ns) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    wait (clocks_running);
+    #(ring_phase_ns);
+    forever begin
+      #(RING_PERIOD_NS / 2) ring_clk = 1'b1;
+      #(RING_PERIOD_NS / 2) ring_clk = 1'b0;
+    end
+  end
+
+  // core domain: one pass per edge, sampling the values that the edge takes
+
+  always @(posedge clk)
+    if (running && !failed)
+      core_edge();
+
+  always @(negedge rst_n)
+    if (running)
+      model.core_reset($realtime);
+
+  always @(posedge rst_n)
+    if (running)
+      model.core_release($realtime);
+
+  function automatic void core_edge();
+    if (rst_n !== 1'b1) begin
+      reset_rules();
+      core_reset_edges++;
+      core_release_edges = 0;
+      ready_seen = 1'b0;
+      flush_sources();
+      drive_free();
+      model.end_cycle();
+      return;
+    end
+    core_reset_edges = 0;
+    core_release_edges++;
+    release_rules();
+    sample_frees();
+    sample_ingress();
+    sample_payloads();
+    sample_egress();
+    watch_timing();
+    drive_ingress();
+    drive_payloads();
+    drive_free();
+    model.end_cycle();
+  endfunction
+
+  function automatic void reset_rules();
+    if (ing_ready !== 1'b0)
+      fail($sformatf("ing_ready expected 0 while rst_n is 0, got %b", ing_ready));
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++)
+      if (pay_ready[pipe] !== 1'b0)
+        fail($sformatf("pay%0d_ready expected 0 while rst_n is 0, got %b", pipe, pay_ready[pipe]));
+    if (core_reset_edges == 0)
+      return;
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++)
+      if (egr_valid[pipe] !== 1'b0)
+        fail($sformatf("egr%0d_valid expected 0 after the first clk edge of a core reset, got %b", pipe, egr_valid[pipe]));
+    if (free_valid !== 1'b0)
+      fail($sformatf("free_valid expected 0 after the first clk edge of a core reset, got %b", free_valid));
+  endfunction
+
+  function automatic void release_rules();
+    if (ing_ready !== 1'b0 && ing_ready !== 1'b1)
+      fail($sformatf("ing_ready unknown: %b", ing_ready));
+    if (free_valid !== 1'b0 && free_valid !== 1'b1)
+      fail($sformatf("free_valid unknown: %b", free_valid));
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
+      if (pay_ready[pipe] !== 1'b0 && pay_ready[pipe] !== 1'b1)
+        fail($sformatf("pay%0d_ready unknown: %b", pipe, pay_ready[pipe]));
+      if (egr_valid[pipe] !== 1'b0 && egr_valid[pipe] !== 1'b1)
+        fail($sformatf("egr%0d_valid unknown: %b", pipe, egr_valid[pipe]));
+    end
+    if (core_release_edges <= 2) begin
+      if (ing_ready !== 1'b0)
+        fail($sformatf("ing_ready rose at clk edge %0d after rst_n rose, expected the second edge at the earliest", core_release_edges));
+      for (int pipe = 0; pipe < NUM_PIPES; pipe++)
+        if (pay_ready[pipe] !== 1'b0)
+          fail($sformatf("pay%0d_ready rose at clk edge %0d after rst_n rose", pipe, core_release_edges));
+    end
+    if (ing_ready === 1'b1)
+      ready_seen = 1'b1;
+    if (!ready_seen && core_release_edges > READY_DEADLINE)
+      fail($sformatf("ing_ready did not rise within %0d clk cycles of the core reset", READY_DEADLINE));
+    if (model.cycle > watchdog_cycles)
+      fail($sformatf("watchdog: run exceeded %0d clk cycles", watchdog_cycles));
+  endfunction
+
+  function automatic void sample_frees();
+    string error;
+    longint latency;
+    if (free_valid !== 1'b1 || free_ready !== 1'b1)
+      return;
+    if (^{free_pointer, free_length} === 1'bx)
+      fail($sformatf("free_pointer %h or free_length %h unknown with free_valid", free_pointer, free_length));
+    error = model.free(free_pointer, free_length, latency);
+    check(error);
+    if (free_latency_limit > 0 && latency > free_latency_limit)
+      fail($sformatf("free of pointer %h came %0d cycles after its last copy finished, limit %0d",
+                     free_pointer, latency, free_latency_limit));
+  endfunction
+
+  function automatic void sample_ingress();
+    khdr_copy copy;
+    string error;
+    if (ing_valid !== 1'b1 || ing_ready !== 1'b1)
+      return;
+    if (!ingress_busy)
+      fail("ingress transfer taken while the driver held no item");
+    copy = model.ingress(ingress_current.kind, ingress_current.data, ingress_current.pipe, ingress_current.neighbor,
+                         ingress_current.last, ingress_current.pointer, ingress_current.length, $realtime, error);
+    check(error);
+    ingress_busy = 1'b0;
+    if (copy == null)
+      return;
+    measure_interval(copy);
+    make_payloads(copy);
+  endfunction
+
+  function automatic void measure_interval(khdr_copy copy);
+    if (measure && copy.packet.copies > 1 && interval_snapshot[copy.pipe] <= COPY_QUEUE_DEPTH - CREDIT_MARGIN) begin
+      copy_intervals++;
+      if (model.cycle - last_copy_cycle > copy_interval_max)
+        copy_interval_max = model.cycle - last_copy_cycle;
+    end
+    last_copy_cycle = model.cycle;
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++)
+      interval_snapshot[pipe] = model.outstanding[pipe];
+  endfunction
+
+  function automatic void sample_payloads();
+    string error;
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
+      khdr_payload head;
+      if (pay_valid[pipe] !== 1'b1)
+        continue;
+      if (!source_driving[pipe] || source_queue[pipe].size() == 0) begin
+        if (pay_ready[pipe] === 1'b1)
+          fail($sformatf("pay%0d_ready took a beat that the payload source had withdrawn in reset", pipe));
+        continue;
+      end
+      head = source_queue[pipe][0];
+      if (source_beat[pipe] == 0 && head.first_offer < 0)
+        head.first_offer = model.cycle;
+      if (pay_ready[pipe] !== 1'b1)
+        continue;
+      error = model.payload_taken(head, source_beat[pipe]);
+      check(error);
+      source_driving[pipe] = 1'b0;
+      source_beat[pipe]++;
+      if (source_beat[pipe] > head.last_beat()) begin
+        void'(source_queue[pipe].pop_front());
+        source_beat[pipe] = 0;
+      end
+    end
+  endfunction
+
+  function automatic void sample_egress();
+    string error;
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
+      if (egr_valid[pipe] === 1'b1) begin
+        error = model.egress_beat(pipe, egr_data[pipe], egr_sop[pipe], egr_eop[pipe], egr_empty[pipe]);
+        check(error);
+      end else if (measure && model.egress[pipe].size() != 0) begin
+        khdr_copy copy;
+        copy = model.egress[pipe][0];
+        if (copy.payload != null && copy.payload.first_offer >= 0 &&
+            model.cycle >= copy.accepted_cycle + QUEUED_MARGIN &&
+            model.cycle >= copy.payload.first_offer + OFFER_MARGIN)
+          egress_idle++;
+      end
+    end
+  endfunction
+
+  function automatic void watch_timing();
+    if (free_latency_limit == 0)
+      return;
+    foreach (model.live[pointer])
+      if (model.live[pointer].finished_cycle >= 0 &&
+          model.cycle - model.live[pointer].finished_cycle > free_latency_limit)
+        fail($sformatf("free_valid for pointer %h did not follow within %0d cycles of its last copy finishing",
+                       pointer, free_latency_limit));
+  endfunction
+
+  // drivers
+
+  function automatic void drive_ingress();
+    if (ingress_abandon) begin
+      ingress_abandon = 1'b0;
+      ingress_busy = 1'b0;
+    end
+    if (ingress_busy)
+      return;
+    if (ingress_gap > 0 || ingress_hold || ingress_queue.size() == 0) begin
+      if (ingress_gap > 0)
+        ingress_gap--;
+      ing_valid <= 1'b0;
+      ing_kind <= noise.below(4);
+      ing_data <= noise.beat();
+      ing_pipe <= noise.below(NUM_PIPES);
+      ing_neighbor <= noise.below(NEIGHBORS);
+      ing_last <= noise.below(2);
+      ing_pointer <= noise.next();
+      ing_length <= noise.next();
+      return;
+    end
+    ingress_current = ingress_queue.pop_front();
+    ingress_busy = 1'b1;
+    ing_valid <= 1'b1;
+    ing_kind <= ingress_current.kind;
+    ing_data <= ingress_current.data;
+    ing_pipe <= ingress_current.pipe;
+    ing_neighbor <= ingress_current.neighbor;
+    ing_last <= ingress_current.last;
+    ing_pointer <= ingress_current.pointer;
+    ing_length <= ingress_current.length;
+    if (ingress_gap_pct > 0 && stimulus.chance(ingress_gap_pct))
+      ingress_gap = stimulus.range(1, 3);
+  endfunction
+
+  function automatic void drive_payloads();
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
+      khdr_payload head;
+      int beat;
+      if (core_release_edges == 1)
+        source_driving[pipe] = 1'b0;
+      if (source_driving[pipe])
+        continue;
+      head = source_queue[pipe].size() != 0 ? source_queue[pipe][0] : null;
+      beat = source_beat[pipe];
+      if (head == null || source_hold[pipe] || (source_hold_eop[pipe] && beat == head.last_beat()) ||
+          (payload_gap_pct > 0 && stimulus.chance(payload_gap_pct))) begin
+        source_valid[pipe] <= 1'b0;
+        pay_data[pipe] <= noise.beat();
+        pay_sop[pipe] <= noise.below(2);
+        pay_eop[pipe] <= noise.below(2);
+        pay_empty[pipe] <= noise.below(BEAT_BYTES);
+        pay_offset[pipe] <= noise.below(BEAT_BYTES);
+        pay_tag[pipe] <= noise.next();
+        continue;
+      end
+      source_driving[pipe] = 1'b1;
+      source_valid[pipe] <= 1'b1;
+      pay_data[pipe] <= head.beats[beat];
+      pay_sop[pipe] <= beat == 0;
+      pay_eop[pipe] <= beat == head.last_beat();
+      pay_empty[pipe] <= beat == head.last_beat() ? head.empty : noise.below(BEAT_BYTES);
+      pay_offset[pipe] <= beat == 0 ? head.offset : noise.below(BEAT_BYTES);
+      pay_tag[pipe] <= beat == 0 ? head.tag : pointer_t'(noise.next());
+    end
+  endfunction
+
+  function automatic void drive_free();
+    if (free_ready_force >= 0)
+      manager_ready <= free_ready_force[0];
+    else
+      manager_ready <= stimulus.chance(free_ready_pct);
+  endfunction
+
+  // the payload sources and the buffer manager are reset with the core
+  function automatic void flush_sources();
+    ingress_queue.delete();
+    if (ingress_busy)
+      ingress_abandon = 1'b1;
+    ingress_gap = 0;
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
+      source_queue[pipe].delete();
+      source_beat[pipe] = 0;
+      if (!source_keep_in_reset) begin
+        source_driving[pipe] = 1'b0;
+        source_valid[pipe] <= 1'b0;
+      end
+    end
+  endfunction
+
+  // payloads
+
+  function automatic pointer_t allocate_pointer();
+    next_pointer = (next_pointer + 1 + stimulus.below(3)) & 24'h7fffff;
+    return next_pointer;
+  endfunction
+
+  function automatic khdr_payload make_payload(int pipe, pointer_t tag, int length);
+    byte unsigned bytes [$];
+    int offset;
+    khdr_payload payload;
+    for (int index = 0; index < length; index += 8) begin
+      bit [63:0] word;
+      word = noise.next();
+      for (int part = 0; part < 8 && index + part < length; part++)
+        bytes.push_back(word[8 * part +: 8]);
+    end
+    if (offset_plan.size() != 0)
+      offset = offset_plan.pop_front();
+    else if (fixed_offset >= 0)
+      offset = fixed_offset;
+    else
+      offset = stimulus.below(BEAT_BYTES);
+    payload = new(pipe, tag, offset, bytes, noise);
+    return payload;
+  endfunction
+
+  function automatic void source_push(khdr_payload payload);
+    source_queue[payload.pipe].push_back(payload);
+    model.offer(payload);
+  endfunction
+
+  // a mismatched payload carries a tag with bit 23 set, which no packet pointer has
+  function automatic void make_payloads(khdr_copy copy);
+    int bogus;
+    bogus = inject_mismatch[copy.pipe];
+    inject_mismatch[copy.pipe] = 0;
+    if (mismatch_pct > 0 && stimulus.chance(mismatch_pct))
+      bogus++;
+    repeat (bogus)
+      source_push(make_payload(copy.pipe, {1'b1, 23'(noise.next())}, stimulus.range(1, 200)));
+    source_push(make_payload(copy.pipe, copy.packet.pointer, copy.packet.length));
+  endfunction
+
+  // packets
+
+  function automatic int pick_length();
+    if (long_pct > 0 && stimulus.chance(long_pct))
+      return stimulus.range(short_max + 1, long_max);
+    return stimulus.range(length_min, short_max);
+  endfunction
+
+  function automatic int pick_pipe();
+    if (hot_pipe >= 0 && stimulus.chance(hot_pipe_pct))
+      return hot_pipe;
+    return stimulus.below(NUM_PIPES);
+  endfunction
+
+  function automatic int pick_neighbor();
+    if (neighbor_pool.size() == 0)
+      return stimulus.below(NEIGHBORS);
+    return neighbor_pool[stimulus.below(neighbor_pool.size())];
+  endfunction
+
+  function automatic ingress_item_t noise_item(bit [1:0] kind);
+    ingress_item_t item;
+    item.kind = kind;
+    item.data = noise.beat();
+    item.pipe = noise.below(NUM_PIPES);
+    item.neighbor = noise.below(NEIGHBORS);
+    item.last = noise.below(2);
+    item.pointer = noise.next();
+    item.length = noise.next();
+    return item;
+  endfunction
+
+  function automatic void build_packet(copy_plan_t plan [$], int length, output ingress_item_t items [$],
+                                       output pointer_t pointer);
+    beat_t bitstring;
+    beat_t owned [$];
+    beat_t cleared;
+    int ones [$];
+    int sent_copies [$];
+    int next;
+    ingress_item_t item;
+
+    items.delete();
+    pointer = allocate_pointer();
+    foreach (plan[index])
+      if (plan[index].sent)
+        sent_copies.push_back(index);
+
+    bitstring = sent_copies.size() == 0 && stimulus.chance(50) ? '0 : stimulus.beat();
+    while ($countones(bitstring) < sent_copies.size())
+      bitstring[stimulus.below(DATA_WIDTH)] = 1'b1;
+    for (int position = 0; position < DATA_WIDTH; position++)
+      if (bitstring[position])
+        ones.push_back(position);
+    for (int index = ones.size() - 1; index > 0; index--) begin
+      int other;
+      int value;
+      other = stimulus.below(index + 1);
+      value = ones[index];
+      ones[index] = ones[other];
+      ones[other] = value;
+    end
+
+    // each sent copy owns at least one bit, and some bits stay with no copy
+    foreach (plan[index])
+      owned.push_back('0);
+    next = 0;
+    foreach (sent_copies[index])
+      owned[sent_copies[index]][ones[next++]] = 1'b1;
+    while (next < ones.size()) begin
+      if (sent_copies.size() != 0 && !stimulus.chance(10))
+        owned[sent_copies[stimulus.below(sent_copies.size())]][ones[next]] = 1'b1;
+      next++;
+    end
+
+    item = noise_item(KIND_BEAT0);
+    item.data = stimulus.beat();
+    item.pointer = pointer;
+    item.length = length;
+    items.push_back(item);
+    item = noise_item(KIND_BEAT1);
+    item.data = bitstring;
+    items.push_back(item);
+
+    // masks add bits that are already clear, which must change nothing
+    cleared = '0;
+    foreach (plan[index]) begin
+      beat_t extra;
+      extra = stimulus.beat() & stimulus.beat() & stimulus.beat();
+      item = noise_item(KIND_COPY);
+      item.data = owned[index] | (extra & (~bitstring | cleared));
+      item.pipe = plan[index].pipe;
+      item.neighbor = plan[index].neighbor;
+      item.last = index == plan.size() - 1;
+      items.push_back(item);
+      cleared |= owned[index];
+    end
+  endfunction
+
+  function automatic pointer_t push_packet(copy_plan_t plan [$], int length);
+    ingress_item_t items [$];
+    pointer_t pointer;
+    build_packet(plan, length, items, pointer);
+    foreach (items[index])
+      ingress_queue.push_back(items[index]);
+    return pointer;
+  endfunction
+
+  function automatic copy_plan_t plan_copy(int pipe, int neighbor, bit sent);
+    copy_plan_t copy;
+    copy.pipe = pipe;
+    copy.neighbor = neighbor;
+    copy.sent = sent;
+    return copy;
+  endfunction
+
+  // a stray transfer has a kind that the packet does not expect at that point
+  function automatic void push_random_packet();
+    copy_plan_t plan [$];
+    ingress_item_t items [$];
+    pointer_t pointer;
+    int copies;
+    copies = stimulus.range(min_copies, max_copies);
+    repeat (copies)
+      plan.push_back(plan_copy(pick_pipe(), pick_neighbor(), !stimulus.chance(discard_pct)));
+    build_packet(plan, pick_length(), items, pointer);
+    if (error_pct > 0 && stimulus.chance(error_pct)) begin
+      int position;
+      bit [1:0] kind;
+      position = stimulus.below(items.size());
+      case (position)
+        0: kind = 2'(stimulus.range(1, 3));
+        1: kind = stimulus.chance(50) ? KIND_BEAT0 : 2'd3;
+        default: kind = 2'(stimulus.chance(50) ? stimulus.range(0, 1) : 3);
+      endcase
+      items.insert(position, noise_item(kind));
+    end
+    foreach (items[index])
+      ingress_queue.push_back(items[index]);
+  endfunction
+
+  // waits
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles)
+      @(posedge clk);
+  endtask
+
+  function automatic bit sources_empty();
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++)
+      if (source_queue[pipe].size() != 0)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit settled();
+    return model.quiescent() && ingress_queue.size() == 0 && !ingress_busy && sources_empty();
+  endfunction
+
+  task automatic drain(int limit = DRAIN_LIMIT);
+    longint deadline;
+    deadline = model.cycle + limit;
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
+      source_hold[pipe] = 1'b0;
+      source_hold_eop[pipe] = 1'b0;
+    end
+    ingress_hold = 1'b0;
+    free_ready_force = -1;
+    while (!settled()) begin
+      if (model.cycle > deadline)
+        fail($sformatf("traffic did not drain within %0d cycles: %s", limit, model.summary()));
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_ready();
+    while (ing_ready !== 1'b1)
+      @(posedge clk);
+  endtask
+
+  task automatic traffic(int cycles);
+    longint deadline;
+    traffic_on = 1'b1;
+    deadline = model.cycle + cycles;
+    while (model.cycle < deadline && !failed) begin
+      if (ingress_queue.size() < 6)
+        push_random_packet();
+      @(posedge clk);
+    end
+    traffic_on = 1'b0;
+  endtask
+
+  // register ring
+
+  always @(posedge ring_clk)
+    if (running && !failed)
+      ring_edge();
+
+  always @(negedge ring_rst_n)
+    foreach (ring_flight[index])
+      ring_flight[index].may_be_lost = 1'b1;
+
+  function automatic void ring_edge();
+    bit in_reset;
+    in_reset = ring_rst_n !== 1'b1;
+    ring_cycle++;
+    if (in_reset)
+      ring_release_edges = 0;
+    else
+      ring_release_edges++;
+    if (ring_release_edges >= 2)
+      ring_judged = 1'b1;
+
+    // arrival at ring_i
+    if (ring_i_valid === 1'b1 && ring_driving != null) begin
+      ring_driving.arrival_time = $realtime;
+      ring_driving.arrival_ring_cycle = ring_cycle;
+      if (in_reset || ring_release_edges <= 3)
+        ring_driving.may_be_lost = 1'b1;
+      model.ring_sent(ring_driving, $realtime);
+      ring_flight.push_back(ring_driving);
+      ring_driving = null;
+    end
+
+    // departure at ring_o
+    if (in_reset && ring_reset_edges >= 1) begin
+      if (ring_o_valid !== 1'b0)
+        fail($sformatf("ring_o_valid expected 0 after the first ring_clk edge of a ring reset, got %b", ring_o_valid));
+    end else if (ring_judged && ring_o_valid !== 1'b0)
+      ring_departure();
+    if (in_reset)
+      ring_reset_edges++;
+    else
+      ring_reset_edges = 0;
+
+    // drive
+    ring_i_valid <= 1'b0;
+    ring_i_data <= ring_noise.next();
+    if (ring_queue.size() != 0 && ring_queue_at[0] <= ring_cycle) begin
+      ring_driving = ring_queue.pop_front();
+      void'(ring_queue_at.pop_front());
+      ring_i_valid <= 1'b1;
+      ring_i_data <= ring_driving.request;
+    end
+  endfunction
+
+  function automatic void ring_departure();
+    khdr_frame frame;
+    int unsigned identity;
+    int latency;
+    bit alone;
+    string error;
+    if (ring_o_valid !== 1'b1)
+      fail($sformatf("ring_o_valid unknown: %b", ring_o_valid));
+    if (^ring_o_data === 1'bx)
+      fail($sformatf("ring_o_data unknown: %h", ring_o_data));
+    identity = identity_of(ring_o_data);
+    frame = null;
+    foreach (ring_flight[index])
+      if (ring_flight[index].identity == identity) begin
+        frame = ring_flight[index];
+        ring_flight.delete(index);
+        break;
+      end
+    if (frame == null) begin
+      fail($sformatf("ring_o frame %h matches no frame in the ring", ring_o_data));
+      return;
+    end
+    latency = ring_cycle - frame.arrival_ring_cycle;
+    alone = ring_flight.size() == 0 && ring_driving == null;
+    frame.answer_time = $realtime;
+    error = model.ring_answer(frame, ring_o_data, $realtime, latency, alone);
+    check(error);
+  endfunction
+
+  function automatic frame_t frame_of(int hop, bit write, bit [7:0] address, bit [31:0] data);
+    frame_t frame;
+    frame = ring_noise.next();
+    frame[RING_HOP_MSB:RING_HOP_LSB] = hop;
+    frame[RING_WRITE_BIT] = write;
+    frame[RING_STATUS_MSB:RING_STATUS_LSB] = STATUS_REQUEST;
+    frame[RING_ADDRESS_MSB:RING_ADDRESS_LSB] = address;
+    frame[RING_DATA_MSB:RING_DATA_LSB] = data;
+    return frame;
+  endfunction
+
+  function automatic khdr_frame ring_post(frame_t request, longint drive_at = 0);
+    khdr_frame frame;
+    frame = new();
+    frame.identity = ring_identity;
+    ring_identity = (ring_identity + 1) % (1 << 17);
+    frame.request = with_identity(request, frame.identity);
+    ring_queue.push_back(frame);
+    ring_queue_at.push_back(drive_at);
+    return frame;
+  endfunction
+
+  task automatic ring_wait(khdr_frame frame);
+    while (!frame.answered && !frame.lost && !failed) begin
+      @(posedge ring_clk);
+      if (!frame.answered && frame.arrival_ring_cycle >= 0 && ring_cycle - frame.arrival_ring_cycle > RING_TIMEOUT) begin
+        if (!frame.may_be_lost)
+          fail($sformatf("ring frame %h was not answered within %0d ring cycles", frame.request, RING_TIMEOUT));
+        model.ring_lost(frame);
+        foreach (ring_flight[index])
+          if (ring_flight[index] == frame) begin
+            ring_flight.delete(index);
+            break;
+          end
+      end
+    end
+  endtask
+
+  task automatic ring_claim();
+    while (ring_busy)
+      @(posedge ring_clk);
+    ring_busy = 1'b1;
+  endtask
+
+  task automatic ring_access(input frame_t request, output khdr_frame frame);
+    ring_claim();
+    frame = ring_post(request);
+    ring_wait(frame);
+    ring_busy = 1'b0;
+  endtask
+
+  task automatic read_register(int station, bit [7:0] address, output bit [31:0] data, output bit [1:0] status);
+    khdr_frame frame;
+    ring_access(frame_of(station, 1'b0, address, ring_noise.next()), frame);
+    data = frame.answer[RING_DATA_MSB:RING_DATA_LSB];
+    status = frame.answer[RING_STATUS_MSB:RING_STATUS_LSB];
+    if (frame.lost)
+      status = STATUS_REQUEST;
+  endtask
+
+  task automatic write_label(int pipe, int neighbor, label_t value);
+    khdr_frame frame;
+    ring_access(frame_of(pipe + 1, 1'b1, neighbor, {4'(ring_noise.next()), value}), frame);
+  endtask
+
+  task automatic read_label(int pipe, int neighbor);
+    bit [31:0] data;
+    bit [1:0] status;
+    read_register(pipe + 1, neighbor, data, status);
+  endtask
+
+  task automatic setup_labels(int neighbors [$]);
+    labels_done = 1'b0;
+    foreach (neighbors[index])
+      for (int pipe = 0; pipe < NUM_PIPES; pipe++)
+        write_label(pipe, neighbors[index], label_t'(ring_noise.next()) | 1);
+    labels_done = 1'b1;
+  endtask
+
+  task automatic ring_random_access();
+    int choice;
+    int station;
+    khdr_frame frame;
+    frame_t request;
+    choice = ring_noise.below(100);
+    station = ring_noise.below(RING_STATIONS);
+    if (choice < 30 && neighbor_pool.size() != 0)
+      request = frame_of(ring_noise.range(1, NUM_PIPES), 1'b1, neighbor_pool[ring_noise.below(neighbor_pool.size())],
+                         ring_noise.next());
+    else if (choice < 45 && neighbor_pool.size() != 0) begin
+      int pipe;
+      int neighbor;
+
+      // a label never written reads as unknown, so only written ones are read
+      pipe = ring_noise.below(NUM_PIPES);
+      neighbor = neighbor_pool[ring_noise.below(neighbor_pool.size())];
+      request = frame_of(pipe + 1, !model.labels[pipe][neighbor].known, neighbor, ring_noise.next());
+    end
+    else if (choice < 75)
+      request = frame_of(station, 1'b0, station == 0 ? ring_noise.range(0, 4) : ring_noise.range('h40, 'h43),
+                         ring_noise.next());
+    else if (choice < 80)
+      request = frame_of(0, 1'b0, TOP_REG_ID, ring_noise.next());
+    else if (choice < 92) begin
+      bit write;
+      int address;
+      write = ring_noise.below(2);
+      if (station == 0)
+        address = write ? ring_noise.below(256) : ring_noise.range(6, 255);
+      else
+        address = write ? ring_noise.range('h40, 255) : ring_noise.range('h44, 255);
+      request = frame_of(station, write, address, ring_noise.next());
+    end else begin
+      request = frame_of(ring_noise.range(RING_STATIONS, 15), ring_noise.below(2), ring_noise.below(256), ring_noise.next());
+      if (ring_noise.chance(50))
+        request[RING_STATUS_MSB:RING_STATUS_LSB] = 2'(ring_noise.range(1, 3));
+      if (request[RING_STATUS_MSB:RING_STATUS_LSB] != STATUS_REQUEST)
+        request[RING_HOP_MSB:RING_HOP_LSB] = ring_noise.below(16);
+    end
+    ring_access(request, frame);
+  endtask
+
+  task automatic ring_background();
+    ring_background_done = 1'b0;
+    while (ring_background_on && !failed) begin
+      ring_random_access();
+      repeat (ring_noise.below(8))
+        @(posedge ring_clk);
+    end
+    ring_background_done = 1'b1;
+  endtask
+
+  task automatic ring_background_start();
+    ring_background_on = 1'b1;
+    fork
+      ring_background();
+    join_none
+  endtask
+
+  task automatic ring_background_stop();
+    ring_background_on = 1'b0;
+    wait (ring_background_done);
+  endtask
+
+  // counters at rest: every counter exact, and the homes' frees adding up to the top's
+  task automatic check_counters(bit every_pipe);
+    bit [31:0] data;
+    bit [1:0] status;
+    longint home_frees;
+    wait_cycles(64);
+    for (int address = TOP_REG_PACKETS; address <= TOP_REG_INGRESS_ERRORS; address++) begin
+      read_register(0, address, data, status);
+      check(model.check_counter_exact(0, address, data));
+    end
+    read_register(0, TOP_REG_ID, data, status);
+    home_frees = 0;
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
+      if (!every_pipe && pipe != 0 && pipe != NUM_PIPES - 1)
+        continue;
+      for (int address = PART_REG_SENT; address <= PART_REG_MISMATCHES; address++) begin
+        read_register(pipe + 1, address, data, status);
+        check(model.check_counter_exact(pipe + 1, address, data));
+      end
+      read_register(pipe + 1, PART_REG_FREES, data, status);
+      home_frees += data;
+    end
+    if (every_pipe && home_frees != model.counters.frees)
+      fail($sformatf("FREES of the eight homes add up to %0d, expected %0d", home_frees, model.counters.frees));
+  endtask
+
+  // resets
+
+  task automatic core_reset_pulse(bit keep_sources);
+    source_keep_in_reset = keep_sources;
+    rst_n = 1'b0;
+    #(RESET_MINIMUM_NS);
+    rst_n = 1'b1;
+    source_keep_in_reset = 1'b0;
+  endtask
+
+  task automatic ring_reset_pulse();
+    ring_rst_n = 1'b0;
+    #(RESET_MINIMUM_NS);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // a frame whose arrival is placed at the given ring edge after the ring reset is released
+  task automatic ring_reset_with_frame(int edge_after, frame_t request, output khdr_frame frame);
+    longint start;
+    realtime delay;
+    ring_claim();
+    @(posedge ring_clk);
+    #1;
+    start = ring_cycle;
+    delay = ring_noise.range(100, 800) / 100.0;
+    frame = ring_post(request, start + 1 + edge_after);
+    #(delay);
+    ring_reset_pulse();
+    ring_wait(frame);
+    ring_busy = 1'b0;
+  endtask
+
+  // scenarios
+
+  task automatic use_defaults();
+    ingress_gap_pct = 10;
+    payload_gap_pct = 10;
+    free_ready_pct = 80;
+    discard_pct = 10;
+    mismatch_pct = 2;
+    error_pct = 2;
+    min_copies = 1;
+    max_copies = 6;
+    length_min = 1;
+    short_max = 256;
+    long_max = 1024;
+    long_pct = 10;
+  endtask
+
+  task automatic pick_neighbors(int count);
+    neighbor_pool.delete();
+    while (neighbor_pool.size() < count) begin
+      int neighbor;
+      bit seen;
+      neighbor = stimulus.below(NEIGHBORS);
+      seen = 0;
+      foreach (neighbor_pool[index])
+        if (neighbor_pool[index] == neighbor)
+          seen = 1;
+      if (!seen)
+        neighbor_pool.push_back(neighbor);
+    end
+  endtask
+
+  task automatic run_workload();
+    realtime start_ns;
+    realtime end_ns;
+    realtime idle_ns;
+    ingress_gap_pct = 0;
+    payload_gap_pct = 0;
+    free_ready_pct = 100;
+    discard_pct = 0;
+    mismatch_pct = 0;
+    error_pct = 0;
+    min_copies = 4;
+    max_copies = 8;
+    length_min = 200;
+    short_max = 560;
+    long_pct = 0;
+    pick_neighbors(4);
+    fork
+      setup_labels(neighbor_pool);
+    join_none
+    measure = 1'b1;
+    start_ns = $realtime;
+    traffic(6000);
+    drain();
+    measure = 1'b0;
+    end_ns = $realtime;
+    wait (labels_done);
+    wait_cycles(50);
+    idle_ns = $realtime;
+    wait_cycles(800);
+    $display("FIGURE copy_interval_cycles %0d", copy_interval_max);
+    $display("FIGURE egress_idle_cycles %0d", egress_idle);
+    $display("FIGURE workload_start_ns %0d", longint'(start_ns));
+    $display("FIGURE workload_end_ns %0d", longint'(end_ns));
+    $display("FIGURE idle_start_ns %0d", longint'(idle_ns));
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    $display("workload: %0d copy intervals measured, %0d packets", copy_intervals, model.packet_serial);
+    if (copy_intervals == 0)
+      fail("workload measured no copy interval");
+  endtask
+
+  task automatic run_random();
+    use_defaults();
+    ingress_gap_pct = stimulus.range(0, 40);
+    payload_gap_pct = stimulus.range(0, 40);
+    free_ready_pct = stimulus.range(30, 100);
+    discard_pct = stimulus.range(0, 30);
+    mismatch_pct = stimulus.range(0, 8);
+    error_pct = stimulus.range(0, 5);
+    max_copies = stimulus.chance(30) ? 16 : stimulus.range(2, 8);
+    hot_pipe = stimulus.below(NUM_PIPES);
+    hot_pipe_pct = stimulus.range(0, 50);
+    short_max = stimulus.range(32, 512);
+    long_pct = stimulus.range(0, 15);
+    $display("random: seed %0d ingress gap %0d%% payload gap %0d%% free ready %0d%% discard %0d%% mismatch %0d%% error %0d%% copies up to %0d",
+             seed, ingress_gap_pct, payload_gap_pct, free_ready_pct, discard_pct, mismatch_pct, error_pct, max_copies);
+    pick_neighbors(6);
+    setup_labels(neighbor_pool[0:1]);
+    ring_background_start();
+    traffic(3000);
+    free_ready_force = 0;
+    traffic(1200);
+    free_ready_force = -1;
+    traffic(3000);
+    drain();
+    ring_background_stop();
+    check_counters(seed == 1);
+  endtask
+
+  task automatic directed_dropped_copies();
+    pointer_t pointer;
+    copy_plan_t plan [$];
+
+    // a discarded copy between sent copies on one pipe
+    plan = '{plan_copy(2, neighbor_pool[0], 1), plan_copy(2, neighbor_pool[1], 0), plan_copy(2, neighbor_pool[0], 1),
+             plan_copy(5, neighbor_pool[1], 0), plan_copy(2, neighbor_pool[1], 1)};
+    pointer = push_packet(plan, 100);
+    drain();
+
+    // every copy discarded, with a zero BitString or with masks that miss it
+    plan = '{plan_copy(0, neighbor_pool[0], 0), plan_copy(3, neighbor_pool[0], 0), plan_copy(3, neighbor_pool[1], 0)};
+    repeat (4)
+      pointer = push_packet(plan, stimulus.range(1, 300));
+    drain();
+  endtask
+
+  task automatic directed_mismatch();
+    pointer_t pointer;
+    copy_plan_t plan [$];
+
+    // one stray payload ahead of a sent copy, two ahead of a discarded copy
+    inject_mismatch[4] = 1;
+    pointer = push_packet('{plan_copy(4, neighbor_pool[0], 1)}, 90);
+    drain();
+    inject_mismatch[4] = 2;
+    pointer = push_packet('{plan_copy(4, neighbor_pool[0], 0)}, 40);
+    drain();
+
+    // a stray payload offered only after the copy's header has left
+    source_hold[4] = 1'b1;
+    inject_mismatch[4] = 1;
+    pointer = push_packet('{plan_copy(4, neighbor_pool[1], 1), plan_copy(1, neighbor_pool[1], 1)}, 70);
+    wait_cycles(60);
+    source_hold[4] = 1'b0;
+    drain();
+  endtask
+
+  task automatic directed_free_order();
+    pointer_t pointer;
+
+    // the last payload beat of each copy is held back, and the free must wait for both
+    source_hold_eop[1] = 1'b1;
+    source_hold_eop[6] = 1'b1;
+    pointer = push_packet('{plan_copy(1, neighbor_pool[0], 1), plan_copy(6, neighbor_pool[0], 0)}, 200);
+    wait_cycles(200);
+    if (!model.live.exists(pointer))
+      fail("directed free order: packet left the model before its last payload beats were taken");
+    source_hold_eop[6] = 1'b0;
+    wait_cycles(100);
+    source_hold_eop[1] = 1'b0;
+    drain();
+  endtask
+
+  // all eight payloads are released on one edge, so the eight decrements meet at the count router
+  task automatic directed_eight_pipes(int kind, int stagger);
+    copy_plan_t plan [$];
+    pointer_t pointer;
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
+      source_hold[pipe] = 1'b1;
+      plan.push_back(plan_copy(pipe, neighbor_pool[pipe % 2], kind == 0 ? 1 : kind == 1 ? 0 : pipe % 2));
+    end
+    fixed_offset = 5;
+    pointer = push_packet(plan, 77);
+    while (ingress_queue.size() != 0 || ingress_busy)
+      @(posedge clk);
+    wait_cycles(40);
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
+      source_hold[pipe] = 1'b0;
+      if (stagger > 0)
+        wait_cycles(stagger);
+    end
+    drain();
+    fixed_offset = -1;
+  endtask
+
+  // copies 0 to 6 finish before the last copy is accepted, so their decrements reach the home before SET
+  task automatic directed_decrements_first();
+    copy_plan_t plan [$];
+    ingress_item_t items [$];
+    pointer_t pointer;
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++)
+      plan.push_back(plan_copy(pipe, neighbor_pool[0], pipe != 3));
+    build_packet(plan, 64, items, pointer);
+    for (int index = 0; index < items.size() - 1; index++)
+      ingress_queue.push_back(items[index]);
+    while (model.live.exists(pointer) ? model.live[pointer].finished < NUM_PIPES - 1 : 1)
+      @(posedge clk);
+    wait_cycles(30);
+    ingress_queue.push_back(items[items.size() - 1]);
+    drain();
+  endtask
+
+  // the second copy, which sends SET, is accepted at a sweep of delays after the first copy's payload is released
+  task automatic directed_set_sweep(bit first_sent);
+    for (int delay = 0; delay < 16; delay++) begin
+      copy_plan_t plan [$];
+      ingress_item_t items [$];
+      pointer_t pointer;
+      plan = '{plan_copy(0, neighbor_pool[0], first_sent), plan_copy(1, neighbor_pool[0], 1)};
+      fixed_offset = 0;
+      build_packet(plan, 20, items, pointer);
+      source_hold[0] = 1'b1;
+      for (int index = 0; index < 3; index++)
+        ingress_queue.push_back(items[index]);
+      while (ingress_queue.size() != 0 || ingress_busy)
+        @(posedge clk);
+      wait_cycles(30);
+      source_hold[0] = 1'b0;
+      wait_cycles(delay);
+      ingress_queue.push_back(items[3]);
+      drain();
+    end
+    fixed_offset = -1;
+  endtask
+
+  task automatic directed_credit_stall();
+    copy_plan_t plan [$];
+    pointer_t pointer;
+    repeat (COPY_QUEUE_DEPTH + 8)
+      plan.push_back(plan_copy(5, pick_neighbor(), 1));
+    source_hold[5] = 1'b1;
+    pointer = push_packet(plan, 48);
+    wait_cycles(300);
+    source_hold[5] = 1'b0;
+    drain();
+  endtask
+
+  task automatic directed_ingress_errors();
+    copy_plan_t plan [$];
+    ingress_item_t items [$];
+    pointer_t pointer;
+    ingress_queue.push_back(noise_item(KIND_BEAT1));
+    ingress_queue.push_back(noise_item(KIND_COPY));
+    ingress_queue.push_back(noise_item(2'd3));
+    plan = '{plan_copy(3, neighbor_pool[0], 1), plan_copy(6, neighbor_pool[1], 1)};
+    build_packet(plan, 50, items, pointer);
+    items.insert(1, noise_item(KIND_BEAT0));
+    items.insert(3, noise_item(KIND_COPY));
+    items.insert(3, noise_item(2'd3));
+    items.insert(6, noise_item(KIND_BEAT1));
+    items.insert(6, noise_item(KIND_BEAT0));
+    foreach (items[index])
+      ingress_queue.push_back(items[index]);
+    drain();
+  endtask
+
+  task automatic directed_lengths();
+    int lengths [$];
+    int offsets [$];
+    pointer_t pointer;
+    lengths = '{1, 2, 31, 32, 33, 63, 64, 65, 95, 96, 97};
+    offsets = '{0, 1, 17, 31};
+    foreach (lengths[index]) begin
+      copy_plan_t plan [$];
+      foreach (offsets[place]) begin
+        plan.push_back(plan_copy((index + place) % NUM_PIPES, neighbor_pool[0], 1));
+        offset_plan.push_back(offsets[place]);
+      end
+      pointer = push_packet(plan, lengths[index]);
+    end
+    drain();
+    pointer = push_packet('{plan_copy(6, neighbor_pool[0], 1), plan_copy(6, neighbor_pool[1], 1)}, (1 << LENGTH_WIDTH) - 1);
+    drain();
+  endtask
+
+  task automatic directed_handle_churn();
+    pointer_t pointer;
+    free_ready_pct = 50;
+    repeat (300)
+      pointer = push_packet('{plan_copy(stimulus.below(NUM_PIPES), neighbor_pool[0], stimulus.chance(80))},
+                            stimulus.range(1, 40));
+    drain();
+    free_ready_pct = 100;
+  endtask
+
+  task automatic run_directed();
+    ingress_gap_pct = 0;
+    payload_gap_pct = 0;
+    free_ready_pct = 100;
+    pick_neighbors(2);
+    setup_labels(neighbor_pool);
+    directed_dropped_copies();
+    directed_mismatch();
+    directed_free_order();
+    directed_eight_pipes(0, 0);
+    directed_eight_pipes(1, 0);
+    directed_eight_pipes(2, 0);
+    directed_eight_pipes(0, 1);
+    directed_decrements_first();
+    directed_set_sweep(1);
+    directed_set_sweep(0);
+    directed_credit_stall();
+    directed_ingress_errors();
+    directed_lengths();
+    directed_handle_churn();
+    check_counters(1);
+  endtask
+
+  task automatic run_ring();
+    khdr_frame frame;
+    bit [31:0] data;
+    bit [1:0] status;
+    use_defaults();
+    pick_neighbors(3);
+    read_register(0, TOP_REG_ID, data, status);
+
+    // back-to-back label writes and reads at one station
+    for (int neighbor = 0; neighbor < 8; neighbor++)
+      write_label(2, neighbor, label_t'(ring_noise.next()));
+    for (int neighbor = 0; neighbor < 8; neighbor++)
+      read_label(2, neighbor);
+    setup_labels(neighbor_pool);
+
+    // counter reads at neighbouring stations, with traffic running
+    fork
+      traffic(4000);
+    join_none
+    for (int round = 0; round < 3; round++)
+      for (int station = 0; station < 4; station++)
+        read_register(station, station == 0 ? TOP_REG_COPIES : PART_REG_SENT, data, status);
+
+    // label writes against lookups of the same neighbor
+    hot_pipe = 3;
+    hot_pipe_pct = 60;
+    neighbor_pool = '{neighbor_pool[0]};
+    for (int round = 0; round < 6; round++) begin
+      write_label(3, neighbor_pool[0], label_t'(ring_noise.next()));
+      read_label(3, neighbor_pool[0]);
+      write_label(2 + round % 3, neighbor_pool[0], label_t'(ring_noise.next()));
+    end
+    while (traffic_on)
+      @(posedge clk);
+    drain();
+    hot_pipe = -1;
+
+    // addresses that answer with status 3 and change nothing
+    for (int address = TOP_REG_PACKETS; address <= TOP_REG_ID; address++)
+      ring_access(frame_of(0, 1'b1, address, ring_noise.next()), frame);
+    ring_access(frame_of(0, 1'b0, 8'h06, 0), frame);
+    ring_access(frame_of(0, 1'b0, 8'hff, 0), frame);
+    for (int address = PART_REG_SENT; address <= PART_REG_FREES; address++)
+      ring_access(frame_of(1, 1'b1, address, ring_noise.next()), frame);
+    ring_access(frame_of(1, 1'b0, 8'h44, 0), frame);
+    ring_access(frame_of(8, 1'b1, 8'h80, ring_noise.next()), frame);
+    ring_access(frame_of(8, 1'b0, 8'hff, 0), frame);
+
+    // frames that address no station, and answers passing through
+    for (int hop = RING_STATIONS; hop < 16; hop++)
+      ring_access(frame_of(hop, ring_noise.below(2), ring_noise.below(256), ring_noise.next()), frame);
+    for (int status_in = 1; status_in < 4; status_in++) begin
+      frame_t request;
+      request = frame_of(ring_noise.below(16), ring_noise.below(2), ring_noise.below(256), ring_noise.next());
+      request[RING_STATUS_MSB:RING_STATUS_LSB] = status_in;
+      ring_access(request, frame);
+    end
+
+    // a second frame sent while the first is held at its station may be lost
+    ring_claim();
+    begin
+      khdr_frame first;
+      khdr_frame second;
+      first = ring_post(frame_of(1, 1'b0, neighbor_pool[0], 0));
+      second = ring_post(frame_of(1, 1'b0, neighbor_pool[0], 0));
+      second.may_be_lost = 1'b1;
+      ring_wait(first);
+      ring_wait(second);
+    end
+    ring_busy = 1'b0;
+
+    for (int neighbor = 0; neighbor < 8; neighbor++)
+      read_label(2, neighbor);
+    check_counters(1);
+  endtask
+
+  task automatic run_core_reset();
+    use_defaults();
+    pick_neighbors(4);
+    setup_labels(neighbor_pool);
+    ring_background_start();
+    for (int round = 0; round < 5; round++) begin
+      khdr_frame frame;
+      fork
+        traffic(700);
+      join_none
+      wait_cycles(stimulus.range(300, 600));
+      ring_background_stop();
+
+      // both an ingress and a payload transfer in flight when the reset asserts
+      for (int tries = 0; tries < 300; tries++) begin
+        bit payload_busy;
+        @(posedge clk);
+        #((0.1 + 0.2 * round) * period_ns);
+        payload_busy = 0;
+        for (int pipe = 0; pipe < NUM_PIPES; pipe++)
+          payload_busy |= pay_valid[pipe] === 1'b1;
+        if (ing_valid === 1'b1 && payload_busy)
+          break;
+      end
+      core_reset_pulse(round % 2);
+
+      // a register access in the first ring cycle after the reset ends
+      ring_access(frame_of(0, 1'b0, TOP_REG_PACKETS, 0), frame);
+      ring_background_start();
+      while (traffic_on)
+        @(posedge clk);
+      wait_ready();
+    end
+    traffic(500);
+    drain();
+    ring_background_stop();
+    check_counters(1);
+  endtask
+
+  task automatic run_ring_reset();
+    khdr_frame frame;
+    use_defaults();
+    pick_neighbors(3);
+    setup_labels(neighbor_pool);
+
+    // ring resets in mid ring traffic, with core traffic running
+    ring_background_start();
+    fork
+      traffic(3000);
+    join_none
+    for (int round = 0; round < 3; round++) begin
+      wait_cycles(stimulus.range(400, 800));
+      #(stimulus.range(0, 900) / 1000.0);
+      ring_reset_pulse();
+    end
+    ring_background_stop();
+
+    // one frame in each of the first ring cycles after release
+    for (int edge_after = 1; edge_after <= 6; edge_after++)
+      ring_reset_with_frame(edge_after, frame_of(edge_after % RING_STATIONS, 1'b0,
+                                                 edge_after % RING_STATIONS == 0 ? TOP_REG_ID : neighbor_pool[0], 0), frame);
+
+    // a ring reset in each ring cycle of one label write
+    for (int delay = 0; delay < 12; delay++) begin
+      ring_claim();
+      frame = ring_post(frame_of(5, 1'b1, neighbor_pool[delay % 3], ring_noise.next()));
+      while (frame.arrival_ring_cycle < 0)
+        @(posedge ring_clk);
+      repeat (delay)
+        @(posedge ring_clk);
+      #(ring_noise.range(100, 900) / 100.0);
+      ring_reset_pulse();
+      ring_wait(frame);
+      repeat (4)
+        @(posedge ring_clk);
+      ring_busy = 1'b0;
+    end
+    while (traffic_on)
+      @(posedge clk);
+    drain();
+
+    // labels and counters are untouched by the ring reset
+    foreach (neighbor_pool[index])
+      for (int pipe = 0; pipe < NUM_PIPES; pipe++)
+        read_label(pipe, neighbor_pool[index]);
+    fork
+      traffic(600);
+    join_none
+    wait_cycles(700);
+    drain();
+    check_counters(1);
+  endtask
+
+  task automatic run_both_resets();
+    use_defaults();
+    pick_neighbors(3);
+    setup_labels(neighbor_pool);
+    for (int round = 0; round < 4; round++) begin
+      khdr_frame frame;
+      realtime skew;
+      ring_background_start();
+      fork
+        traffic(500);
+      join_none
+      wait_cycles(stimulus.range(200, 450));
+      ring_background_stop();
+      skew = stimulus.range(-1000, 1000) / 100.0;
+      fork
+        begin
+          #(stimulus.range(0, 999) / 1000.0);
+          if (skew > 0)
+            #(skew);
+          source_keep_in_reset = round % 2;
+          rst_n = 1'b0;
+          #(RESET_MINIMUM_NS);
+          rst_n = 1'b1;
+          source_keep_in_reset = 1'b0;
+        end
+        begin
+          if (skew < 0)
+            #(-skew);
+          ring_rst_n = 1'b0;
+          #(RESET_MINIMUM_NS + stimulus.range(0, 999) / 1000.0);
+          ring_rst_n = 1'b1;
+        end
+      join
+
+      // the first frames after release, one of them inside the drop window
+      ring_claim();
+      frame = ring_post(frame_of(round % RING_STATIONS, 1'b0, round == 0 ? TOP_REG_ID : neighbor_pool[0], 0));
+      ring_wait(frame);
+      ring_busy = 1'b0;
+      ring_access(frame_of(0, 1'b0, TOP_REG_COPIES, 0), frame);
+      while (traffic_on)
+        @(posedge clk);
+      wait_ready();
+    end
+    traffic(400);
+    drain();
+    check_counters(1);
+  endtask
+
+  // the core reset swept over every core cycle of one ring access; the answer is right or status 2
+  task automatic ring_core_sweep(frame_t request, int step);
+    khdr_frame frame;
+    int hop;
+    int first;
+    int last;
+    ring_access(request, frame);
+
+    // from two ring cycles before the frame reaches its station to one after the answer leaves it,
+    // counted in clk cycles from the frame's arrival at ring_i
+    hop = request[RING_HOP_MSB:RING_HOP_LSB];
+    first = int'((hop - 2) * RING_PERIOD_NS / period_ns);
+    last = int'((frame.answer_time - frame.arrival_time - (RING_STATIONS - hop - 1) * RING_PERIOD_NS) / period_ns);
+    for (int delay = first; delay <= last; delay += step) begin
+      realtime arrival;
+      realtime start;
+      if (request[RING_WRITE_BIT])
+        request[RING_DATA_MSB:RING_DATA_LSB] = ring_noise.next();
+      ring_claim();
+      @(posedge ring_clk);
+      #0.01;
+      arrival = $realtime - 0.01 + 4 * RING_PERIOD_NS;
+      frame = ring_post(request, ring_cycle + 3);
+      start = arrival + (delay + ring_noise.range(5, 95) / 100.0) * period_ns;
+      if (start > $realtime)
+        #(start - $realtime);
+      rst_n = 1'b0;
+      #(RESET_MINIMUM_NS);
+      rst_n = 1'b1;
+      ring_wait(frame);
+      ring_busy = 1'b0;
+      if (request[RING_WRITE_BIT])
+        read_label(request[RING_HOP_MSB:RING_HOP_LSB] - 1, request[RING_ADDRESS_MSB:RING_ADDRESS_LSB]);
+    end
+  endtask
+
+  task automatic run_ring_core_reset();
+    write_label(0, 9, label_t'(ring_noise.next()) | 1);
+    write_label(NUM_PIPES - 1, 9, label_t'(ring_noise.next()) | 1);
+    ring_core_sweep(frame_of(1, 1'b0, 9, 0), 1);
+    ring_core_sweep(frame_of(NUM_PIPES, 1'b1, 9, ring_noise.next()), 3);
+    ring_core_sweep(frame_of(0, 1'b0, TOP_REG_ID, 0), 4);
+    ring_core_sweep(frame_of(0, 1'b0, TOP_REG_PACKETS, 0), 7);
+    wait_ready();
+    pick_neighbors(2);
+    neighbor_pool[0] = 9;
+    traffic(400);
+    drain();
+    check_counters(1);
+  endtask
+
+  task automatic run_grant_fifo();
+    pointer_t pointer;
+    copy_plan_t plan [$];
+    ingress_gap_pct = 0;
+    payload_gap_pct = 0;
+    free_ready_pct = 100;
+    pick_neighbors(1);
+    wait_cycles(200);
+    free_latency_limit = FREE_LATENCY_LIMIT;
+
+    // one packet against full grant FIFOs, then idle
+    pointer = push_packet('{plan_copy(3, neighbor_pool[0], 1)}, 64);
+    drain();
+    wait_cycles(100);
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++)
+      plan.push_back(plan_copy(pipe, neighbor_pool[0], 1));
+    pointer = push_packet(plan, 100);
+    drain();
+    wait_cycles(100);
+    pointer = push_packet('{plan_copy(2, neighbor_pool[0], 0), plan_copy(2, neighbor_pool[0], 0),
+                            plan_copy(7, neighbor_pool[0], 0)}, 30);
+    drain();
+    wait_cycles(100);
+
+    // bursts that take handles from every home, then single packets with the ingress idle; the latency
+    // limit holds only with no other traffic
+    free_latency_limit = 0;
+    repeat (12)
+      pointer = push_packet('{plan_copy(stimulus.below(NUM_PIPES), neighbor_pool[0], 1)}, stimulus.range(1, 100));
+    drain();
+    free_latency_limit = FREE_LATENCY_LIMIT;
+    pointer = push_packet('{plan_copy(5, neighbor_pool[0], 1)}, 33);
+    drain();
+    free_latency_limit = 0;
+    repeat (150)
+      pointer = push_packet('{plan_copy(stimulus.below(NUM_PIPES), neighbor_pool[0], stimulus.chance(80))},
+                            stimulus.range(1, 64));
+    drain();
+    free_latency_limit = FREE_LATENCY_LIMIT;
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
+      pointer = push_packet('{plan_copy(pipe, neighbor_pool[0], pipe != 2)}, stimulus.range(1, 64));
+      drain();
+      wait_cycles(20);
+    end
+    free_latency_limit = 0;
+    check_counters(0);
+  endtask
+
+  task automatic wait_finished();
+    bit busy;
+    busy = 1'b1;
+    while (busy) begin
+      @(posedge clk);
+      busy = ingress_queue.size() != 0 || ingress_busy;
+      for (int pipe = 0; pipe < NUM_PIPES; pipe++)
+        busy |= model.outstanding[pipe] != 0;
+    end
+  endtask
+
+  // pipe 1's decrement for handle A is popped while merged decrements of pipes 0 and 1 arrive, which
+  // owes pipe 1 two credits in one cycle
+  task automatic count_double_credit(int shift);
+    pointer_t pointer;
+    fixed_offset = 0;
+    free_ready_force = 0;
+
+    // every home's free queue and the top's free FIFO fill, so the homes stop taking operations
+    for (int index = 0; index < 9 * NUM_PIPES; index++)
+      pointer = push_packet('{plan_copy(2 + index % 6, neighbor_pool[0], 1)}, 40);
+    wait_finished();
+    wait_cycles(50);
+    pointer = push_packet('{plan_copy(1, neighbor_pool[0], 1)}, 40);
+    wait_finished();
+    wait_cycles(30);
+
+    source_hold[0] = 1'b1;
+    source_hold[1] = 1'b1;
+    repeat (2)
+      pointer = push_packet('{plan_copy(0, neighbor_pool[0], 1), plan_copy(1, neighbor_pool[0], 1)}, 40);
+    while (ingress_queue.size() != 0 || ingress_busy)
+      @(posedge clk);
+    wait_cycles(30);
+    free_ready_force = -1;
+    wait_cycles(shift);
+    source_hold[0] = 1'b0;
+    source_hold[1] = 1'b0;
+    drain();
+    fixed_offset = -1;
+  endtask
+
+  // a stream of one-copy packets on every pipe with free_ready low fills every home's free queue
+  task automatic count_free_overflow(int cycles, int length);
+    longint deadline;
+    pointer_t pointer;
+    free_ready_force = 0;
+    deadline = model.cycle + cycles;
+    for (int index = 0; model.cycle < deadline; index++) begin
+      if (ingress_queue.size() < 6)
+        pointer = push_packet('{plan_copy(index % NUM_PIPES, neighbor_pool[0], !stimulus.chance(20))}, length);
+      @(posedge clk);
+    end
+    free_ready_force = -1;
+    drain();
+  endtask
+
+  task automatic run_count_protocol();
+    pointer_t pointer;
+    ingress_gap_pct = 0;
+    payload_gap_pct = 0;
+    free_ready_pct = 100;
+    pick_neighbors(1);
+    for (int shift = 0; shift < 8; shift++)
+      count_double_credit(shift);
+
+    // no decrement credit was lost: single packets still free within the limit
+    wait_cycles(50);
+    free_latency_limit = FREE_LATENCY_LIMIT;
+    for (int pipe = 0; pipe < 2; pipe++)
+      repeat (5) begin
+        pointer = push_packet('{plan_copy(pipe, neighbor_pool[0], 1)}, 40);
+        drain();
+        wait_cycles(10);
+      end
+    free_latency_limit = 0;
+
+    count_free_overflow(400, 16);
+    count_free_overflow(600, 1);
+    wait_cycles(50);
+    check_counters(1);
+  endtask
+
+  // main
+
+  initial begin
+    int period_ps;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = int'(period_ns * 1000.0 + 0.5);
+    clock_high_ns = (period_ps / 2) / 1000.0;
+    clock_low_ns = (period_ps - period_ps / 2) / 1000.0;
+
+    model = new(period_ns);
+    stimulus = new(64'(seed) * 64'd1000003 + 64'(test_name.len()) * 64'd7919 + 64'(test_name.getc(0)));
+    noise = new(64'(seed) + 64'd17);
+    ring_noise = new(64'(seed) + 64'd29);
+    next_pointer = pointer_t'(stimulus.next()) & 24'h3fffff;
+    ring_phase_ns = stimulus.range(10, 990) / 100.0;
+    $display("khdr_tb: test %s seed %0d clk %0.3f ns ring_clk %0.1f ns", test_name, seed, period_ns,
+             RING_PERIOD_NS);
+
+    // both resets fall before the first clock edge, so that their synchronizers see a falling edge, and
+    // are released at a random phase
+    clocks_running = 1'b1;
+    #0.1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    running = 1'b1;
+    #(RESET_MINIMUM_NS + stimulus.range(0, 999) / 100.0);
+    ring_rst_n = 1'b1;
+    #(stimulus.range(0, 999) / 1000.0);
+    rst_n = 1'b1;
+    wait_ready();
+
+    case (test_name)
+      "workload": run_workload();
+      "random": run_random();
+      "directed": run_directed();
+      "ring": run_ring();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "both_resets": run_both_resets();
+      "ring_core_reset": run_ring_core_reset();
+      "grant_fifo": run_grant_fifo();
+      "count_protocol": run_count_protocol();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (!failed) begin
+      $display("khdr_tb: %0d packets, %0d copies, %0d frees since the last core reset, %0d core resets",
+               model.counters.packets, model.counters.copies, model.counters.frees, model.resets);
+      $display("FIGURE cycles %0d", model.cycle);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
+
+`undef KHDR_PIPE_PORTS
