@@ -66,7 +66,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=directed",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=both_resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=ring_core_reset",
+      "+test=grant_fifo",
+      "+test=count_protocol"
     ]
   },
   "spec": "doc/spec.rst",

@@ -152,7 +152,7 @@ A station that receives a frame with status 0 and hop 0 performs the access, hol
 
 The ring master keeps one frame in the ring at a time. A frame that arrives while a station holds another is lost.
 
-Top station registers (hop 0). All are 32-bit counters that wrap, are cleared by the core reset and are read-only. A counter can trail the port event that it counts by a few cycles, so its value is exact once traffic has stopped for 64 ``clk`` cycles.
+Top station registers (hop 0). All are 32-bit counters that wrap, are cleared by the core reset and are read-only. ``PACKETS``, ``COPIES`` and ``DISCARDS`` count a transfer when the copy sequencer takes it from the ingress buffer, which holds at most two transfers, so they can trail ``ing_`` by two transfers for as long as the sequencer waits (for a handle, a credit or room for a SET). The other counters trail their port events by a few cycles. Every counter is exact once traffic has stopped for 64 ``clk`` cycles.
 
 =======  ===================  ==========================================================
 Addr     Name                 Counts
