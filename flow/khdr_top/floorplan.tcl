@@ -42,10 +42,12 @@ set logic_height [expr {$cell_area * $layout_growth / ($spine_length * $spine_lo
 set spine_height [expr {ceil(($wiring_height + $logic_height) / $row_height) * $row_height}]
 
 # die from partitions, channels and spine
-set column_pitch [expr {floor(($block_width + $channel) / $site_width) * $site_width}]
-set edge_x [expr {floor($channel / $site_width) * $site_width}]
+# place_macro puts a block's x on the 48 nm track grid
+set macro_grid 0.048
+set column_pitch [expr {floor(($block_width + $channel) / $macro_grid) * $macro_grid}]
+set edge_x [expr {floor($channel / $macro_grid) * $macro_grid}]
 set edge_y [expr {floor($channel / $row_height) * $row_height}]
-set width [expr {2 * $edge_x + 3 * $column_pitch + ceil($block_width / $site_width) * $site_width}]
+set width [expr {2 * $edge_x + 3 * $column_pitch + $block_width}]
 set height [expr {2 * $edge_y + 2 * ceil($block_height / $row_height) * $row_height + $spine_height}]
 puts [format "partition %.3f x %.3f um, spine %.2f um (wires %.2f, cells %.1f um2 in %.2f), die %.3f x %.3f um" \
   $block_width $block_height $spine_height $wiring_height $cell_area $logic_height $width $height]
