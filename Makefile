@@ -21,11 +21,23 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Isim --top-module khdr_top \
 	  rtl/khdr_pkg.sv $(filter-out rtl/khdr_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(wildcard sim/*.sv)
 
+# sign-off's own checks on the sources, each run in a folder of its own
 check-design:
-	signoff run signoff/khdr_top.toml --only lock,design,bench
-	signoff run signoff/khdr_part.toml --only lock,design
+	signoff run signoff/khdr_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/top_function -j $(FLOW_THREADS)
+	signoff run signoff/khdr_part.toml --only lock,design --out $(SIGNOFF_OUT)/part_design -j $(FLOW_THREADS)
+
+# constraints and taps of each level before routing: the partition on its placed layout, the top on its netlist
+check-early: $(PART_BUILD)/9_resize.def $(TOP_SYNTH)/khdr_top.v
+	signoff run signoff/khdr_part.toml --early $(PART_BUILD)/9_resize.def --out $(SIGNOFF_OUT)/part_early -j $(FLOW_THREADS)
+	signoff run signoff/khdr_top.toml --early $(TOP_SYNTH)/khdr_top.v --out $(SIGNOFF_OUT)/top_early -j $(FLOW_THREADS)
+
+# the README's picture, drawn from the placed top
+readme-picture: $(TOP_BUILD)/8_resize.def
+	QT_QPA_PLATFORM=offscreen PICTURE=doc/figures/top_placed.png PICTURE_RESOLUTION=0.75 \
+	  openroad -no_init -no_splash -exit flow/khdr_top/picture.tcl > $(TOP_BUILD)/readme_picture.log 2>&1
 
 check: check-design ci-flow check-early
+	@echo "check: sign-off function checks, partition flow, proof and early checks passed"
 
 clean:
 	rm -rf build/*

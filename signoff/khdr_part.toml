@@ -79,6 +79,20 @@ input_ns = [0.02, 4.0]
 name = "ring_o_*"
 output_ns = [0.0, 4.0]
 
+# chain 3 holds the ring_clk flops
+[[timing.port]]
+name = "scan_in[3]"
+input_ns = [0.02, 4.0]
+
+[[timing.port]]
+name = "scan_out[3]"
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.02, 0.58]
+output_ns = [0.0, 0.58]
+
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"

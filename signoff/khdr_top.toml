@@ -39,6 +39,85 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# scan chains of the ring_clk flops: the top's chain 1 and each partition's last chain
+[[timing.port]]
+name = "scan_in[1]"
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out[1]"
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_in[5]"
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out[5]"
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_in[9]"
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out[9]"
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_in[13]"
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out[13]"
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_in[17]"
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out[17]"
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_in[21]"
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out[21]"
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_in[25]"
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out[25]"
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_in[29]"
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out[29]"
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_in[33]"
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out[33]"
+output_ns = [0.0, 4.0]
+
+# the other chains sit on the west edge with the ingress and take its budget
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"

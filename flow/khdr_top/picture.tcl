@@ -9,4 +9,7 @@ read_def $build/8_resize.def
 
 # supply straps and taps hidden
 set hidden {Nets/Power Nets/Ground Instances/Physical/*}
-save_image -resolution 0.25 {*}[concat {*}[lmap control $hidden {list -display_option [list $control false]}]] $build/placed.png
+# um per pixel and the file, both with defaults for the build's own picture
+set resolution [expr {[info exists env(PICTURE_RESOLUTION)] ? $env(PICTURE_RESOLUTION) : 0.25}]
+set picture [expr {[info exists env(PICTURE)] ? $env(PICTURE) : "$build/placed.png"}]
+save_image -resolution $resolution {*}[concat {*}[lmap control $hidden {list -display_option [list $control false]}]] $picture

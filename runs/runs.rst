@@ -1,0 +1,68 @@
+Runs
+====
+
+One row a run that reached placement or later, newest last. Slack is the worst setup slack at SS with OCV and uncertainty (WNS), its total (TNS), and the worst hold slack at FF before hold repair, all in ps. Overflow is the global router's final count of tracks over capacity. Area is the standard-cell area with taps, and utilization counts cells, taps and macros over the core. Runs before the clock tree have ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold (FF)
+     - Overflow
+     - DRC
+     - Area and utilization
+     - Record
+   * - part-1
+     - partition, depth 32, 144.6 x 120.9 um
+     - placement
+     - +50.9
+     - 0
+     - -5.4
+     - not run
+     - not run
+     - 54.0%
+     - Partition outline
+   * - part-2
+     - partition, depth 48, 144.6 x 120.9 um
+     - placement
+     - +64.6
+     - 0
+     - -5.2
+     - not run
+     - not run
+     - 56.0%
+     - Partition outline
+   * - part-3
+     - partition, depth 48, 147.6 x 123.0 um
+     - placement
+     - +20.2
+     - 0
+     - -4.9
+     - not run
+     - not run
+     - 53.8% of 17,590 um2, 18,837 cells
+     - Partition outline
+   * - top-1
+     - top, abstract of the partition's floorplan stage
+     - global route
+     - -56.7 placed, -12.8 routed
+     - -175.4 placed, -19.4 routed
+     - -0.7
+     - 22 tracks on 21 edges at a 30% reserve
+     - not run
+     - 659.988 x 329.40 um die
+     - Top, first placement
+   * - top-2
+     - top, abstract of part-3
+     - global route
+     - -36.7 placed, +0.4 routed
+     - -92.5 placed, 0 routed
+     - +12.0
+     - 10 tracks on 8 edges
+     - not run
+     - 25,693 top cells, 4,197.6 um2 with taps
+     - Top, second placement
