@@ -5,6 +5,7 @@ include flow/flow.mk
 include flow/top.mk
 -include tb/tb.mk
 -include model/model.mk
+include tests/tests.mk
 
 SIGNOFF_OUT = build/signoff
 
@@ -36,7 +37,7 @@ readme-picture: $(TOP_BUILD)/8_resize.def
 	QT_QPA_PLATFORM=offscreen PICTURE=doc/figures/top_placed.png PICTURE_RESOLUTION=0.75 \
 	  openroad -no_init -no_splash -exit flow/khdr_top/picture.tcl > $(TOP_BUILD)/readme_picture.log 2>&1
 
-check: check-design ci-flow check-early
+check: check-design ci-flow check-early check-latency check-xstate
 	@echo "check: sign-off function checks, partition flow, proof and early checks passed"
 
 clean:

@@ -13,6 +13,8 @@ module ICGx1_ASAP7_75t_R (
     end
   end
 
-  assign GCLK = CLK & enable_latch;
+  // an unknown enable passes no edge, so that registers whose gate misses
+  // the reset stay unknown in a four-state run instead of taking an X edge
+  assign GCLK = CLK & (enable_latch === 1'b1);
 
 endmodule

@@ -1,0 +1,72 @@
+include tools/sim.mk
+
+CHECKS_BUILD = build/checks
+CHECK_TIMEOUT = 600
+CHECK_RTL = rtl/khdr_pkg.sv $(filter-out rtl/khdr_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard sim/*.sv))
+HEADER_LATENCY_LIMIT = 9
+
+KIT_CELL_MODELS = $(wildcard $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_, \
+  AO_RVT_TT_*.v INVBUF_RVT_TT_*.v OA_RVT_TT_*.v SEQ_RVT_TT_*.v SIMPLE_RVT_TT_*.v))
+MACRO_MODELS = sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv sim/fakeram7_64x28.sv
+
+# newest stitched database of each level
+SCAN_PART_DATABASE = $(firstword $(shell ls -t $(wildcard build/part/9_resize.odb build/part/1[0-9]_*.odb \
+  build/part/final/khdr_part.odb) 2>/dev/null))
+SCAN_TOP_DATABASE = $(firstword $(shell ls -t $(wildcard build/top/8_resize.odb build/top/9_*.odb \
+  build/top/1[0-9]_*.odb build/top/final/khdr_top.odb) 2>/dev/null))
+
+.PHONY: checks check-latency check-xstate check-scan check-scan-part check-scan-top
+
+checks: check-latency check-xstate check-scan
+
+# a check passes only on the simulator's exit status 0 and a last line of NAME PASS
+define check_result
+status=$$?; \
+grep -v -e '^ERROR' -e '^ *Time:' -e 'warning:' $(1) | tail -n $(3); \
+if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(1) | cut -d ' ' -f 1-2)" != "$(2) PASS" ]; then \
+  grep -m 10 -e '^ERROR' -e 'error' $(1); \
+  echo "$(2) FAIL (exit $$status), log in $(1)"; \
+  false; \
+fi
+endef
+
+check-latency:
+	@mkdir -p $(CHECKS_BUILD)/latency
+	@timeout $(CHECK_TIMEOUT) $(call simulate,latency_tb,,$(CHECK_RTL) tests/latency/latency_tb.sv,limit=$(HEADER_LATENCY_LIMIT)) \
+	  > $(CHECKS_BUILD)/latency/sim.log 2>&1; \
+	$(call check_result,$(CHECKS_BUILD)/latency/sim.log,LATENCY,7)
+
+check-xstate:
+	@mkdir -p $(CHECKS_BUILD)/xcheck
+	@timeout $(CHECK_TIMEOUT) $(call simulate,xcheck_tb,,$(CHECK_RTL) tests/xcheck/xcheck_tb.sv) \
+	  > $(CHECKS_BUILD)/xcheck/sim.log 2>&1; \
+	$(call check_result,$(CHECKS_BUILD)/xcheck/sim.log,XCHECK,3)
+
+check-scan: check-scan-part check-scan-top
+
+# The kit has Verilog models of its RVT cells only. The other thresholds have the same functions, so the
+# simulated copy of each netlist names the RVT cells.
+define scan_netlist
+@test -n "$(2)" || { echo "SCAN FAIL: no stitched database of $(1)"; false; }
+@test -n "$(KIT_CELL_MODELS)" || { echo "SCAN FAIL: no cell models under FLOW_HOME"; false; }
+@mkdir -p $(CHECKS_BUILD)/scan/$(1)
+SCAN_DATABASE=$(2) SCAN_OUT=$(CHECKS_BUILD)/scan/$(1) $(3) $(LAYOUT) $(CHECK_THREADS) tests/scan/netlist.tcl \
+  > $(CHECKS_BUILD)/scan/$(1)/netlist.log 2>&1 || { tail -5 $(CHECKS_BUILD)/scan/$(1)/netlist.log; false; }
+sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $(CHECKS_BUILD)/scan/$(1)/khdr_$(1).v > $(CHECKS_BUILD)/scan/$(1)/khdr_$(1).sim.v
+endef
+
+check-scan-part:
+	$(call scan_netlist,part,$(SCAN_PART_DATABASE))
+	@timeout $(CHECK_TIMEOUT) $(call simulate_netlist,scan_tb,SCAN_CHAINS=4 SCAN_DESIGN=khdr_part, \
+	  $(KIT_CELL_MODELS) $(MACRO_MODELS) $(CHECKS_BUILD)/scan/part/khdr_part.sim.v tests/scan/scan_tb.sv, \
+	  chains=$(CHECKS_BUILD)/scan/part/chains.txt) > $(CHECKS_BUILD)/scan/part/sim.log 2>&1; \
+	$(call check_result,$(CHECKS_BUILD)/scan/part/sim.log,SCAN,5)
+
+# the top's netlist holds each partition as a block, so the partition's own netlist goes under it
+check-scan-top: check-scan-part
+	$(call scan_netlist,top,$(SCAN_TOP_DATABASE),SCAN_BLOCK_CHAINS=$(CHECKS_BUILD)/scan/part/chains.txt)
+	@timeout $(CHECK_TIMEOUT) $(call simulate_netlist,scan_tb,SCAN_CHAINS=34 SCAN_DESIGN=khdr_top, \
+	  $(KIT_CELL_MODELS) $(MACRO_MODELS) $(CHECKS_BUILD)/scan/part/khdr_part.sim.v \
+	  $(CHECKS_BUILD)/scan/top/khdr_top.sim.v tests/scan/scan_tb.sv, \
+	  chains=$(CHECKS_BUILD)/scan/top/chains.txt) > $(CHECKS_BUILD)/scan/top/sim.log 2>&1; \
+	$(call check_result,$(CHECKS_BUILD)/scan/top/sim.log,SCAN,35)
