@@ -1,74 +1,87 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan, each working concrete cases through it. Each row gives the failing case that was shown, its severity, the change made to the plan, and the test or run that covers it.
+The plan was reviewed before design work by readers who had only the requirements and the plan, each working concrete cases through it. Each row gives the failing case that was shown, its severity, the change made to the plan, the test or run that covers it, and where that cover stands.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 30 27
+   :widths: 5 25 7 25 20 18
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Cover
+     - Status
    * - R1
      - The first latency table skipped the label table's sampling edge and the bank write register, so a header write ended at edge 9, and a reserved spine register made it 10, against a limit of 9.
      - serious
      - Beat 0 leaves one edge after acceptance, the bus is one trunk with one mid-spine register, and the table lists every register and ends at edge 7.
      - Header latency script (every copy, all eight pipes, at most 9 edges); placed timing of the trunk's longest hop.
+     - Latency check: 768 copies, worst 8 edges (6 and 7 with the bus free). Trunk timing met after the top's global route; not yet routed.
    * - R2
      - A copy dropped for a zero BitString was invisible, so the payload source kept sending its payload and every later copy on that pipe took the previous copy's payload, and the pointer was freed early.
      - serious
      - The payload tag is the pointer, a dropped copy still reaches its partition as a discard entry that consumes its payload and sends a decrement, SET counts copy transfers, and a mismatched payload is consumed and counted.
      - Bench run ``test=directed``: a dropped copy followed by copies on the same pipe, a packet whose copies are all dropped, a mismatched tag, and no pointer freed before its last payload beat.
+     - ``test=directed`` passes.
    * - R3
      - A station needs two ring cycles or more for a core-domain access and the ring has no ready, so frames could be lost.
      - minor
      - The master keeps one frame in the ring, and the addressed station holds it until the access completes.
      - Bench run ``test=ring``: back-to-back label writes and counter reads to one station and to neighbouring stations.
+     - ``test=ring`` passes.
    * - R4
      - With a registered ready and synchronous resets, a transfer was retired at the edge at which the receiving register reset, and ring frames just after the ring reset were lost without trace.
      - serious
      - Every ready is forced low as soon as its reset asserts and rises one edge after release at the earliest, and the interface specification states the window after the ring reset in which frames may be lost.
      - Bench runs ``test=core_reset`` (reset asserted at several points within a cycle with ingress and payload transfers in flight) and ``test=ring_reset`` (a frame in each of the first four ring cycles after release).
+     - ``test=core_reset`` and ``test=ring_reset`` pass.
    * - R5
      - A core reset shorter than a ring cycle, falling between the acknowledge's synchronizer stages, let the station answer cleared data with good status.
      - serious
      - Each ring station synchronizes ``rst_n`` into ``ring_clk`` itself and answers status 2 for any access during which it is seen.
      - Bench run ``test=ring_core_reset``: ``rst_n`` at its minimum length in each core cycle of one ring access.
+     - ``test=ring_core_reset`` passes.
    * - R6
      - The top's grant FIFO is shallow, so a freed handle could not be returned, the free waited for the next packet, and at the end of a burst the pointer was never freed.
      - serious
      - Each home keeps a free list of its 128 handles and feeds the top's FIFO as credits allow, and a free waits only for its own link's credit.
      - Bench run ``test=grant_fifo``; the count message model with a one-entry grant FIFO and stopping ingress, checked for deadlock (``make model``).
+     - ``test=grant_fifo`` passes; both models pass, and the message model without the fix deadlocks.
    * - R7
      - A clock gate enabled only by valid stays closed during reset, so the joiner's control outputs stayed unknown.
      - minor
      - Each clock gate's enable includes its domain's reset.
      - Four-state simulation from an unknown start, every control output known after reset.
+     - Four-state check passes; the partition's clock gates all carry the reset term.
    * - R8
      - About 1,000 to 1,200 east-west wires cross the spine's widest section on M2, M4 and M6, about 45 um of routing, far more than a 12 um channel.
      - serious
      - The spine is sized from its wiring at about 60 um, the 12 um limit applies between partitions and to the die edge, the trunk no longer doubles back, and the first die is about 660 x 335 um.
      - Top floorplan with the partition abstracts and their pin order, taken to global route with no overflow in the spine; the floorplan check in CI.
+     - Open: after global route of top-2, 10 tracks overflow on 8 spine edges under the M8 straps.
    * - R9
      - Taps, hold buffers on about 670 macro inputs, scan flops and repair take a 143 x 119 um outline from 54% to about 58 to 62% placed utilization.
      - serious
      - The outline is sized from placed area, about 150 x 125 um, and set again from the first placed run.
      - Floorplan check in CI on the placed partition; the utilization figure of sign-off on the routed one.
+     - Floorplan check passes at 53.8% in 147.6 x 123.0 um; the routed figure is not yet measured.
    * - R10
      - Sign-off adds the assumed macro power to the Liberty's own clock-pin energy (about 2.85 mW a pin at 1.06 GHz), so IR runs drew about twice the assumed macro power.
      - minor
      - The project states what its IR runs draw for each macro, and either removes the Liberty energy in run-time copies of the views or carries it as margin.
      - A partition layout run with macro power per instance against the assumption and IR drop at most 1.0%; the top with its feed points at most 2.0%.
+     - Open: no IR run yet.
    * - R11
      - A queue entry is a few tens of bits, so the whole accepted depth range moves the partition by only 3 to 4%, although the requirements say that depth sets most of the area.
      - minor
      - None to the plan: the depth is set within 16 to 48 to come nearest 22,000 cells, and if no depth comes within 10% the planned size is corrected from the measured count, with nothing added or removed for size.
      - First synthesis, cells by module at depth 32 (Koyukuk-HDR specification, section Sizing).
+     - Done: 15,648 cells at depth 32, depth set to 48 (16,674 cells) and the planned size corrected.
    * - R12
      - The partitions' reset synchronizers release up to a cycle apart from the top's.
      - serious
      - The top's credit and grant counts start at zero, and each partition hands them out only after its own reset has ended and its count entries are cleared.
      - Bench runs ``test=both_resets`` and ``test=core_reset``, released at a random phase, sending in the first cycle that ``ing_ready`` allows.
+     - ``test=both_resets`` and ``test=core_reset`` pass.
