@@ -122,3 +122,36 @@ output_ns = [0.0, 0.38]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# ring station handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_station.request", "u_ring_station.acknowledge"]
+reason = "four-phase request and acknowledge between ring_clk and clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_station.ring_o_data"]
+to = ["u_ring_station.access_address", "u_ring_station.access_write", "u_ring_station.access_write_data"]
+reason = "the held frame stays stable from before the request rises until the acknowledge is seen, and the core side loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_station.result_data", "u_ring_station.result_error"]
+to = ["u_ring_station.ring_o_data"]
+reason = "the core side holds the result from before the acknowledge rises until the request falls, and the ring side loads it on the synchronized acknowledge"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage", "u_ring_station.u_core_reset.first_stage", "u_ring_station.u_core_reset.second_stage"]
+modes = ["func"]
+reason = "the core reset asserts asynchronously and is released through a two-stage synchronizer in clk and, for the ring station, in ring_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.first_stage", "u_ring_reset_sync.second_stage"]
+modes = ["func"]
+reason = "the ring reset asserts asynchronously and is released through a two-stage synchronizer in ring_clk"
