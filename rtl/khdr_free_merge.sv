@@ -79,14 +79,20 @@ module khdr_free_merge
     );
   end
 
-  // round robin onto the output register
-  // free_ready arrives late, so it only enables the output register and the pops, and the
-  // home is chosen from registers alone
+  // round robin into an output register with a skid register behind it
+  // free_ready arrives late, so it only steers the output register, and the
+  // pops and the home choice follow the skid register's state
   logic                  take;
+  logic                  arriving;
+  logic                  advance;
+  logic                  skid_valid;
+  logic [FREE_WIDTH-1:0] skid;
   logic [NUM_PIPES-1:0]  grant;
   logic [FREE_WIDTH-1:0] selected;
 
-  assign take = !free_valid | free_ready;
+  assign take = !skid_valid;
+  assign arriving = take & |waiting;
+  assign advance = free_ready | !free_valid;
 
   khdr_rr_arbiter #(
     .WIDTH (NUM_PIPES)
@@ -107,17 +113,22 @@ module khdr_free_merge
     end
   end
 
-  // free_ output and credits
+  // free_ output, skid and credits
   logic output_clk;
+  logic skid_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       free_valid <= 1'b0;
+      skid_valid <= 1'b0;
       free_event <= 1'b0;
       pf_credit <= '0;
     end else begin
-      if (take) begin
-        free_valid <= |waiting;
+      if (advance) begin
+        free_valid <= skid_valid | arriving;
+        skid_valid <= 1'b0;
+      end else if (arriving) begin
+        skid_valid <= 1'b1;
       end
       free_event <= free_valid & free_ready;
       pf_credit <= pop;
@@ -126,13 +137,26 @@ module khdr_free_merge
 
   khdr_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      ((take & |waiting) | !rst_n_sync),
+    .enable      (skid_valid | arriving | !rst_n_sync),
     .test_enable (test_mode),
     .gated_clk   (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    {free_pointer, free_length} <= selected;
+    if (advance) begin
+      {free_pointer, free_length} <= skid_valid ? skid : selected;
+    end
+  end
+
+  khdr_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (arriving | !rst_n_sync),
+    .test_enable (test_mode),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid <= selected;
   end
 
 endmodule

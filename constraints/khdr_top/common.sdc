@@ -60,9 +60,10 @@ set_input_delay {*}$ring -min 0 [get_ports $ring_scan_inputs]
 set_output_delay {*}$ring -max 4000 [get_ports $ring_scan_outputs]
 set_output_delay {*}$ring -min 0 [get_ports $ring_scan_outputs]
 
-# resets assert asynchronously and are released through synchronizers, so they are bounded to one core period with no hold check
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$ring 0 [get_ports ring_rst_n]
+# resets assert asynchronously and are released through synchronizers, so they are bounded to one core period with no hold check.
+# Their input delay names the clock alone, because a reference pin would add the tree's latency to a bound that ignores it.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency 943 -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

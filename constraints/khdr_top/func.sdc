@@ -9,3 +9,7 @@ source [file join [file dirname [info script]] common.sdc]
 
 # the tester reads the scan outputs in shift mode only, so their setup is left untimed here while hold stays checked
 set_false_path -setup -to [get_ports scan_out*]
+
+# scan inputs reach only the scan input pins of scan flops, which with scan_en at 0 take their data input (SDFHx1's function),
+# so their setup is left untimed here while hold stays checked
+set_false_path -setup -from [get_ports scan_in*]
