@@ -51,6 +51,7 @@ set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 5.4
 set m6_strap_offset 0.513
+set table_strap_pitch 1.08
 
 # placement
 set place_density 0.62
@@ -62,3 +63,19 @@ set clock_layers M4-M6
 # scan
 set scan_chains 4
 set scan_band 2.7
+
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
+set clock_max_skew 30
+
+# repair after the tree
+set setup_margin 10
+set hold_margin 15
+
+# routing
+set routing_adjustment 0.25
+
+# fill
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
