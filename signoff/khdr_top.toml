@@ -17,9 +17,9 @@ sdc = ["constraints/khdr_top/shift.sdc"]
 
 [[macro]]
 name = "khdr_part"
-lef = "build/top/abstract/khdr_part.lef"
+lef = "build/part/final/khdr_part.lef"
 gds = "build/part/final/khdr_part.gds"
-lib = { slow = "build/top/abstract/khdr_part_ss.lib", typical = "build/top/abstract/khdr_part_tt.lib", fast = "build/top/abstract/khdr_part_ff.lib" }
+lib = { slow = "build/part/final/khdr_part_ss.lib", typical = "build/part/final/khdr_part_tt.lib", fast = "build/part/final/khdr_part_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

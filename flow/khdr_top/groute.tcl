@@ -1,43 +1,73 @@
 source flow/khdr_top/settings.tcl
-read_db $build/8_resize.odb
+read_db $build/10_repair.odb
 source flow/khdr_top/load.tcl
+set ::clock_tree_built 1
 read_sdc $sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports {scan_en test_mode}]
 source flow/khdr_top/rc.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# the raw resets' paths to the ready outputs miss by far, and the repair would otherwise take the clock as out of reach
+# and stop early on every other path
+set_opt_config -close_reachable 1 -area_per_period $area_per_period
 
 # capacity that the spine was sized for
 set_global_routing_layer_adjustment $signal_layers [expr {1.0 - $routing_derate}]
 file mkdir $build/reports
-global_route -allow_congestion -verbose -congestion_report_file $build/reports/congestion.rpt
+global_route -verbose -congestion_report_file $build/reports/congestion.rpt
+
+# repair on the global routes, then route the changed nets again
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+global_connect
+check_placement -verbose
 
 # overflow in the spine and elsewhere
 set block [ord::get_db_block]
 set spine_bottom [ord::dbu_to_microns [[[$block findInst u_part0] getBBox] yMax]]
 set spine_top [ord::dbu_to_microns [[[$block findInst u_part4] getBBox] yMin]]
-set inside 0
-set outside 0
-set entries 0
-set report [open $build/reports/congestion.rpt]
-foreach line [split [read $report] \n] {
-  if {[string match "violation type:*" $line]} {
-    incr entries
-  } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} {
-    if {$y1 > $spine_bottom && $y0 < $spine_top} {
-      incr inside
-    } else {
-      incr outside
+foreach name {congestion congestion_repair} {
+  set inside 0
+  set outside 0
+  set entries 0
+  set report [open $build/reports/$name.rpt]
+  foreach line [split [read $report] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr entries
+    } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} {
+      if {$y1 > $spine_bottom && $y0 < $spine_top} {
+        incr inside
+      } else {
+        incr outside
+      }
     }
   }
+  close $report
+  if {$inside + $outside != $entries} {
+    error "[expr {$entries - $inside - $outside}] of $entries entries of $name.rpt have no readable box"
+  }
+  puts "$name: congested gcells $inside in the spine, $outside elsewhere"
 }
-close $report
-if {$inside + $outside != $entries} {
-  error "[expr {$entries - $inside - $outside}] of $entries entries of the congestion report have no readable box"
-}
-puts "congested gcells: $inside in the spine, $outside elsewhere"
 
+# timing on the global routes in the functional mode
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
 report_checks -path_delay max -corner ss -group_path_count 20 -digits 1 -fields {slew cap fanout} > $build/reports/groute_setup_ss.txt
-puts [format "ss setup after global route: worst %.1f ps, total %.1f ps" [worst_slack -max -corner ss] [total_negative_slack -max -corner ss]]
+report_checks -path_delay min -corner ff -group_path_count 20 -digits 1 > $build/reports/groute_hold_ff.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/groute_electrical.txt
+report_failing_paths -format tsv -scene ss -file $build/reports/groute_failing_ss.tsv
+foreach corner {ss ff} {
+  puts [format "%s setup: worst %.1f ps, total %.1f ps; hold: worst %.1f ps" $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
 
-write_db $build/9_groute.odb
-write_def $build/9_groute.def
+write_db $build/11_groute.odb
+write_def $build/11_groute.def

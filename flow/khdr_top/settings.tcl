@@ -1,5 +1,5 @@
 set build build/top
-set abstract $build/abstract
+set abstract build/part/final
 set netlist $build/synth/khdr_top.v
 set sdc constraints/khdr_top/func.sdc
 set platform $env(FLOW_HOME)/platforms/asap7
@@ -45,12 +45,13 @@ set m9_strap_width 1.6
 set m9_strap_spacing 1.0
 set m9_strap_pitch 27.0
 set m9_strap_offset 5.0
+set m3_stack_rows 2
 
 # placement
 set east_end_units {u_free_merge u_ring_station u_ring_reset_sync}
 set place_density 0.45
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M6-M7
 
 # repair
 set input_buffer BUFx2_ASAP7_75t_R
@@ -61,3 +62,21 @@ set max_wire_length 100
 
 # scan
 set scan_chains 2
+
+# clock tree, in LVT and on the low-resistance layers, since its latency over a die this long is paid in OCV on every port path
+set clock_wire_layer M6
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_cluster_size 16
+set clock_cluster_diameter 40
+set clock_ndr half
+
+# repair after the tree
+set setup_margin 10
+set hold_margin 15
+set hold_buffer_percent 40
+set area_per_period 10
+
+# routing
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -1,0 +1,90 @@
+source flow/khdr_top/settings.tcl
+read_db $build/8_resize.odb
+source flow/khdr_top/load.tcl
+read_sdc $sdc
+source flow/khdr_top/rc.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+set clock_ports {clk ring_clk}
+set partitions [lmap pipe {0 1 2 3 4 5 6 7} {format u_part%d $pipe}]
+
+# early and late arrival of a clock's rising edge at a pin, in ps
+proc rising_arrival {pin clock corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins $pin]}
+  if {![regexp "\\($clock \\^\\) r (\[-\\d.\]+):(\[-\\d.\]+)" $text -> early late]} {
+    error "no rising $clock arrival at $pin in: $text"
+  }
+  list $early $late
+}
+
+# with ideal clocks the timer sets a partition's clock pin back by the partition's own insertion delay, as its view states
+set insertion {}
+foreach corner {ss ff} {
+  foreach {port clock} {clk clk ring_clk ring_clk} {
+    lassign [rising_arrival u_part0/$port $clock $corner] early late
+    dict set insertion $corner $clock [expr {-($early + $late) / 2}]
+  }
+}
+puts "partition insertion delay from its views: $insertion"
+
+# the partitions' own trees are counted in as the insertion delay of their clock pins, so the top's tree is balanced
+# against the partitions' registers
+# ring_clk is asynchronous to clk and every crossing is bounded without a hold check, so neither tree waits for the other
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -apply_ndr $clock_ndr -no_gate_clones -no_inverters -no_tree_balance
+
+# a clock of a few registers can be left without a tree, which sign-off fails, so its port net gets one buffer
+foreach port $clock_ports {
+  set net [[$block findBTerm $port] getNet]
+  set loads [llength [$net getITerms]]
+  if {$loads > 1} {
+    insert_buffer -net [$net getName] -buffer_cell $clock_root_buffer -buffer_name ${port}_root -net_name ${port}_root
+    puts "$port: $loads loads on the port net, buffered"
+  }
+}
+
+detailed_placement
+global_connect
+check_placement -verbose
+
+# tree figures, and slack with the port delays counted from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+file mkdir $build/reports
+report_clock_skew > $build/reports/cts_skew.txt
+report_clock_latency > $build/reports/cts_latency.txt
+
+# each partition's registers against the top's own, at the mean of early and late
+set balance [open $build/reports/cts_balance.txt w]
+puts $balance [format "%-8s %-8s %-6s %10s %10s %10s %10s" partition clock corner pin_ps inside_ps regs_ps top_ps]
+foreach corner {ss ff} {
+  foreach {port clock} {clk clk ring_clk ring_clk} {
+    set top [mean_clock_arrival $clock $corner]
+    set inside [dict get $insertion $corner $clock]
+    set offsets {}
+    foreach partition $partitions {
+      lassign [rising_arrival $partition/$port $clock $corner] early late
+      set pin [expr {($early + $late) / 2}]
+      lappend offsets [expr {$pin + $inside - $top}]
+      puts $balance [format "%-8s %-8s %-6s %10.1f %10.1f %10.1f %10.1f" $partition $clock $corner $pin $inside \
+        [expr {$pin + $inside}] $top]
+    }
+    puts [format "%s %s: partition registers %.1f to %.1f ps from the top's mean arrival of %.1f ps" $clock $corner \
+      [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $top]
+  }
+}
+close $balance
+
+foreach corner {ss ff} {
+  puts [format "%s setup: worst %.1f ps, total %.1f ps; hold: worst %.1f ps" $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+
+write_db $build/9_cts.odb
+write_def $build/9_cts.def
