@@ -46,6 +46,7 @@ module khdr_copy_queue
   localparam int POSITION_WIDTH = $clog2(COPY_QUEUE_DEPTH);
   localparam int COUNT_WIDTH_QUEUE = $clog2(COPY_QUEUE_DEPTH + 1);
   localparam int DECREMENT_CREDIT_WIDTH = $clog2(DECREMENT_BUFFER_DEPTH + 1);
+  localparam int ADDRESSED_ENTRIES = 2 ** POSITION_WIDTH;
 
   function automatic logic [POSITION_WIDTH-1:0] advance(input logic [POSITION_WIDTH-1:0] position);
     if (position == POSITION_WIDTH'(COPY_QUEUE_DEPTH - 1)) begin
@@ -54,11 +55,12 @@ module khdr_copy_queue
     return position + 1'b1;
   endfunction
 
-  logic [COPY_QUEUE_DEPTH-1:0]                    entry_discard;
-  logic [COPY_QUEUE_DEPTH-1:0][SLOT_WIDTH-1:0]    entry_slot;
-  logic [COPY_QUEUE_DEPTH-1:0][HANDLE_WIDTH-1:0]  entry_handle;
-  logic [COPY_QUEUE_DEPTH-1:0][POINTER_WIDTH-1:0] entry_pointer;
-  logic [COPY_QUEUE_DEPTH-1:0]                    done;
+  logic [ADDRESSED_ENTRIES-1:0]                    entry_discard;
+  logic [ADDRESSED_ENTRIES-1:0][SLOT_WIDTH-1:0]    entry_slot;
+  logic [ADDRESSED_ENTRIES-1:0][HANDLE_WIDTH-1:0]  entry_handle;
+  logic [ADDRESSED_ENTRIES-1:0][POINTER_WIDTH-1:0] entry_pointer;
+  logic [COPY_QUEUE_DEPTH-1:0]                     done;
+  logic [ADDRESSED_ENTRIES-1:0]                    done_by_position;
 
   logic [POSITION_WIDTH-1:0]         write_position;
   logic [POSITION_WIDTH-1:0]         head_position;
@@ -108,6 +110,17 @@ module khdr_copy_queue
     assign entry_handle[entry] = stored_handle;
     assign entry_pointer[entry] = stored_pointer;
   end
+
+  // a depth short of a power of two leaves positions that are never reached;
+  // they read as zero, so that every read of the queue is defined
+  for (genvar entry = COPY_QUEUE_DEPTH; entry < ADDRESSED_ENTRIES; entry++) begin : g_unused
+    assign entry_discard[entry] = 1'b0;
+    assign entry_slot[entry] = '0;
+    assign entry_handle[entry] = '0;
+    assign entry_pointer[entry] = '0;
+  end
+
+  assign done_by_position = ADDRESSED_ENTRIES'(done);
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
@@ -172,7 +185,7 @@ module khdr_copy_queue
   end
 
   // release in queue order
-  assign release_head = done[head_position] && decrement_credits != '0;
+  assign release_head = done_by_position[head_position] && decrement_credits != '0;
   assign occupied_after = occupied + COUNT_WIDTH_QUEUE'(push_valid) - COUNT_WIDTH_QUEUE'(release_head);
   assign occupied_next = occupied_after != '0;
 
