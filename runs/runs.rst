@@ -66,3 +66,23 @@ One row a run that reached placement or later, newest last. Slack is the worst s
      - not run
      - 25,693 top cells, 4,197.6 um2 with taps
      - Top, second placement
+   * - part-4
+     - partition, depth 48, 147.6 x 123.0 um
+     - GDS, whole sign-off
+     - +59.5
+     - 0
+     - +13.4
+     - none over raw capacity; 10 edges over the 25% reserve
+     - 49 (V1.S.3), then 0 after the grid change
+     - 56.2%, 22,898 cells
+     - Partition routed
+   * - part-5
+     - partition, copy queue reads defined
+     - GDS, whole sign-off: SIGNOFF OPEN, mutants only
+     - +68.1
+     - 0
+     - +9.8
+     - as part-4
+     - 0
+     - 56.6%, 23,699 cells, 3,894 um2 of cells
+     - Partition routed
