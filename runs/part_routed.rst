@@ -13,17 +13,17 @@ The copy queue was then changed so that its 48 entries read defined values at ev
    OPEN  mutants      1 of 2 items passed, 711 s
    SIGNOFF OPEN khdr_part (not signed off): 26 passed; open: mutants
 
-=================================  =============  =============
-Figure                             part-4 (flow)  part-5 (sign-off)
-=================================  =============  =============
-setup slack, SS (ps)               +59.5          +68.1
-hold slack, FF (ps)                +13.4          +9.8
-clock skew (ps)                    20.7           20.6
-clock-pin slew at TT (ps)          32             30.6
-IR drop                            1.89%, then 0.59%  0.61%
-placed cells                       22,898         23,699
-utilization                        56.2%          56.6%
-router violations, DRC markers     0, 49 then 0   0, 0
-=================================  =============  =============
+=================================  ==================  =================
+Figure                             part-4 (flow)       part-5 (sign-off)
+=================================  ==================  =================
+setup slack, SS (ps)               +59.5               +68.1
+hold slack, FF (ps)                +13.4               +9.8
+clock skew (ps)                    20.7                20.6
+clock-pin slew at TT (ps)          32                  30.6
+IR drop                            1.89%, then 0.59%   0.61%
+placed cells                       22,898              23,699
+utilization                        56.2%               56.6%
+router violations, DRC markers     0, 49 then 0        0, 0
+=================================  ==================  =================
 
 Each IR run draws the assumed macro power and also the Liberty's clock-pin energy, which is carried as margin: 6.99 mW per 256x128 macro (4.0 assumed, 2.85 clock, 0.13 leakage), 7.83 mW for the 128x64 table with its two clock pins and 3.48 mW for the 64x28 table, 46.3 mW in all. The deck ran on 39 of the die's 195 windows, which is what sign-off samples by default. Mutants stay open: 18 of 30 drawn in the partition's modules are caught by the top's bench.
