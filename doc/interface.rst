@@ -16,7 +16,7 @@ Sizes
 ================================  ==========  ===========================================
 Parameter                         Value       Meaning
 ================================  ==========  ===========================================
-``COPY_QUEUE_DEPTH``              32          copy queue entries per partition (accepted range 16 to 48)
+``COPY_QUEUE_DEPTH``              48          copy queue entries per partition (accepted range 16 to 48)
 ``NUM_PIPES``                     8           egress pipes, one partition each
 handles per home                  128         payload handles whose count a partition keeps
 slots per partition               256         64-byte header slots, even ones in bank 0
@@ -150,7 +150,7 @@ Bits     Field        Meaning
 
 A station that receives a frame with status 0 and hop 0 performs the access, holds the frame until the access is complete, and then sends it on with the status set and, for a read, the data replaced. A station passes every other frame one ``ring_clk`` cycle later, with hop reduced by one where the status is 0. The top's station is at hop 0 and the station of pipe N at hop N + 1. A frame that leaves ``ring_o`` with status 0 addressed no station.
 
-The ring master keeps one frame in the ring at a time. A frame that arrives while a station holds another is lost.
+The ring master keeps one frame in the ring at a time. A station whose core domain has been out of reset for at least ten ``ring_clk`` cycles sends an access frame that is alone in the ring on at most five ``ring_clk`` cycles after the frame reaches it. A frame that reaches a station at or before the edge at which the station sends a held frame on is lost, and a frame that arrives after that edge is handled.
 
 Top station registers (hop 0). All are 32-bit counters that wrap, are cleared by the core reset and are read-only. ``PACKETS``, ``COPIES`` and ``DISCARDS`` count a transfer when the copy sequencer takes it from the ingress buffer, which holds at most two transfers, so they can trail ``ing_`` by two transfers for as long as the sequencer waits (for a handle, a credit or room for a SET). The other counters trail their port events by a few cycles. Every counter is exact once traffic has stopped for 64 ``clk`` cycles.
 
@@ -221,7 +221,7 @@ Requests that meet
    * - Ring access against a ring reset
      - The frame is lost (see Resets).
    * - Two frames at one station
-     - The later frame is lost.
+     - The later frame is lost if it reaches the station at or before the edge at which the station sends the earlier frame on, and handled if it arrives after that edge.
 
 Header latency
 --------------
@@ -275,4 +275,6 @@ Header bus. A sent copy is two consecutive beats: beat 0 with ``hb_first`` = 1 a
 
 Counts. Each partition is the home of 128 handles and keeps, for each, a signed count, a set flag, the pointer and the length. SET adds the number of copy transfers, sets the flag and stores pointer and length. A decrement subtracts its amount. When the count is zero and the flag is 1 the entry is cleared, the free is sent on ``pf_`` and the index returns to the home's free list. Each copy transfer produces exactly one decrement on its pipe's ``cd_``, when its last egress beat leaves or when its discarded payload has been consumed. SET is sent when the last copy transfer of the packet is accepted.
 
-Grants. A home grants the lowest free index whenever it holds a grant credit. On beat 0 the top takes a handle from the grant FIFO of a home chosen round-robin among those with a handle waiting.
+Grants. A home grants the lowest free index whenever it holds a grant credit. On beat 0 the top takes a handle from the grant FIFO of a home chosen round-robin among those with a handle waiting: with a handle waiting in every home, home N + 1 follows home N, and home 0 follows home 7.
+
+Count order. The count router passes the operations for each home from the SET buffer and the eight decrement buffers in round-robin order, so an operation at the head of its buffer waits for at most one operation from each other buffer for the same home.

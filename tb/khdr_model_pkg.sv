@@ -28,6 +28,11 @@ package khdr_model_pkg;
   localparam realtime ARRIVAL_MARGIN_NS = 1.0;
   localparam realtime DEPARTURE_MARGIN_NS = 10.0;
 
+  // a station out of core reset answers a frame that is alone in the ring within this many ring cycles,
+  // once every core reset lies this far back
+  localparam int HOLD_LIMIT = 5;
+  localparam realtime HOLD_RESET_MARGIN_NS = 100.0;
+
   typedef enum int {
     EXPECT_BEAT0,
     EXPECT_BEAT1,
@@ -44,6 +49,7 @@ package khdr_model_pkg;
     int unsigned discarded [NUM_PIPES];
     int unsigned mismatches [NUM_PIPES];
     int unsigned finished;
+    int unsigned home_frees [NUM_PIPES];
   } counters_t;
 
   typedef class khdr_copy;
@@ -98,6 +104,7 @@ package khdr_model_pkg;
     bit complete = 0;
     longint finished_cycle = -1;
     int serial = 0;
+    int home = -1;
   endclass
 
   class khdr_payload;
@@ -189,6 +196,8 @@ package khdr_model_pkg;
     realtime arrival_time = 0.0;
     realtime answer_time = 0.0;
     longint arrival_ring_cycle = -1;
+    longint answer_ring_cycle = -1;
+    bit crowded = 0;
     counters_t low;
     int low_resets = 0;
     bit reset_seen = 0;
@@ -247,6 +256,9 @@ package khdr_model_pkg;
     int packet_serial = 0;
     int copy_serial = 0;
 
+    // home of the next beat 0, once known: with a handle waiting in every home, the top takes them in turn
+    int next_home = -1;
+
     khdr_copy unpaired [NUM_PIPES][$];
     khdr_payload offered [NUM_PIPES][$];
     khdr_copy egress [NUM_PIPES][$];
@@ -277,6 +289,7 @@ package khdr_model_pkg;
       state = EXPECT_BEAT0;
       current = null;
       live.delete();
+      next_home = -1;
       for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
         unpaired[pipe].delete();
         offered[pipe].delete();
@@ -307,11 +320,11 @@ package khdr_model_pkg;
       in_reset = 0;
     endfunction
 
-    function bit reset_near(realtime from, realtime to);
+    function bit reset_near(realtime from, realtime to, realtime margin = RESET_SEEN_MARGIN_NS);
       foreach (reset_fall[index]) begin
         realtime rise;
         rise = index < reset_rise.size() ? reset_rise[index] : to;
-        if (reset_fall[index] <= to && rise >= from - RESET_SEEN_MARGIN_NS)
+        if (reset_fall[index] <= to && rise >= from - margin)
           return 1;
       end
       return 0;
@@ -361,6 +374,9 @@ package khdr_model_pkg;
             current.length = length;
             current.serial = packet_serial++;
             live[pointer] = current;
+            current.home = next_home;
+            if (next_home >= 0)
+              next_home = (next_home + 1) % NUM_PIPES;
             counters.packets++;
             state = EXPECT_BEAT1;
           end else
@@ -574,6 +590,8 @@ package khdr_model_pkg;
         free_latency_max = latency;
       live.delete(pointer);
       counters.frees++;
+      if (packet.home >= 0)
+        counters.home_frees[packet.home]++;
       return "";
     endfunction
 
@@ -609,6 +627,10 @@ package khdr_model_pkg;
       if (cycle < COUNTER_LAG_CYCLES)
         frame.low = '{default: 0};
       frame.arrival_time = now;
+      foreach (pending[index]) begin
+        pending[index].crowded = 1;
+        frame.crowded = 1;
+      end
       pending.push_back(frame);
       if (frame.addressed() && frame.write() && frame.hop() >= 1 && frame.address() <= PART_REG_LABEL_LAST)
         label_write_opened(frame.hop() - 1, frame.address(), frame.request[LABEL_WIDTH-1:0], now);
@@ -745,6 +767,10 @@ package khdr_model_pkg;
         return $sformatf("frame %h for station %0d came back unanswered: %h", request, station, answer);
 
       reset_window = reset_near(frame.arrival_time, now);
+      if (!frame.crowded && !frame.may_be_lost && latency > RING_STATIONS + HOLD_LIMIT &&
+          !reset_near(frame.arrival_time, now, HOLD_RESET_MARGIN_NS))
+        return $sformatf("access %h was held %0d ring cycles at its station, limit %0d", request,
+                         latency - RING_STATIONS, HOLD_LIMIT);
       if (status != STATUS_RESET_ERROR &&
           reset_required(frame.arrival_time + station * RING_PERIOD_NS, now - (RING_STATIONS - station) * RING_PERIOD_NS))
         return $sformatf("access %h overlapped by a core reset answered with status %0d, expected 2", request, status);

@@ -26,6 +26,16 @@ module khdr_tb;
   localparam int FREE_LATENCY_LIMIT = 32;
   localparam int DRAIN_LIMIT = 8000;
 
+  // handles that each home has in use at once in the capacity test, of 128, leaving room for four in
+  // its grant FIFO
+  localparam int HANDLE_LOAD = 116;
+
+  // packets of one home queued on pipe 0 in the count router fairness test, and how many of them
+  // can free ahead of pipe 1's: the top's free FIFO, the home's free queue, its operation buffer and
+  // update pipeline, and one more from the round robin
+  localparam int FAIRNESS_STREAM = 24;
+  localparam int FAIRNESS_AHEAD = FREE_FIFO_DEPTH + 4 + OPERATION_BUFFER_DEPTH + 2 + 1;
+
   // workload figures: a copy counts as queued this long after acceptance, and its payload as waiting
   // this long after it is first offered
   localparam int QUEUED_MARGIN = 14;
@@ -167,6 +177,7 @@ module khdr_tb;
   int hot_pipe = -1;
   int hot_pipe_pct = 0;
   int fixed_offset = -1;
+  int build_home = -1;
   int offset_plan [$];
   int neighbor_pool [$];
   pointer_t next_pointer = '0;
@@ -766,6 +777,17 @@ module khdr_tb;
     end
   endtask
 
+  // while every home has a handle waiting the top takes the homes in turn, so each packet's home is known
+  function automatic pointer_t push_homed(copy_plan_t plan [$], int length);
+    build_home = (build_home + 1) % NUM_PIPES;
+    return push_packet(plan, length);
+  endfunction
+
+  task automatic wait_accepted();
+    while (ingress_queue.size() != 0 || ingress_busy)
+      @(posedge clk);
+  endtask
+
   task automatic wait_ready();
     while (ing_ready !== 1'b1)
       @(posedge clk);
@@ -862,6 +884,7 @@ module khdr_tb;
     latency = ring_cycle - frame.arrival_ring_cycle;
     alone = ring_flight.size() == 0 && ring_driving == null;
     frame.answer_time = $realtime;
+    frame.answer_ring_cycle = ring_cycle;
     error = model.ring_answer(frame, ring_o_data, $realtime, latency, alone);
     check(error);
   endfunction
@@ -888,12 +911,12 @@ module khdr_tb;
     return frame;
   endfunction
 
-  task automatic ring_wait(khdr_frame frame);
+  task automatic ring_wait(khdr_frame frame, int timeout = RING_TIMEOUT);
     while (!frame.answered && !frame.lost && !failed) begin
       @(posedge ring_clk);
-      if (!frame.answered && frame.arrival_ring_cycle >= 0 && ring_cycle - frame.arrival_ring_cycle > RING_TIMEOUT) begin
+      if (!frame.answered && frame.arrival_ring_cycle >= 0 && ring_cycle - frame.arrival_ring_cycle > timeout) begin
         if (!frame.may_be_lost)
-          fail($sformatf("ring frame %h was not answered within %0d ring cycles", frame.request, RING_TIMEOUT));
+          fail($sformatf("ring frame %h was not answered within %0d ring cycles", frame.request, timeout));
         model.ring_lost(frame);
         foreach (ring_flight[index])
           if (ring_flight[index] == frame) begin
@@ -1031,6 +1054,9 @@ module khdr_tb;
       end
       read_register(pipe + 1, PART_REG_FREES, data, status);
       home_frees += data;
+      if (model.next_home >= 0 && data != model.counters.home_frees[pipe])
+        fail($sformatf("FREES of home %0d read %0d, expected %0d with the homes taken in turn", pipe, data,
+                       model.counters.home_frees[pipe]));
     end
     if (every_pipe && home_frees != model.counters.frees)
       fail($sformatf("FREES of the eight homes add up to %0d, expected %0d", home_frees, model.counters.frees));
@@ -1438,9 +1464,43 @@ module khdr_tb;
     end
     ring_busy = 1'b0;
 
+    ring_back_to_back();
     for (int neighbor = 0; neighbor < 8; neighbor++)
       read_label(2, neighbor);
     check_counters(1);
+  endtask
+
+  // a second frame for the same station follows the first by one ring cycle less to one more than the
+  // hold limit; it is lost only if it reaches the station before the first one's answer has left it
+  task automatic ring_back_to_back();
+    label_t first_label;
+    first_label = label_t'(ring_noise.next());
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
+      write_label(pipe, 60, first_label);
+      write_label(pipe, 61, ~first_label);
+    end
+    for (int station = 0; station < RING_STATIONS; station++)
+      for (int gap = HOLD_LIMIT - 1; gap <= HOLD_LIMIT + 1; gap++) begin
+        khdr_frame first;
+        khdr_frame second;
+        ring_claim();
+        @(posedge ring_clk);
+        #0.01;
+        if (station == 0) begin
+          first = ring_post(frame_of(0, 1'b0, TOP_REG_ID, 0), ring_cycle + 1);
+          second = ring_post(frame_of(0, 1'b0, TOP_REG_COPIES, 0), ring_cycle + 1 + gap);
+        end else begin
+          first = ring_post(frame_of(station, 1'b0, 60, 0), ring_cycle + 1);
+          second = ring_post(frame_of(station, 1'b0, 61, 0), ring_cycle + 1 + gap);
+        end
+        second.may_be_lost = 1'b1;
+        ring_wait(first);
+        ring_wait(second, RING_STATIONS + 2 * HOLD_LIMIT + 6);
+        if (second.lost && second.arrival_ring_cycle > first.answer_ring_cycle - RING_STATIONS)
+          fail($sformatf("frame %h reached station %0d %0d ring cycles after the previous answer left it, and was lost",
+                         second.request, station, second.arrival_ring_cycle - first.answer_ring_cycle + RING_STATIONS));
+        ring_busy = 1'b0;
+      end
   endtask
 
   task automatic run_core_reset();
@@ -1636,6 +1696,76 @@ module khdr_tb;
     check_counters(1);
   endtask
 
+  // one packet from rest, whose home is the one whose FREES reads 1
+  task automatic calibrate_homes();
+    pointer_t pointer;
+    bit [31:0] data;
+    bit [1:0] status;
+    int found;
+    pointer = push_packet('{plan_copy(4, neighbor_pool[0], 1)}, 20);
+    drain();
+    wait_cycles(64);
+    found = -1;
+    for (int home = 0; home < NUM_PIPES; home++) begin
+      read_register(home + 1, PART_REG_FREES, data, status);
+      if (data > 1 || (data == 1 && found >= 0))
+        fail($sformatf("FREES of home %0d read %0d after one packet", home, data));
+      if (data == 1)
+        found = home;
+    end
+    if (found < 0)
+      fail("no home counted the free of the first packet");
+    model.counters.home_frees[found] = 1;
+    model.next_home = (found + 1) % NUM_PIPES;
+    build_home = found;
+  endtask
+
+  // each pair of homes in turn lends out HANDLE_LOAD handles at once: their packets wait on five held
+  // pipes while the other homes' packets, each with three discarded copies, pass on the other three
+  task automatic handle_capacity();
+    int loaded [NUM_PIPES];
+    int held [$];
+    int open [$];
+    int next_held;
+    pointer_t pointer;
+    for (int round = 0; round < NUM_PIPES / 2; round++) begin
+      held.delete();
+      open.delete();
+      for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
+        loaded[pipe] = 0;
+        if ((pipe - 3 * round + 2 * NUM_PIPES) % NUM_PIPES < 3)
+          open.push_back(pipe);
+        else begin
+          held.push_back(pipe);
+          source_hold[pipe] = 1'b1;
+        end
+      end
+      next_held = 0;
+      mismatch_pct = 35;
+      while (loaded[2 * round] < HANDLE_LOAD || loaded[2 * round + 1] < HANDLE_LOAD) begin
+        if (ingress_queue.size() < 6) begin
+          int home;
+          copy_plan_t plan [$];
+          home = (build_home + 1) % NUM_PIPES;
+          if (home / 2 == round && loaded[home] < HANDLE_LOAD) begin
+            loaded[home]++;
+            plan.push_back(plan_copy(held[next_held], pick_neighbor(), 1));
+            next_held = (next_held + 1) % held.size();
+            pointer = push_homed(plan, stimulus.range(1, 64));
+          end else begin
+            repeat (3)
+              plan.push_back(plan_copy(open[stimulus.below(open.size())], pick_neighbor(), 0));
+            pointer = push_homed(plan, stimulus.range(1, 32));
+          end
+        end
+        @(posedge clk);
+      end
+      mismatch_pct = 0;
+      wait_accepted();
+      drain();
+    end
+  endtask
+
   task automatic run_grant_fifo();
     pointer_t pointer;
     copy_plan_t plan [$];
@@ -1644,6 +1774,10 @@ module khdr_tb;
     free_ready_pct = 100;
     pick_neighbors(1);
     wait_cycles(200);
+    calibrate_homes();
+    handle_capacity();
+    check_counters(1);
+    model.next_home = -1;
     free_latency_limit = FREE_LATENCY_LIMIT;
 
     // one packet against full grant FIFOs, then idle
@@ -1741,12 +1875,62 @@ module khdr_tb;
     drain();
   endtask
 
+  // Pipe 0's decrements for one home back up at the count router behind the home's full free path,
+  // and then one decrement for the same home arrives on pipe 1. Once free_ready returns, slowly, the
+  // round robin lets at most one more of pipe 0's go first.
+  task automatic count_fairness();
+    pointer_t pointer;
+    pointer_t single;
+    pointer_t stream [$];
+    int ahead;
+    int ahead_most;
+    ahead_most = 0;
+    for (int home = 0; home < NUM_PIPES; home++) begin
+      while ((build_home + 1) % NUM_PIPES != home)
+        pointer = push_homed('{plan_copy(2 + build_home % 6, neighbor_pool[0], 0)}, 16);
+      source_hold[0] = 1'b1;
+      source_hold[1] = 1'b1;
+      stream.delete();
+      for (int index = 0; index < FAIRNESS_STREAM * NUM_PIPES; index++)
+        if (index % NUM_PIPES == 0)
+          stream.push_back(push_homed('{plan_copy(0, neighbor_pool[0], 0)}, stimulus.range(1, 32)));
+        else
+          pointer = push_homed('{plan_copy(2 + index % 6, neighbor_pool[0], 0)}, 16);
+      single = push_homed('{plan_copy(1, neighbor_pool[0], 1)}, 40);
+      wait_accepted();
+      wait_cycles(40);
+
+      free_ready_force = 0;
+      source_hold[0] = 1'b0;
+      wait_cycles(100);
+      source_hold[1] = 1'b0;
+      wait_cycles(40);
+      free_ready_pct = 10;
+      free_ready_force = -1;
+      while (model.live.exists(single))
+        @(posedge clk);
+      ahead = 0;
+      foreach (stream[index])
+        ahead += !model.live.exists(stream[index]);
+      if (ahead > FAIRNESS_AHEAD)
+        fail($sformatf("home %0d freed %0d packets of pipe 0 ahead of pipe 1's, limit %0d", home, ahead, FAIRNESS_AHEAD));
+      ahead_most = ahead > ahead_most ? ahead : ahead_most;
+      drain();
+      free_ready_pct = 100;
+    end
+    $display("count fairness: at most %0d packets of pipe 0 freed ahead of pipe 1's, limit %0d", ahead_most, FAIRNESS_AHEAD);
+  endtask
+
   task automatic run_count_protocol();
     pointer_t pointer;
     ingress_gap_pct = 0;
     payload_gap_pct = 0;
     free_ready_pct = 100;
     pick_neighbors(1);
+    calibrate_homes();
+    count_fairness();
+    check_counters(1);
+    model.next_home = -1;
     for (int shift = 0; shift < 8; shift++)
       count_double_credit(shift);
 
