@@ -1,0 +1,55 @@
+Integration notes
+=================
+
+Koyukuk-HDR is delivered as the top level ``khdr_top`` with eight instances of the hardened partition ``khdr_part``. The router carries two such stores, each a separate instance of ``khdr_top``. The ports, registers and behaviour at the boundary are given in the Koyukuk-HDR interface specification, and the port budgets in the Koyukuk-HDR port budgets.
+
+Views
+-----
+
+``make`` builds every view from the checkout, into ``build/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Built by
+   * - GDS
+     - ``build/part/final/khdr_part.gds``, ``build/top/final/khdr_top.gds``
+     - ``make part-route``, ``make top-route``
+   * - LEF abstract
+     - ``build/part/final/khdr_part.lef``
+     - ``make part-abstract``
+   * - Liberty, SS, TT and FF
+     - ``build/part/final/khdr_part_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - ``make part-abstract``
+   * - Netlist
+     - ``build/part/final/khdr_part.v``, ``build/top/final/khdr_top.v``
+     - the final stages
+   * - SPEF
+     - ``build/part/final/khdr_part.spef``, ``build/top/final/khdr_top.spef``
+     - the final stages
+   * - SDC
+     - ``constraints/khdr_part/``, ``constraints/khdr_top/``
+     - committed
+
+Each corner's Liberty view of the partition is written in a session of its own, with only that corner loaded, from the partition's constraints without a driving cell on the clock port, because a view written with several corners loaded takes the slow corner's clock-to-output and hides hold misses at the top. The SRAM macros have only a typical Liberty view, so every timing figure that rests on them is an estimate, and the views derate them by 10%.
+
+Partition
+---------
+
+The partition is a 147.6 x 123.0 um rectangle, routed on M1 to M6, with its supply pins on its M6 straps. In its own frame the spine pins (header bus, count, credit, grant and free links, ring, clocks, resets and scan) sit on the north edge and the payload and egress pins on the south edge. The north row of the top is the partition mirrored about the x axis, so one constraint set serves all eight instances.
+
+Its ``clk`` insertion delay is 233 ps at SS, 165 ps at TT and 128 ps at FF, and its ``ring_clk`` insertion delay 109 ps at SS. The top's tree is balanced against these.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` (1.06 GHz) and ``ring_clk`` (100 MHz) are asynchronous, and every crossing passes a two-flop synchronizer or a held request and acknowledge. The resets may be asserted at any time and must each stay low for at least 20 ns with both clocks running. The payload sources and the buffer manager must be reset with the core reset.
+
+Scan shift runs at 100 MHz with ``test_mode`` and ``scan_en`` at 1. The top has 34 chains: chains 0 and 1 are the top's own, and chains 2 + 4N to 5 + 4N are partition N's. Chain 1 and each partition's last chain hold the ``ring_clk`` flops and shift on ``ring_clk``. Every scan flop has an inverting output, so each chain inverts once per flop.
+
+Power
+-----
+
+Each partition's static IR drop is held to 1.0% of the supply and the top's grid to 2.0%, so that the two add up to at most 3%. The top's grid is M8 and M9 straps, with vias down to each partition's M6 supply pins, and is fed from bumps on M9. The partition IR runs draw the assumed macro power (4 mW per 256x128, 2 mW per 128x64 and 0.5 mW per 64x28) plus the Liberty's own clock-pin energy, which is carried as margin.
