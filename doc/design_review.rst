@@ -54,7 +54,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - minor
      - Each clock gate's enable includes its domain's reset.
      - Four-state simulation from an unknown start, every control output known after reset.
-     - Four-state check passes; the partition's clock gates all carry the reset term.
+     - Four-state check passes. The mutant that drops the reset term from the lookup stage's gate survives, because nothing reads those registers while their reset valid is 0.
    * - R8
      - About 1,000 to 1,200 east-west wires cross the spine's widest section on M2, M4 and M6, about 45 um of routing, far more than a 12 um channel.
      - serious
@@ -66,13 +66,13 @@ The plan was reviewed before design work by readers who had only the requirement
      - serious
      - The outline is sized from placed area, about 150 x 125 um, and set again from the first placed run.
      - Floorplan check in CI on the placed partition; the utilization figure of sign-off on the routed one.
-     - Floorplan check passes at 53.8% in 147.6 x 123.0 um; the routed figure is not yet measured.
+     - Floorplan check passes at 53.9% placed in 147.6 x 123.0 um; 56.6% routed at sign-off, with the clock tree and about 3,300 hold buffers.
    * - R10
      - Sign-off adds the assumed macro power to the Liberty's own clock-pin energy (about 2.85 mW a pin at 1.06 GHz), so IR runs drew about twice the assumed macro power.
      - minor
      - The project states what its IR runs draw for each macro, and either removes the Liberty energy in run-time copies of the views or carries it as margin.
      - A partition layout run with macro power per instance against the assumption and IR drop at most 1.0%; the top with its feed points at most 2.0%.
-     - Open: no IR run yet.
+     - Partition: 0.61% at sign-off, each macro drawing the assumed power plus its Liberty clock-pin energy as margin (6.99 mW per 256x128). Top: open.
    * - R11
      - A queue entry is a few tens of bits, so the whole accepted depth range moves the partition by only 3 to 4%, although the requirements say that depth sets most of the area.
      - minor
