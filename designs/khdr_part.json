@@ -68,7 +68,18 @@
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=directed",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=both_resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=ring_core_reset",
+      "+test=grant_fifo",
+      "+test=count_protocol"
     ]
   },
   "spec": "doc/spec.rst",
