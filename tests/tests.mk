@@ -70,3 +70,64 @@ check-scan-top: check-scan-part
 	  $(CHECKS_BUILD)/scan/top/khdr_top.sim.v tests/scan/scan_tb.sv, \
 	  chains=$(CHECKS_BUILD)/scan/top/chains.txt) > $(CHECKS_BUILD)/scan/top/sim.log 2>&1; \
 	$(call check_result,$(CHECKS_BUILD)/scan/top/sim.log,SCAN,35)
+
+POWER_BUILD = build/power
+POWER_PART = build/part/final/khdr_part
+POWER_TOP_DATABASE = build/top/final/khdr_top.odb
+POWER_BENCH = $(POWER_BUILD)/obj/Vpower_tb
+IDLE_POWER_LIMIT = 15
+SLVT_LIMIT = 28
+
+.PHONY: check-idle-power check-vt-share check-vt-share-part check-vt-share-top
+
+# the testbench again with a dump of one partition instance
+$(POWER_BENCH): $(CHECK_RTL) tb/khdr_model_pkg.sv tb/khdr_tb.sv tests/power/power_tb.sv
+	@mkdir -p $(POWER_BUILD)
+	verilator --binary --timing --trace --timescale 1ns/1ps -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module power_tb -Mdir $(POWER_BUILD)/obj $^ > $(POWER_BUILD)/build.log 2>&1 \
+	  || { tail -40 $(POWER_BUILD)/build.log; exit 1; }
+
+# a window's flops take the activity of their RTL registers, and the rest is propagated from them and the ports
+check-idle-power: $(POWER_BENCH)
+	@for file in $(POWER_PART).v $(POWER_PART).spef; do \
+	  test -s $$file || { echo "IDLE POWER FAIL: $$file is missing"; exit 1; }; \
+	done
+	@timeout $(CHECK_TIMEOUT) $(POWER_BENCH) +test=workload +period_ns=$(TB_PERIOD_NS) +dump=$(POWER_BUILD)/workload.vcd \
+	  > $(POWER_BUILD)/workload.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] || [ "$$(grep -v '^- ' $(POWER_BUILD)/workload.log | tail -1)" != "BENCH PASS" ]; then \
+	  tail -5 $(POWER_BUILD)/workload.log; echo "IDLE POWER FAIL: the workload run failed (exit $$status)"; exit 1; \
+	fi
+	@python3 tests/power/register_activity.py $(POWER_BUILD)/workload.vcd $(POWER_BUILD)/workload.log $(POWER_PART).v \
+	  power_tb.bench.dut.u_part0 $(POWER_BUILD)/register_activity.txt || { echo "IDLE POWER FAIL: no register activity"; exit 1; }
+	@POWER_NETLIST=$(POWER_PART).v POWER_SPEF=$(POWER_PART).spef POWER_DUMP=$(POWER_BUILD)/workload.vcd \
+	  POWER_ACTIVITY=$(POWER_BUILD)/register_activity.txt POWER_SCOPE=power_tb/bench/dut/u_part0 \
+	  POWER_IDLE_LIMIT=$(IDLE_POWER_LIMIT) timeout $(CHECK_TIMEOUT) $(LAYOUT) $(CHECK_THREADS) scripts/idle_power.tcl \
+	  > $(POWER_BUILD)/idle_power.log 2>&1; \
+	status=$$?; \
+	grep -e '^registers:' -e 'annotated pins' -e '^standard cells' -e '^macros' -e '^idle over' $(POWER_BUILD)/idle_power.log; \
+	if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(POWER_BUILD)/idle_power.log)" != "IDLE POWER PASS" ]; then \
+	  grep -m 5 -e '^Error' -e 'ERROR' $(POWER_BUILD)/idle_power.log; \
+	  echo "IDLE POWER FAIL (exit $$status), log in $(POWER_BUILD)/idle_power.log"; exit 1; \
+	fi; \
+	echo "IDLE POWER PASS"
+
+check-vt-share: check-vt-share-part check-vt-share-top
+
+define vt_share
+@mkdir -p $(POWER_BUILD)
+@VT_DATABASE=$(2) VT_SLVT_LIMIT=$(SLVT_LIMIT) timeout $(CHECK_TIMEOUT) $(LAYOUT) 1 scripts/vt_share.tcl \
+  > $(POWER_BUILD)/vt_$(1).log 2>&1; \
+status=$$?; \
+grep -A 4 -e ' cells, leaving out' $(POWER_BUILD)/vt_$(1).log; \
+if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(POWER_BUILD)/vt_$(1).log | cut -d ' ' -f 1-3)" != "VT SHARE PASS:" ]; then \
+  grep -m 5 -e '^Error' -e 'VT SHARE FAIL' $(POWER_BUILD)/vt_$(1).log; \
+  echo "VT SHARE FAIL at $(1) (exit $$status), log in $(POWER_BUILD)/vt_$(1).log"; exit 1; \
+fi
+endef
+
+check-vt-share-part:
+	$(call vt_share,part,$(POWER_PART).odb)
+
+check-vt-share-top:
+	$(call vt_share,top,$(POWER_TOP_DATABASE))
