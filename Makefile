@@ -28,7 +28,7 @@ check-design:
 	signoff run signoff/khdr_part.toml --only lock,design --out $(SIGNOFF_OUT)/part_design -j $(FLOW_THREADS)
 
 # constraints and taps of each level before routing: the partition on its placed layout, the top on its netlist
-check-early: $(PART_BUILD)/9_resize.def $(TOP_SYNTH)/khdr_top.v
+check-early: $(PART_BUILD)/9_resize.def $(PART_VIEWS) $(TOP_SYNTH)/khdr_top.v
 	signoff run signoff/khdr_part.toml --early $(PART_BUILD)/9_resize.def --out $(SIGNOFF_OUT)/part_early -j $(FLOW_THREADS)
 	signoff run signoff/khdr_top.toml --early $(TOP_SYNTH)/khdr_top.v --out $(SIGNOFF_OUT)/top_early -j $(FLOW_THREADS)
 
