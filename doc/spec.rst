@@ -70,7 +70,7 @@ Clock           Source                        ``func``         ``shift``
 
 ``ring_clk`` is asynchronous to ``clk``. Uncertainty is 30 ps for setup and 8 ps for hold in every mode, at the SS and FF corners, with 5% on-chip variation on cells and nets. In mode ``func`` both ``test_mode`` and ``scan_en`` are 0, and in ``shift`` both are 1.
 
-The top's ``clk`` tree runs along the spine and feeds each partition's ``clk`` pin and the top's own registers. Its latency to the partition pins is balanced against the partitions' internal insertion delay. SRAM clock pins hang on the register tree. Wide registers are clock-gated by their valid, and the SRAM enables are low when idle, because standard-cell power with no copies in flight must stay under 15% of full load.
+The top's ``clk`` tree runs along the spine and feeds each partition's ``clk`` pin and the top's own registers. Its latency to the partition pins is balanced against the partitions' internal insertion delay. SRAM clock pins hang on the register tree. Wide registers are clock-gated by their valid, and the SRAM enables are low when idle, because standard-cell power with no copies in flight must stay under 15% of full load. In each partition three coarse gates sit near the root of the tree: one stops the egress joiner and the copy queue while the queue is empty and its credit links are idle, one stops the receive stages after the pin register and the slot allocator between copies, and one stops the count unit and its handle list while no operation, free, credit or clear is under way. The finer gates hang below them. No gate enable is taken straight from a port: the pin registers stay on the main clock, and their outputs open the gates.
 
 Clock-domain crossings are the ring stations' request and acknowledge, each through a two-flop synchronizer, with the frame fields held stable as qualified data, and the reset synchronizers.
 
@@ -105,7 +105,7 @@ Sizing
 
 ``COPY_QUEUE_DEPTH`` in ``khdr_pkg`` sizes the copy queue, and the partition is instantiated without a parameter override. The requirements plan 32 entries, accept 16 to 48, and plan about 22,000 cells per partition. The depth is set to the value in that range whose partition comes nearest 22,000 cells at the first synthesis.
 
-The first synthesis (SS, RVT and LVT first, registers kept under their own names) gave these cells by unit. Macros count as one cell each, and scan flops, taps and repair come later.
+The first synthesis (SS, RVT and LVT first, registers kept under their own names) gave these cells by unit. The coarse clock gates added later took the partition to 16,047 cells, the count unit to 2,697. Macros count as one cell each, and scan flops, taps and repair come later.
 
 ==========================  ========  ========
 Unit                        Depth 32  Depth 48

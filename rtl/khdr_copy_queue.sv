@@ -2,9 +2,11 @@ module khdr_copy_queue
   import khdr_pkg::*;
 (
   input  logic                                clk,
+  input  logic                                queue_clk,
   input  logic                                rst_n_sync,
   input  logic                                test_mode,
   input  logic                                init_done,
+  output logic                                active,
 
   // entries from the receive stage
   input  logic                                push_valid,
@@ -92,7 +94,7 @@ module khdr_copy_queue
     assign load = push_valid && write_position == POSITION_WIDTH'(entry);
 
     khdr_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (queue_clk),
       .enable      (load || !rst_n_sync),
       .test_enable (test_mode),
       .gated_clk   (gated_clk)
@@ -122,7 +124,7 @@ module khdr_copy_queue
 
   assign done_by_position = ADDRESSED_ENTRIES'(done);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (!rst_n_sync) begin
       write_position <= '0;
     end else if (push_valid) begin
@@ -133,7 +135,7 @@ module khdr_copy_queue
   // header reader port
   assign read_load = (!read_valid || read_take) && read_waiting != '0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (!rst_n_sync) begin
       read_valid <= 1'b0;
       read_source <= '0;
@@ -151,7 +153,7 @@ module khdr_copy_queue
   assign read_ahead_valid = read_take ? read_waiting != '0 && !entry_discard[read_source] : read_valid && !read_discard;
   assign read_ahead_bank = read_take ? entry_slot[read_source][0] : read_slot[0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (read_load) begin
       read_discard <= entry_discard[read_source];
       read_slot <= entry_slot[read_source];
@@ -162,7 +164,7 @@ module khdr_copy_queue
   // payload pairing port
   assign pair_load = (!pair_valid || pair_take) && pair_waiting != '0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (!rst_n_sync) begin
       pair_valid <= 1'b0;
       pair_source <= '0;
@@ -176,7 +178,7 @@ module khdr_copy_queue
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (pair_load) begin
       pair_discard <= entry_discard[pair_source];
       pair_pointer <= entry_pointer[pair_source];
@@ -189,7 +191,7 @@ module khdr_copy_queue
   assign occupied_after = occupied + COUNT_WIDTH_QUEUE'(push_valid) - COUNT_WIDTH_QUEUE'(release_head);
   assign occupied_next = occupied_after != '0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (!rst_n_sync) begin
       done <= '0;
       head_position <= '0;
@@ -217,16 +219,22 @@ module khdr_copy_queue
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       cd_credit_q <= 1'b0;
+    end else begin
+      cd_credit_q <= cd_credit;
+    end
+  end
+
+  always_ff @(posedge queue_clk) begin
+    if (!rst_n_sync) begin
       cd_valid <= 1'b0;
       decrement_credits <= DECREMENT_CREDIT_WIDTH'(DECREMENT_BUFFER_DEPTH);
     end else begin
-      cd_credit_q <= cd_credit;
       cd_valid <= release_head;
       decrement_credits <= decrement_credits + DECREMENT_CREDIT_WIDTH'(cd_credit_q) - DECREMENT_CREDIT_WIDTH'(release_head);
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (release_head) begin
       cd_handle <= entry_handle[head_position];
     end
@@ -235,7 +243,7 @@ module khdr_copy_queue
   // queue credits, handed out once the count table is clear
   assign credit_send = init_done && credits_owed != '0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (!rst_n_sync) begin
       credits_owed <= COUNT_WIDTH_QUEUE'(COPY_QUEUE_DEPTH);
       cr_valid <= 1'b0;
@@ -244,6 +252,14 @@ module khdr_copy_queue
       cr_valid <= credit_send;
     end
   end
+
+  // queue_clk enable
+  assign active = occupied != '0
+               || push_valid
+               || cd_credit_q
+               || cd_valid
+               || credits_owed != '0
+               || cr_valid;
 
   assert property (@(posedge clk) disable iff (!rst_n_sync)
     occupied_after <= COUNT_WIDTH_QUEUE'(COPY_QUEUE_DEPTH));

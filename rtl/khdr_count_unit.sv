@@ -3,6 +3,7 @@ module khdr_count_unit
 (
   input  logic                     clk,
   input  logic                     rst_n_sync,
+  input  logic                     test_mode,
   output logic                     init_done,
 
   // count operations from the top
@@ -56,6 +57,8 @@ module khdr_count_unit
     logic [LENGTH_WIDTH-1:0]  length;
   } free_t;
 
+  logic count_clk;
+
   // co_ pin registers
   logic       operation_valid_q;
   operation_t operation_q;
@@ -68,10 +71,17 @@ module khdr_count_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (co_valid) begin
-      operation_q <= {co_set, co_index, co_amount, co_pointer, co_length};
-    end
+  logic operation_gated_clk;
+
+  khdr_clock_gate u_operation_gate (
+    .clk         (clk),
+    .enable      (co_valid || !rst_n_sync),
+    .test_enable (test_mode),
+    .gated_clk   (operation_gated_clk)
+  );
+
+  always_ff @(posedge operation_gated_clk) begin
+    operation_q <= {co_set, co_index, co_amount, co_pointer, co_length};
   end
 
   // table clear after reset, one row a cycle
@@ -79,7 +89,7 @@ module khdr_count_unit
   logic [INDEX_WIDTH-1:0] clear_index_q;
   logic                   init_done_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge count_clk) begin
     if (!rst_n_sync) begin
       clearing_q <= 1'b1;
       clear_index_q <= '0;
@@ -103,15 +113,31 @@ module khdr_count_unit
   operation_t                     buffer_head;
   logic                           take;
 
+  logic                       read_valid_q;
+  logic                       update_valid_q;
+  logic [FREE_FILL_WIDTH-1:0] free_fill_q;
+
   assign buffer_head = buffer_q[buffer_read_q];
 
-  always_ff @(posedge clk) begin
-    if (operation_valid_q) begin
-      buffer_q[buffer_write_q] <= operation_q;
+  for (genvar entry = 0; entry < OPERATION_BUFFER_DEPTH; entry++) begin : g_buffer
+    logic       gated_clk;
+    operation_t stored;
+
+    khdr_clock_gate u_gate (
+      .clk         (count_clk),
+      .enable      ((operation_valid_q && buffer_write_q == BUFFER_POSITION_WIDTH'(entry)) || !rst_n_sync),
+      .test_enable (test_mode),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      stored <= operation_q;
     end
+
+    assign buffer_q[entry] = stored;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge count_clk) begin
     if (!rst_n_sync) begin
       buffer_write_q <= '0;
       buffer_read_q <= '0;
@@ -131,9 +157,6 @@ module khdr_count_unit
 
   // take an operation only while the free queue has room for a free from
   // every operation in the pipeline as well, because a free cannot wait
-  logic                       read_valid_q;
-  logic                       update_valid_q;
-  logic [FREE_FILL_WIDTH-1:0] free_fill_q;
   logic [FREE_FILL_WIDTH:0]   frees_reserved;
 
   assign frees_reserved = (FREE_FILL_WIDTH + 1)'(free_fill_q)
@@ -150,7 +173,7 @@ module khdr_count_unit
 
   assign handout = init_done_q & (handout_q != '0);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge count_clk) begin
     if (!rst_n_sync) begin
       handout_q <= BUFFER_FILL_WIDTH'(OPERATION_BUFFER_DEPTH);
       co_credit <= 1'b0;
@@ -167,7 +190,7 @@ module khdr_count_unit
   logic [COUNT_WIDTH-1:0] read_amount;
   logic [COUNT_WIDTH-1:0] read_amount_negated;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge count_clk) begin
     if (!rst_n_sync) begin
       read_valid_q <= 1'b0;
     end else begin
@@ -175,10 +198,17 @@ module khdr_count_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      read_operation_q <= buffer_head;
-    end
+  logic read_gated_clk;
+
+  khdr_clock_gate u_read_gate (
+    .clk         (count_clk),
+    .enable      (take || !rst_n_sync),
+    .test_enable (test_mode),
+    .gated_clk   (read_gated_clk)
+  );
+
+  always_ff @(posedge read_gated_clk) begin
+    read_operation_q <= buffer_head;
   end
 
   assign read_amount = COUNT_WIDTH'(read_operation_q.amount);
@@ -193,7 +223,7 @@ module khdr_count_unit
   logic [COUNT_WIDTH-1:0]   update_addend_q;
   logic [COUNT_WIDTH-1:0]   update_zero_count_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge count_clk) begin
     if (!rst_n_sync) begin
       update_valid_q <= 1'b0;
     end else begin
@@ -201,15 +231,22 @@ module khdr_count_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_valid_q) begin
-      update_set_q <= read_operation_q.set;
-      update_index_q <= read_operation_q.index;
-      update_pointer_q <= read_operation_q.pointer;
-      update_length_q <= read_operation_q.length;
-      update_addend_q <= read_operation_q.set ? read_amount : read_amount_negated;
-      update_zero_count_q <= read_operation_q.set ? read_amount_negated : read_amount;
-    end
+  logic update_gated_clk;
+
+  khdr_clock_gate u_update_gate (
+    .clk         (count_clk),
+    .enable      (read_valid_q || !rst_n_sync),
+    .test_enable (test_mode),
+    .gated_clk   (update_gated_clk)
+  );
+
+  always_ff @(posedge update_gated_clk) begin
+    update_set_q <= read_operation_q.set;
+    update_index_q <= read_operation_q.index;
+    update_pointer_q <= read_operation_q.pointer;
+    update_length_q <= read_operation_q.length;
+    update_addend_q <= read_operation_q.set ? read_amount : read_amount_negated;
+    update_zero_count_q <= read_operation_q.set ? read_amount_negated : read_amount;
   end
 
   // count table
@@ -262,7 +299,7 @@ module khdr_count_unit
 
   assign write_entry = frees ? '0 : {count_next, set_next, pointer_next, length_next};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge count_clk) begin
     if (!rst_n_sync) begin
       forward_q <= 1'b0;
     end else begin
@@ -270,10 +307,17 @@ module khdr_count_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (update_valid_q) begin
-      last_entry_q <= write_entry;
-    end
+  logic last_gated_clk;
+
+  khdr_clock_gate u_last_gate (
+    .clk         (count_clk),
+    .enable      (update_valid_q || !rst_n_sync),
+    .test_enable (test_mode),
+    .gated_clk   (last_gated_clk)
+  );
+
+  always_ff @(posedge last_gated_clk) begin
+    last_entry_q <= write_entry;
   end
 
   // free queue
@@ -288,13 +332,29 @@ module khdr_count_unit
   assign free_head = free_queue_q[free_read_q];
   assign send_free = (free_fill_q != '0) & (free_credits_q != '0);
 
-  always_ff @(posedge clk) begin
-    if (frees) begin
-      free_queue_q[free_write_q] <= {pointer_next, length_next};
+  // the gate opens on every update, not on the free itself, to keep the
+  // late table read data off the gate enable
+  for (genvar entry = 0; entry < FREE_QUEUE_DEPTH; entry++) begin : g_free
+    logic  gated_clk;
+    free_t stored;
+
+    khdr_clock_gate u_gate (
+      .clk         (count_clk),
+      .enable      ((update_valid_q && free_write_q == FREE_POSITION_WIDTH'(entry)) || !rst_n_sync),
+      .test_enable (test_mode),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (frees) begin
+        stored <= {pointer_next, length_next};
+      end
     end
+
+    assign free_queue_q[entry] = stored;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge count_clk) begin
     if (!rst_n_sync) begin
       free_write_q <= '0;
       free_read_q <= '0;
@@ -316,9 +376,15 @@ module khdr_count_unit
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       free_credit_q <= 1'b0;
-      free_credits_q <= FREE_CREDIT_WIDTH'(FREE_FIFO_DEPTH);
     end else begin
       free_credit_q <= pf_credit;
+    end
+  end
+
+  always_ff @(posedge count_clk) begin
+    if (!rst_n_sync) begin
+      free_credits_q <= FREE_CREDIT_WIDTH'(FREE_FIFO_DEPTH);
+    end else begin
       free_credits_q <= free_credits_q
                       - FREE_CREDIT_WIDTH'(send_free)
                       + FREE_CREDIT_WIDTH'(free_credit_q);
@@ -326,26 +392,62 @@ module khdr_count_unit
   end
 
   // pf_ pin registers
-  always_ff @(posedge clk) begin
+  logic free_pin_gated_clk;
+
+  always_ff @(posedge count_clk) begin
     if (!rst_n_sync) begin
       pf_valid <= 1'b0;
+    end else begin
+      pf_valid <= send_free;
+    end
+  end
+
+  khdr_clock_gate u_free_pin_gate (
+    .clk         (count_clk),
+    .enable      (send_free || !rst_n_sync),
+    .test_enable (test_mode),
+    .gated_clk   (free_pin_gated_clk)
+  );
+
+  always_ff @(posedge free_pin_gated_clk) begin
+    if (!rst_n_sync) begin
       pf_pointer <= '0;
       pf_length <= '0;
     end else begin
-      pf_valid <= send_free;
-      if (send_free) begin
-        pf_pointer <= free_head.pointer;
-        pf_length <= free_head.length;
-      end
+      pf_pointer <= free_head.pointer;
+      pf_length <= free_head.length;
     end
   end
 
   assign free_event = pf_valid;
 
+  // count_clk runs while an operation, a free or a credit is on its way,
+  // and during the table clear and the hand-out
+  logic count_active;
+
+  assign count_active = operation_valid_q
+                      | (buffer_fill_q != '0)
+                      | read_valid_q
+                      | update_valid_q
+                      | (free_fill_q != '0)
+                      | clearing_q
+                      | (handout_q != '0)
+                      | co_credit
+                      | pf_valid
+                      | free_credit_q;
+
+  khdr_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_active || !rst_n_sync),
+    .test_enable (test_mode),
+    .gated_clk   (count_clk)
+  );
+
   // handle list
   khdr_handle_list u_handle_list (
     .clk        (clk),
     .rst_n_sync (rst_n_sync),
+    .test_mode  (test_mode),
     .enable     (init_done_q),
     .free_valid (frees),
     .free_index (update_index_q),

@@ -3,6 +3,7 @@ module khdr_handle_list
 (
   input  logic                   clk,
   input  logic                   rst_n_sync,
+  input  logic                   test_mode,
   input  logic                   enable,
 
   // index returned by a free
@@ -27,6 +28,17 @@ module khdr_handle_list
   logic [CREDIT_WIDTH-1:0]              credits_q;
   logic                                 credit_q;
 
+  // list clock
+  logic list_clk;
+  logic grant;
+
+  khdr_clock_gate u_list_gate (
+    .clk         (clk),
+    .enable      (grant || free_valid || credit_q || hg_valid || !rst_n_sync),
+    .test_enable (test_mode),
+    .gated_clk   (list_clk)
+  );
+
   // credit pin register
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
@@ -37,7 +49,6 @@ module khdr_handle_list
   end
 
   // lowest free index from the group summaries
-  logic                    grant;
   logic [GROUPS-1:0]       group_select;
   logic [GROUP_WIDTH-1:0]  group_number;
   logic [MEMBER_WIDTH-1:0] member;
@@ -98,7 +109,7 @@ module khdr_handle_list
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge list_clk) begin
     if (!rst_n_sync) begin
       free_q <= '1;
       group_any_q <= '1;
@@ -111,7 +122,7 @@ module khdr_handle_list
   end
 
   // grant credits, held here from reset
-  always_ff @(posedge clk) begin
+  always_ff @(posedge list_clk) begin
     if (!rst_n_sync) begin
       credits_q <= CREDIT_WIDTH'(GRANT_FIFO_DEPTH);
     end else begin
@@ -120,7 +131,7 @@ module khdr_handle_list
   end
 
   // grant pin registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge list_clk) begin
     if (!rst_n_sync) begin
       hg_valid <= 1'b0;
       hg_index <= '0;

@@ -3,6 +3,7 @@ module khdr_label_table
 (
   input  logic                      clk,
   input  logic                      rst_n_sync,
+  input  logic                      test_mode,
 
   // lookups, answered in the next cycle
   input  logic                      lookup_valid,
@@ -53,10 +54,17 @@ module khdr_label_table
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (granted_q) begin
-      access_read_data <= read_data;
-    end
+  logic read_gated_clk;
+
+  khdr_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (granted_q || !rst_n_sync),
+    .test_enable (test_mode),
+    .gated_clk   (read_gated_clk)
+  );
+
+  always_ff @(posedge read_gated_clk) begin
+    access_read_data <= read_data;
   end
 
 endmodule

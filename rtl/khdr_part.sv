@@ -93,6 +93,10 @@ module khdr_part
   logic [HANDLE_WIDTH-1:0]   push_handle;
   logic [POINTER_WIDTH-1:0]  push_pointer;
   logic                      queue_occupied_next;
+  logic                      queue_active;
+  logic                      egress_clk;
+  logic                      receive_active;
+  logic                      receive_clk;
 
   logic                      write_valid;
   logic                      write_bank;
@@ -155,10 +159,19 @@ module khdr_part
   );
 
   // header path
+  khdr_clock_gate u_receive_clock_gate (
+    .clk         (clk),
+    .enable      (receive_active || !rst_n_sync),
+    .test_enable (test_mode),
+    .gated_clk   (receive_clk)
+  );
+
   khdr_receive u_receive (
     .clk             (clk),
+    .stage_clk       (receive_clk),
     .rst_n_sync      (rst_n_sync),
     .test_mode       (test_mode),
+    .active          (receive_active),
     .hb_valid        (hb_valid),
     .hb_first        (hb_first),
     .hb_discard      (hb_discard),
@@ -185,6 +198,7 @@ module khdr_part
   khdr_label_table u_label_table (
     .clk               (clk),
     .rst_n_sync        (rst_n_sync),
+    .test_mode         (test_mode),
     .lookup_valid      (lookup_valid),
     .lookup_neighbor   (lookup_neighbor),
     .lookup_label      (lookup_label),
@@ -198,7 +212,7 @@ module khdr_part
 
   // the write goes to the bank that the next header read does not use
   khdr_slot_allocator u_slot_allocator (
-    .clk         (clk),
+    .clk         (receive_clk),
     .rst_n_sync  (rst_n_sync),
     .allocate    (allocate),
     .avoid_valid (read_ahead_valid),
@@ -220,11 +234,25 @@ module khdr_part
   );
 
   // copies
+  // egress_clk stops while the copy queue is empty and its credit links are
+  // idle. Payload is accepted only while the queue holds a copy, so no input
+  // can change the joiner while it is stopped. Gate enables take no port
+  // directly, because a gate near the clock root has little latency to
+  // meet the spine input delay with.
+  khdr_clock_gate u_egress_clock_gate (
+    .clk         (clk),
+    .enable      (queue_active || !rst_n_sync),
+    .test_enable (test_mode),
+    .gated_clk   (egress_clk)
+  );
+
   khdr_copy_queue u_copy_queue (
     .clk              (clk),
+    .queue_clk        (egress_clk),
     .rst_n_sync       (rst_n_sync),
     .test_mode        (test_mode),
     .init_done        (init_done),
+    .active           (queue_active),
     .push_valid       (push_valid),
     .push_discard     (push_discard),
     .push_slot        (push_slot),
@@ -254,7 +282,7 @@ module khdr_part
   );
 
   khdr_egress_joiner u_egress_joiner (
-    .clk                 (clk),
+    .clk                 (egress_clk),
     .rst_n               (rst_n),
     .rst_n_sync          (rst_n_sync),
     .test_mode           (test_mode),
@@ -298,6 +326,7 @@ module khdr_part
   khdr_count_unit u_count_unit (
     .clk        (clk),
     .rst_n_sync (rst_n_sync),
+    .test_mode  (test_mode),
     .init_done  (init_done),
     .co_valid   (co_valid),
     .co_set     (co_set),
@@ -340,6 +369,7 @@ module khdr_part
   khdr_part_registers u_part_registers (
     .clk               (clk),
     .rst_n_sync        (rst_n_sync),
+    .test_mode         (test_mode),
     .sent_event        (sent_done),
     .discard_event     (discard_done),
     .mismatch_event    (mismatch_event),

@@ -3,6 +3,7 @@ module khdr_part_registers
 (
   input  logic                      clk,
   input  logic                      rst_n_sync,
+  input  logic                      test_mode,
 
   // events
   input  logic                      sent_event,
@@ -67,7 +68,17 @@ module khdr_part_registers
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic read_data_gated_clk;
+  logic counter_gated_clk;
+
+  khdr_clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (label_done || access_valid || !rst_n_sync),
+    .test_enable (test_mode),
+    .gated_clk   (read_data_gated_clk)
+  );
+
+  always_ff @(posedge read_data_gated_clk) begin
     if (label_done) begin
       access_read_data <= {{(32-LABEL_WIDTH){1'b0}}, label_read_data};
     end else if (access_valid) begin
@@ -76,7 +87,14 @@ module khdr_part_registers
   end
 
   // counters
-  always_ff @(posedge clk) begin
+  khdr_clock_gate u_counter_gate (
+    .clk         (clk),
+    .enable      (sent_event || discard_event || mismatch_event || free_event || !rst_n_sync),
+    .test_enable (test_mode),
+    .gated_clk   (counter_gated_clk)
+  );
+
+  always_ff @(posedge counter_gated_clk) begin
     if (!rst_n_sync) begin
       sent_count <= '0;
       discarded_count <= '0;

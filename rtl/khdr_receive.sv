@@ -2,8 +2,10 @@ module khdr_receive
   import khdr_pkg::*;
 (
   input  logic                      clk,
+  input  logic                      stage_clk,
   input  logic                      rst_n_sync,
   input  logic                      test_mode,
+  output logic                      active,
 
   // header bus pins
   input  logic                      hb_valid,
@@ -59,6 +61,9 @@ module khdr_receive
   logic [SLOT_WIDTH-1:0]     write_slot;
   logic                      write_gated_clk;
 
+  // stage_clk enable
+  assign active = pin_valid || lookup_stage_valid || write_valid;
+
   // pin registers
   khdr_clock_gate u_pin_gate (
     .clk         (clk),
@@ -81,7 +86,7 @@ module khdr_receive
   assign lookup_neighbor = pin_neighbor;
 
   khdr_clock_gate u_lookup_stage_gate (
-    .clk         (clk),
+    .clk         (stage_clk),
     .enable      (pin_valid || !rst_n_sync),
     .test_enable (test_mode),
     .gated_clk   (lookup_stage_gated_clk)
@@ -98,10 +103,16 @@ module khdr_receive
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       pin_valid <= 1'b0;
+    end else begin
+      pin_valid <= hb_valid;
+    end
+  end
+
+  always_ff @(posedge stage_clk) begin
+    if (!rst_n_sync) begin
       lookup_stage_valid <= 1'b0;
       write_valid <= 1'b0;
     end else begin
-      pin_valid <= hb_valid;
       lookup_stage_valid <= pin_valid;
       write_valid <= write_load;
     end
@@ -118,7 +129,7 @@ module khdr_receive
   // label merge into the bank write register
   assign write_load = allocate || (lookup_stage_valid && !lookup_stage_first);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (write_load) begin
       write_beat <= !lookup_stage_first;
     end
@@ -128,7 +139,7 @@ module khdr_receive
   end
 
   khdr_clock_gate u_write_gate (
-    .clk         (clk),
+    .clk         (stage_clk),
     .enable      (write_load || !rst_n_sync),
     .test_enable (test_mode),
     .gated_clk   (write_gated_clk)
