@@ -77,7 +77,7 @@ $(TOP_KEYS)/groute.key: $(TOP_BUILD)/10_repair.odb flow/khdr_top/groute.tcl flow
 $(TOP_BUILD)/11_groute.odb: $(TOP_KEYS)/groute.key
 	$(call run_top_stage,groute)
 
-$(TOP_KEYS)/droute.key: $(TOP_BUILD)/11_groute.odb flow/khdr_top/droute.tcl $(TOP_SETUP)
+$(TOP_KEYS)/droute.key: $(TOP_BUILD)/11_groute.odb flow/khdr_top/droute.tcl flow/khdr_top/rc.tcl $(TOP_SETUP)
 $(TOP_BUILD)/12_droute.odb: $(TOP_KEYS)/droute.key
 	$(call run_top_stage,droute)
 

@@ -20,7 +20,7 @@ add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_strap_sp
 add_pdn_connect -grid core -layers {M1 M3}
 
 # vias above M6 at a wider cut pitch, since the default arrays break the kit's via spacing there
-# the stacks from M3 to M8 are held to two rows of cuts, because stacks as tall as the M8 strap take about 30 M4 and 25 M6
+# the stacks from M3 to M8 are held to one row of cuts, because stacks as tall as the M8 strap take about 30 M4 and 25 M6
 # tracks each and overflowed the spine under every M8 strap that crosses it
 add_pdn_connect -grid core -layers {M3 M8} -cut_pitch {0.34 0.08} -max_rows $m3_stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

@@ -14,31 +14,32 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # and stop early on every other path
 set_opt_config -close_reachable 1 -area_per_period $area_per_period
 
-# capacity that the spine was sized for
-set_global_routing_layer_adjustment $signal_layers [expr {1.0 - $routing_derate}]
-file mkdir $build/reports
-global_route -verbose -congestion_report_file $build/reports/congestion.rpt
-
-# repair on the global routes, then route the changed nets again
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -max_wire_length $max_wire_length
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
-global_connect
-check_placement -verbose
-
-# overflow in the spine and elsewhere
+# overflow in the spine and elsewhere, counted on the report of each routing
+# the router writes no report where no gcell is over capacity, and an incremental route that stores no markers rewrites the
+# first route's markers into its own report, so both cases are settled on a copy of the routes
+proc read_file {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
 set block [ord::get_db_block]
 set spine_bottom [ord::dbu_to_microns [[[$block findInst u_part0] getBBox] yMax]]
 set spine_top [ord::dbu_to_microns [[[$block findInst u_part4] getBBox] yMin]]
-foreach name {congestion congestion_repair} {
+proc count_congestion {name {earlier ""}} {
+  global build spine_bottom spine_top
+  set file $build/reports/$name.rpt
+  if {![file exists $file] || ($earlier ne "" && [file exists $earlier] && [read_file $file] eq [read_file $earlier])} {
+    if {![check_routability -report_file $build/reports/${name}_check.rpt]} {
+      error "$name.rpt holds no markers of its own route, and a copy of the routes overflows"
+    }
+    puts "$name: no congested gcells on a copy of the routes"
+    return 0
+  }
   set inside 0
   set outside 0
   set entries 0
-  set report [open $build/reports/$name.rpt]
+  set report [open $file]
   foreach line [split [read $report] \n] {
     if {[string match "violation type:*" $line]} {
       incr entries
@@ -55,6 +56,28 @@ foreach name {congestion congestion_repair} {
     error "[expr {$entries - $inside - $outside}] of $entries entries of $name.rpt have no readable box"
   }
   puts "$name: congested gcells $inside in the spine, $outside elsewhere"
+  return $inside
+}
+
+# capacity that the spine was sized for
+set_global_routing_layer_adjustment $signal_layers [expr {1.0 - $routing_derate}]
+file mkdir $build/reports
+file delete -force {*}[glob -nocomplain $build/reports/congestion*.rpt]
+global_route -verbose -congestion_iterations 100 -congestion_report_file $build/reports/congestion.rpt
+count_congestion congestion
+
+# repair on the global routes, then route the changed nets again
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+global_connect
+check_placement -verbose
+if {[count_congestion congestion_repair $build/reports/congestion.rpt]} {
+  error "the spine's routes overflow its reserve"
 }
 
 # timing on the global routes in the functional mode

@@ -23,7 +23,36 @@ foreach inst [$block getInsts] {
 }
 puts "[llength [$group getInsts]] cells in the east end of the spine"
 
-global_placement -timing_driven -density $place_density
+# the ring hops between neighbouring partitions run along the spine's edge, from one partition's ring_o pins to the next
+# one's ring_i pins, and the placer keeps cells from beside them, since their own wires overflowed the rows there
+# the blockages are soft, because taps stand in those rows
+proc pin_span {inst pattern} {
+  set boxes [lmap iterm [$inst getITerms] {
+    if {![string match $pattern [[$iterm getMTerm] getName]]} continue
+    $iterm getBBox
+  }]
+  list [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+}
+set depth [ord::microns_to_dbu $ring_keepout]
+foreach {west east} {0 1 1 2 2 3 4 5 5 6 6 7} {
+  set from [lindex [pin_span [$block findInst u_part$west] ring_o_*] 0]
+  set to [lindex [pin_span [$block findInst u_part$east] ring_i_*] 1]
+  if {$west < 4} {
+    set blockage [odb::dbBlockage_create $block $from $spine_bottom $to [expr {$spine_bottom + $depth}]]
+  } else {
+    set blockage [odb::dbBlockage_create $block $from [expr {$spine_top - $depth}] $to $spine_top]
+  }
+  $blockage setSoft
+}
+
+# congestion is judged against the same reserve as in global routing
+set_global_routing_layer_adjustment $signal_layers [expr {1.0 - $routing_derate}]
+global_placement -timing_driven -routability_driven -routability_target_rc_metric $place_routing_target -density $place_density
+
+# the region is dropped once the cells are spread, because it kept the buffers of later steps out of the east end and
+# packed them into the channels beside it
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
 
 write_db $build/6_place.odb
 write_def $build/6_place.def

@@ -9,6 +9,19 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 buffer_ports -inputs -buffer_cell $input_buffer
 buffer_ports -outputs -buffer_cell $output_buffer
+
+# the raw resets cross the die to every partition, and the bound from rst_n through u_part3 to pay3_ready leaves their wire
+# about 300 ps at SS, so these nets and the buffers that repair adds behind them keep to the upper layers
+set reset_nets {}
+foreach port {rst_n ring_rst_n} {
+  set net [get_nets -of_objects [get_ports $port]]
+  lappend reset_nets $net
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    lappend reset_nets {*}[get_nets -quiet -of_objects [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]]
+  }
+}
+set_net_routing -layers $reset_layers $reset_nets
+
 repair_design -max_wire_length $max_wire_length
 estimate_parasitics -placement
 file mkdir $build/reports

@@ -37,25 +37,32 @@ set m3_strap_width 0.09
 set m3_strap_spacing 0.072
 set m3_strap_pitch 10.8
 set m3_strap_offset 2.7
+# the top grid carries the eight partitions' current to them from the bumps, and at 27 um pitches on M8 and M9 it
+# dropped 7.6% of VDD at the partitions' centres
 set m8_strap_width 1.6
 set m8_strap_spacing 1.0
-set m8_strap_pitch 27.0
+set m8_strap_pitch 13.5
 set m8_strap_offset 5.0
 set m9_strap_width 1.6
 set m9_strap_spacing 1.0
-set m9_strap_pitch 27.0
+set m9_strap_pitch 9.0
 set m9_strap_offset 5.0
-set m3_stack_rows 2
+set m3_stack_rows 1
 
 # placement
+# the spine is about a tenth full, and cells packed any denser around the count router overflowed the routes beside the
+# partitions' pins in the middle of the spine
 set east_end_units {u_free_merge u_ring_station u_ring_reset_sync}
-set place_density 0.45
+set place_density 0.30
+set place_routing_target 0.8
+set ring_keepout 4.0
 set signal_layers M2-M7
 set clock_layers M6-M7
 
 # repair
 set input_buffer BUFx2_ASAP7_75t_R
 set output_buffer BUFx3_ASAP7_75t_R
+set reset_layers M6-M7
 
 # repeater spacing of least delay per micron for the platform's signal wire values and a buffer of about 30 ps
 set max_wire_length 100
@@ -75,6 +82,7 @@ set clock_ndr half
 # repair after the tree
 set setup_margin 10
 set hold_margin 15
+set routed_hold_margin 5
 set hold_buffer_percent 40
 set area_per_period 10
 

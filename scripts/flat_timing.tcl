@@ -1,0 +1,131 @@
+source flow/khdr_top/settings.tcl
+
+set corner $env(FLAT_CORNER)
+set mode $env(FLAT_MODE)
+set suffix [dict get {ss SS ff FF} $corner]
+set partitions [lmap pipe {0 1 2 3 4 5 6 7} {format u_part%d $pipe}]
+set flat $build/flat
+file mkdir $flat
+
+set top_netlist $build/final/khdr_top.v
+set top_spef $build/final/khdr_top.spef
+set part_netlist $abstract/$block_master.v
+set part_spef $abstract/$block_master.spef
+set mode_sdc constraints/khdr_top/$mode.sdc
+foreach file [list $top_netlist $top_spef $part_netlist $part_spef $mode_sdc] {
+  if {![file isfile $file] || [file size $file] == 0} {
+    error "flat timing: $file is missing or empty"
+  }
+}
+
+# kit cells and the partition's macros at one corner
+# the partition is linked from its own netlist, not from its timing view
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform/lef/$macro.lef
+}
+foreach vt {RVT LVT SLVT} {
+  dict for {family release} $library_families {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${suffix}_nldm_${release}.lib*]
+  }
+}
+foreach macro $macro_masters {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+read_verilog $part_netlist
+read_verilog $top_netlist
+link_design -hier khdr_top
+
+# the top's constraints, with the tree built
+set ::clock_tree_built 1
+read_sdc $mode_sdc
+set_propagated_clock [all_clocks]
+
+# the macros have a typical view only, so they keep the partition's doubled derate
+set macros [get_lib_cells [lmap macro $macro_masters {format */%s $macro}]]
+set_timing_derate -early -cell_delay 0.90 $macros
+set_timing_derate -late -cell_delay 1.10 $macros
+
+# parasitics of both levels
+read_spef $top_spef
+foreach partition $partitions {
+  read_spef -path $partition $part_spef
+}
+
+# an output that drives nothing has no wire to extract, so only drivers with loads must be annotated
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers.\n(.*)Found (\d+) partially unannotated drivers.\n(.*)$} $annotation \
+      -> unannotated unannotated_pins partial partial_pins]} {
+  error "flat timing: the annotation report could not be read: $annotation"
+}
+set missing {}
+foreach name [concat $unannotated_pins $partial_pins] {
+  set pattern [string map {[ \\[ ] \\]} $name]
+  set driver [get_pins -quiet $pattern]
+  if {![llength $driver]} {
+    set driver [get_ports -quiet $pattern]
+  }
+  if {![llength $driver]} {
+    error "flat timing: the annotation report names $name, which is neither pin nor port"
+  }
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+  if {[llength $loads]} {
+    lappend missing $name
+  }
+}
+if {[llength $unannotated_pins] != $unannotated || [llength $partial_pins] != $partial} {
+  error "flat timing: the annotation report lists other counts than it states"
+}
+puts "parasitics: [expr {$unannotated + $partial}] drivers without wire, [llength $missing] of them with loads"
+if {[llength $missing]} {
+  error "flat timing: [llength $missing] drivers with loads have no parasitics, such as [lrange $missing 0 4]"
+}
+
+# worst slack through each port group of the partitions
+proc worst_through {pins check} {
+  set paths [find_timing_paths -through $pins -path_delay $check -sort_by_slack -group_path_count 1]
+  if {![llength $paths]} {
+    return {}
+  }
+  set path [lindex $paths 0]
+  list [expr {[get_property $path slack]}] [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]]
+}
+
+set groups {hb_ hb_* co_ co_* cd_ cd_* hg_ hg_* pf_ pf_* cr_ cr_* pay_ pay_* egr_ egr_* ring {ring_i_* ring_o_*}}
+set report [open $flat/${corner}_$mode.rpt w]
+puts $report "flat timing, corner $corner, mode $mode, slack in ps"
+puts $report [format "worst setup %.1f, total %.1f; worst hold %.1f" \
+  [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+puts $report ""
+puts $report [format "%-6s %-9s %5s %9s %9s  %s" group direction pins setup hold "worst setup path"]
+foreach {group patterns} $groups {
+  set names {}
+  foreach partition $partitions {
+    foreach pattern $patterns {
+      lappend names $partition/$pattern
+    }
+  }
+  if {![llength [get_pins -quiet $names]]} {
+    error "flat timing: no partition pin matches $patterns"
+  }
+  foreach direction {input output} {
+    set pins [get_pins -quiet -filter "direction == $direction" $names]
+    if {![llength $pins]} {
+      continue
+    }
+    set setup [worst_through $pins max]
+    set hold [worst_through $pins min]
+    puts $report [format "%-6s %-9s %5d %9s %9s  %s" $group $direction [llength $pins] \
+      [expr {[llength $setup] ? [format %.1f [lindex $setup 0]] : "untimed"}] \
+      [expr {[llength $hold] ? [format %.1f [lindex $hold 0]] : "untimed"}] \
+      [expr {[llength $setup] ? "[lindex $setup 1] to [lindex $setup 2]" : ""}]]
+  }
+}
+close $report
+
+report_checks -path_delay max -group_path_count 10 -digits 1 > $flat/${corner}_${mode}_setup.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $flat/${corner}_${mode}_hold.txt
