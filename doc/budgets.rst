@@ -61,3 +61,26 @@ Payload ``pay_*``          south        ``clk``   520 / 10       520 / 0        
 Egress ``egr_*``           south        ``clk``                  475 / 0         438
 Resets                     north        both      bound 943                      
 =========================  ===========  ========  =============  ==============  ================
+
+Flat slack under the first budget
+---------------------------------
+
+The first flat timing ran on the routed top (run top-3) with the eight routed partitions' netlists and extracted parasitics, each corner and mode in a session of its own. Slack in ps by partition port group, in mode ``func``; mode ``shift`` gave the same or better.
+
+=========  ==================  ==================
+Group      SS setup, in / out  FF hold, in / out
+=========  ==================  ==================
+``hb_``    142.4 /             85.0 /
+``co_``    187.2 / 289.0       75.4 / 56.6
+``cd_``    188.2 / 144.4       89.0 / 45.7
+``hg_``    204.3 / 366.4       98.6 / 36.8
+``pf_``    207.4 / 137.2       84.7 / 40.7
+``cr_``    / 214.4             / 44.8
+``pay_``   57.1 / 35.2         -4.9 / 78.8
+``egr_``   / 44.8              / 68.5
+ring       8,276.7 / 5,350.7   122.9 / 117.1
+=========  ==================  ==================
+
+The worst flat setup slack is +9.1 ps at SS. Hold at FF misses on two paths: ``payN_valid`` into the partition's payload skid gate (-4.9 ps, where the partition's own view gives it about 14 ps more) and ``free_ready`` into the free merge's output register (-11.2 ps), a path of the top alone. The spine groups keep 140 to 370 ps of setup slack, so their share can move to the payload and egress groups, whose margin is 35 to 57 ps.
+
+The revision of the budget waits for a shorter top clock tree. The top's mean ``clk`` arrival is 520 to 585 ps at SS over 15 levels, and the partitions' registers land 24 to 49 ps early against it, so a shorter trunk moves hold on every group. The revised table and its flat slack will be added here, and the partition constraint set rewritten to it.

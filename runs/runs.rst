@@ -86,3 +86,23 @@ One row a run that reached placement or later, newest last. Slack is the worst s
      - 0
      - 56.6%, 23,699 cells, 3,894 um2 of cells
      - Partition routed
+   * - top-3
+     - top, partition views of part-5
+     - GDS; timing, layout and IR sign-off runs, not the whole run
+     - +36.5 routed; flat +9.1
+     - 0
+     - +8.9; flat -11.2
+     - 0 after repair
+     - not judged (stopped)
+     - 50,204 top cells, 6,311 um2 with taps
+     - Top routed against the partition views
+   * - part-6
+     - partition with coarse clock gates
+     - GDS, whole sign-off
+     - +9.1 (flow)
+     - 0
+     - +12.9 (flow)
+     - as part-4
+     - see sign-off
+     - 56.7%, 23,926 cells
+     - Partition routed
