@@ -18,7 +18,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - serious
      - Beat 0 leaves one edge after acceptance, the bus is one trunk with one mid-spine register, and the table lists every register and ends at edge 7.
      - Header latency script (every copy, all eight pipes, at most 9 edges); placed timing of the trunk's longest hop.
-     - Latency check: 768 copies, worst 8 edges (6 and 7 with the bus free). Trunk timing met after the top's global route; not yet routed.
+     - Latency check: 768 copies, worst 8 edges (6 and 7 with the bus free). Flat timing of the routed levels: the header bus keeps 142 ps of setup slack at SS.
    * - R2
      - A copy dropped for a zero BitString was invisible, so the payload source kept sending its payload and every later copy on that pipe took the previous copy's payload, and the pointer was freed early.
      - serious
@@ -60,7 +60,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - serious
      - The spine is sized from its wiring at about 60 um, the 12 um limit applies between partitions and to the die edge, the trunk no longer doubles back, and the first die is about 660 x 335 um.
      - Top floorplan with the partition abstracts and their pin order, taken to global route with no overflow in the spine; the floorplan check in CI.
-     - Open: after global route of top-2, 10 tracks overflow on 8 spine edges under the M8 straps.
+     - Routed top (top-3): no overflow after repair, 2 tracks in the first global route at a partition's ring-pin corner; the route stage now fails on any spine overflow.
    * - R9
      - Taps, hold buffers on about 670 macro inputs, scan flops and repair take a 143 x 119 um outline from 54% to about 58 to 62% placed utilization.
      - serious
@@ -72,7 +72,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - minor
      - The project states what its IR runs draw for each macro, and either removes the Liberty energy in run-time copies of the views or carries it as margin.
      - A partition layout run with macro power per instance against the assumption and IR drop at most 1.0%; the top with its feed points at most 2.0%.
-     - Partition: 0.61% at sign-off, each macro drawing the assumed power plus its Liberty clock-pin energy as margin (6.99 mW per 256x128). Top: open.
+     - Partition: 0.61% at sign-off, each macro drawing the assumed power plus its Liberty clock-pin energy as margin (6.99 mW per 256x128). Top grid: 5.03% against 2.0%, open.
    * - R11
      - A queue entry is a few tens of bits, so the whole accepted depth range moves the partition by only 3 to 4%, although the requirements say that depth sets most of the area.
      - minor
