@@ -30,6 +30,11 @@ module khdr_tb;
   // its grant FIFO
   localparam int HANDLE_LOAD = 116;
 
+  // the exhaustion test keeps one home's first 52 handles lent out while the next four come back, so
+  // that the rest of its list is handed out from the middle of a group
+  localparam int EXHAUSTION_KEPT = 52;
+  localparam int EXHAUSTION_RETURNED = 4;
+
   // packets of one home queued on pipe 0 in the count router fairness test, and how many of them
   // can free ahead of pipe 1's: the top's free FIFO, the home's free queue, its operation buffer and
   // update pipeline, and one more from the round robin
@@ -220,6 +225,7 @@ module khdr_tb;
   longint egress_idle = 0;
   longint last_copy_cycle = 0;
   int interval_snapshot [NUM_PIPES];
+  int quiet_edges = 0;
 
   // register ring
 
@@ -365,6 +371,14 @@ module khdr_tb;
     end
     if (ing_ready === 1'b1)
       ready_seen = 1'b1;
+
+    // with no packet awaiting its free the copy queues are empty and payN_ready must be 0
+    quiet_edges = model.live.size() == 0 ? quiet_edges + 1 : 0;
+    if (quiet_edges > 2)
+      for (int pipe = 0; pipe < NUM_PIPES; pipe++)
+        if (pay_ready[pipe] === 1'b1)
+          fail($sformatf("pay%0d_ready is 1 with no packet in flight, so with the copy queue empty", pipe));
+
     if (!ready_seen && core_release_edges > READY_DEADLINE)
       fail($sformatf("ing_ready did not rise within %0d clk cycles of the core reset", READY_DEADLINE));
     if (model.cycle > watchdog_cycles)
@@ -1164,6 +1178,8 @@ module khdr_tb;
     $display("workload: %0d copy intervals measured, %0d packets", copy_intervals, model.packet_serial);
     if (copy_intervals == 0)
       fail("workload measured no copy interval");
+    if (egress_idle != 0)
+      fail($sformatf("egress was idle for %0d cycles while a queued copy's payload was offered", egress_idle));
   endtask
 
   task automatic run_random();
@@ -1766,6 +1782,64 @@ module khdr_tb;
     end
   endtask
 
+  // The home after the calibration packet's has lent out nothing since the reset, so its handles go
+  // out in index order. Its first EXHAUSTION_KEPT packets wait on pipes 0, 1 and 3, and the next
+  // EXHAUSTION_RETURNED on pipe 2 are released and free while those stay out. The home then lends out
+  // every handle that it has left, and its last packet must still find one waiting, which its FREES
+  // register shows once the packets have drained.
+  task automatic handle_exhaustion();
+    int home;
+    int loaded;
+    int kept_pipes [3] = '{0, 1, 3};
+    pointer_t returned [$];
+    pointer_t pointer;
+    bit [31:0] data;
+    bit [1:0] status;
+    home = (build_home + 1) % NUM_PIPES;
+    for (int pipe = 0; pipe < 4; pipe++)
+      source_hold[pipe] = 1'b1;
+    loaded = 0;
+    while (loaded < HANDLES_PER_HOME + EXHAUSTION_RETURNED) begin
+      if (loaded == EXHAUSTION_KEPT + EXHAUSTION_RETURNED && returned.size() != 0) begin
+        wait_accepted();
+        source_hold[2] = 1'b0;
+        foreach (returned[index])
+          while (model.live.exists(returned[index]))
+            @(posedge clk);
+        source_hold[2] = 1'b1;
+        returned.delete();
+      end
+      if (ingress_queue.size() < 6) begin
+        copy_plan_t plan [$];
+        if ((build_home + 1) % NUM_PIPES == home) begin
+          int pipe;
+          if (loaded < EXHAUSTION_KEPT)
+            pipe = kept_pipes[loaded % 3];
+          else if (loaded < EXHAUSTION_KEPT + EXHAUSTION_RETURNED)
+            pipe = 2;
+          else
+            pipe = loaded % 4;
+          plan.push_back(plan_copy(pipe, neighbor_pool[0], 1));
+          pointer = push_homed(plan, stimulus.range(1, 64));
+          if (loaded >= EXHAUSTION_KEPT && loaded < EXHAUSTION_KEPT + EXHAUSTION_RETURNED)
+            returned.push_back(pointer);
+          loaded++;
+        end else begin
+          plan.push_back(plan_copy(4 + stimulus.below(4), neighbor_pool[0], 0));
+          pointer = push_homed(plan, stimulus.range(1, 32));
+        end
+      end
+      @(posedge clk);
+    end
+    wait_accepted();
+    drain();
+    wait_cycles(64);
+    read_register(home + 1, PART_REG_FREES, data, status);
+    if (data != model.counters.home_frees[home])
+      fail($sformatf("FREES of home %0d read %0d after it lent out all %0d handles, expected %0d", home, data,
+                     HANDLES_PER_HOME, model.counters.home_frees[home]));
+  endtask
+
   task automatic run_grant_fifo();
     pointer_t pointer;
     copy_plan_t plan [$];
@@ -1775,6 +1849,7 @@ module khdr_tb;
     pick_neighbors(1);
     wait_cycles(200);
     calibrate_homes();
+    handle_exhaustion();
     handle_capacity();
     check_counters(1);
     model.next_home = -1;
