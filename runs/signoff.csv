@@ -6,16 +6,16 @@ khdr_part,bench_idle_end_ns,6770
 khdr_part,bench_idle_start_ns,6015
 khdr_part,bench_workload_end_ns,5967
 khdr_part,bench_workload_start_ns,158
-khdr_part,cell_area_um2,3894.04
+khdr_part,cell_area_um2,3911.55
 khdr_part,core_area_um2,17590.2
 khdr_part,die_area_um2,18170.3
-khdr_part,excepted_endpoints,1548
+khdr_part,excepted_endpoints,1588
 khdr_part,exceptions,10
-khdr_part,hold_slack_ns,0.009815
+khdr_part,hold_slack_ns,0.011924
 khdr_part,max_delays_ns,0.943
 khdr_part,period_ns,0.943
-khdr_part,power_mw,46.2796
-khdr_part,setup_slack_ns,0.068126
-khdr_part,synth_cells,16739
-khdr_part,timed_endpoints,26145
-khdr_part,wire_length_um,212931
+khdr_part,power_mw,44.3102
+khdr_part,setup_slack_ns,0.016727
+khdr_part,synth_cells,16041
+khdr_part,timed_endpoints,26185
+khdr_part,wire_length_um,212847
