@@ -27,3 +27,5 @@ router violations, DRC markers     0, 49 then 0        0, 0
 =================================  ==================  =================
 
 Each IR run draws the assumed macro power and also the Liberty's clock-pin energy, which is carried as margin: 6.99 mW per 256x128 macro (4.0 assumed, 2.85 clock, 0.13 leakage), 7.83 mW for the 128x64 table with its two clock pins and 3.48 mW for the 64x28 table, 46.3 mW in all. The deck ran on 39 of the die's 195 windows, which is what sign-off samples by default. Mutants stay open: 18 of 30 drawn in the partition's modules are caught by the top's bench.
+
+Coarse clock gates were then added near the root of the partition's tree for idle power (part-6). The whole sign-off run on it passed every check, with setup +16.7 ps at SS and hold +11.9 ps at FF, and failed only on the pending row for mutants, under which nothing failed any more once the testbench caught 27 of 30. Idle standard-cell power fell from an estimated 54.7% to 21.3% of full load.

@@ -98,11 +98,11 @@ One row a run that reached placement or later, newest last. Slack is the worst s
      - Top routed against the partition views
    * - part-6
      - partition with coarse clock gates
-     - GDS, whole sign-off
-     - +9.1 (flow)
+     - GDS, whole sign-off: every check passes but the pending row that mutants no longer needed
+     - +16.7
      - 0
-     - +12.9 (flow)
+     - +11.9
      - as part-4
-     - see sign-off
-     - 56.7%, 23,926 cells
+     - 0
+     - 56.7%, 23,926 cells, 3,912 um2 of cells
      - Partition routed
