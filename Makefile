@@ -9,12 +9,13 @@ include tests/tests.mk
 
 SIGNOFF_OUT = build/signoff
 
-.PHONY: help check lint check-design check-early clean
+.PHONY: help check lint check-design check-early clean signoff readme-picture
 
 help:
 	@echo "make check        tests run on every landing (the README's test command)"
 	@echo "make bench        testbench runs on the RTL"
 	@echo "make model        count protocol model checks (outside CI)"
+	@echo "make signoff      both levels to GDS, the sign-off runs and the project's own checks"
 	@echo "make part-flow    partition from RTL to global placement"
 	@echo "make top-flow     top level from RTL to global placement, partitions as abstracts"
 
@@ -36,6 +37,10 @@ check-early: $(PART_BUILD)/9_resize.def $(PART_VIEWS) $(TOP_SYNTH)/khdr_top.v
 readme-picture: $(TOP_BUILD)/8_resize.def
 	QT_QPA_PLATFORM=offscreen PICTURE=doc/figures/top_placed.png PICTURE_RESOLUTION=0.75 \
 	  openroad -no_init -no_splash -exit flow/khdr_top/picture.tcl > $(TOP_BUILD)/readme_picture.log 2>&1
+
+# every level from the checkout to GDS, the sign-off runs, and the project's own checks; -k reports every miss
+signoff:
+	$(MAKE) -k part-signoff top-route top-signoff flat-timing check-latency check-xstate check-scan check-vt-share check-idle-power
 
 check: check-design ci-flow check-early check-latency check-xstate
 	@echo "check: sign-off function checks, partition flow, proof and early checks passed"
