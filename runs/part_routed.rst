@@ -29,3 +29,11 @@ router violations, DRC markers     0, 49 then 0        0, 0
 Each IR run draws the assumed macro power and also the Liberty's clock-pin energy, which is carried as margin: 6.99 mW per 256x128 macro (4.0 assumed, 2.85 clock, 0.13 leakage), 7.83 mW for the 128x64 table with its two clock pins and 3.48 mW for the 64x28 table, 46.3 mW in all. The deck ran on 39 of the die's 195 windows, which is what sign-off samples by default. Mutants stay open: 18 of 30 drawn in the partition's modules are caught by the top's bench.
 
 Coarse clock gates were then added near the root of the partition's tree for idle power (part-6). The whole sign-off run on it passed every check, with setup +16.7 ps at SS and hold +11.9 ps at FF, and failed only on the pending row for mutants, under which nothing failed any more once the testbench caught 27 of 30. Idle standard-cell power fell from an estimated 54.7% to 21.3% of full load.
+
+With the testbench's new checks and the pending row for mutants removed, the whole run was made again on the same layout (part-7)::
+
+   PASS  slack        42 of 42 items passed, 173 s
+   PASS  ir           2 of 2 items passed, 841 s
+   PASS  drc          3 of 3 items passed, 983 s
+   PASS  mutants      2 of 2 items passed, 1127 s
+   SIGNOFF PASS khdr_part: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record

@@ -106,3 +106,13 @@ One row a run that reached placement or later, newest last. Slack is the worst s
      - 0
      - 56.7%, 23,926 cells, 3,912 um2 of cells
      - Partition routed
+   * - part-7
+     - part-6 with the testbench's new mutant checks
+     - whole sign-off: SIGNOFF PASS
+     - +16.7
+     - 0
+     - +11.9
+     - as part-4
+     - 0
+     - 56.7%, 23,926 cells
+     - Partition routed
