@@ -28,6 +28,9 @@ check-design:
 	signoff run signoff/khdr_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/top_function -j $(FLOW_THREADS)
 	signoff run signoff/khdr_part.toml --only lock,design --out $(SIGNOFF_OUT)/part_design -j $(FLOW_THREADS)
 
+# the placement stage writes its DEF beside its database
+$(PART_BUILD)/9_resize.def: $(PART_BUILD)/9_resize.odb ;
+
 # constraints and taps of each level before routing: the partition on its placed layout, the top on its netlist
 check-early: $(PART_BUILD)/9_resize.def $(PART_VIEWS) $(TOP_SYNTH)/khdr_top.v
 	signoff run signoff/khdr_part.toml --early $(PART_BUILD)/9_resize.def --out $(SIGNOFF_OUT)/part_early -j $(FLOW_THREADS)
