@@ -87,7 +87,7 @@ One row a run that reached placement or later, newest last. Slack is the worst s
      - 56.6%, 23,699 cells, 3,894 um2 of cells
      - Partition routed
    * - top-3
-     - top, partition views of part-5
+     - top, partition views of the gated partition (part-6)
      - GDS; timing, layout and IR sign-off runs, not the whole run
      - +36.5 routed; flat +9.1
      - 0
