@@ -83,4 +83,29 @@ ring       8,276.7 / 5,350.7   122.9 / 117.1
 
 The worst flat setup slack is +9.1 ps at SS. Hold at FF misses on two paths: ``payN_valid`` into the partition's payload skid gate (-4.9 ps, where the partition's own view gives it about 14 ps more) and ``free_ready`` into the free merge's output register (-11.2 ps), a path of the top alone. The spine groups keep 140 to 370 ps of setup slack, so their share can move to the payload and egress groups, whose margin is 35 to 57 ps.
 
-The revision of the budget waits for a shorter top clock tree. The top's mean ``clk`` arrival is 520 to 585 ps at SS over 15 levels, and the partitions' registers land 24 to 49 ps early against it, so a shorter trunk moves hold on every group. The revised table and its flat slack will be added here, and the partition constraint set rewritten to it.
+Revised partition budget
+------------------------
+
+The budget was revised once, from that flat run. Only the payload inputs change. Their hold check missed by 4.9 ps in flat timing, against about 9 ps in the partition's own run, because the top's buffer beside the die pin and the partition's register land a few ps apart in the flat tree, which the partition's view cannot show. The minimum input delay of ``pay_*`` is therefore lowered from 10 ps to -10 ps, so that the partition itself holds its payload inputs by 20 ps more than before: the 14 ps between the two runs and about 5 ps that flat timing of a hardened block usually reads worse than the block alone. The hold buffers for the 293 payload inputs are part of the partition's area from this revision on.
+
+The spine groups keep 140 to 370 ps of setup slack and 37 to 99 ps of hold slack, and the payload and egress outputs 35 to 45 ps of setup slack, so their budgets stay as they were. The ``free_ready`` hold miss is a path of the top alone and is taken up by the top's clock tree, not by a budget.
+
+=========================  ===========  ========  =============  ==============  ================
+Group                      Edge         Clock     Input max/min  Output max/min  Partition share
+=========================  ===========  ========  =============  ==============  ================
+Header bus ``hb_*``        north        ``clk``   580 / 20                       333
+Count operations ``co_*``  north        ``clk``   580 / 20       580 / 0         333
+Decrements ``cd_*``        north        ``clk``   580 / 20       580 / 0         333
+Grants ``hg_*``            north        ``clk``   580 / 20       580 / 0         333
+Frees ``pf_*``             north        ``clk``   580 / 20       580 / 0         333
+Credits ``cr_valid``       north        ``clk``                  580 / 0         333
+Ring ``ring_i_*``          north        ring_clk  4000 / 20                      5970
+Ring ``ring_o_*``          north        ring_clk                 4000 / 0        5970
+Scan chains 0 to 2         north        ``clk``   580 / 20       580 / 0         333
+Scan chain 3               north        ring_clk  4000 / 20      4000 / 0        5970
+Payload ``pay_*``          south        ``clk``   520 / -10      520 / 0         393
+Egress ``egr_*``           south        ``clk``                  475 / 0         438
+Resets                     north        both      bound 943                      
+=========================  ===========  ========  =============  ==============  ================
+
+The partition's constraint set holds this revision.

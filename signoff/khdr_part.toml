@@ -64,7 +64,7 @@ output_ns = [0.0, 0.58]
 
 [[timing.port]]
 name = "pay_*"
-input_ns = [0.01, 0.52]
+input_ns = [-0.01, 0.52]
 output_ns = [0.0, 0.52]
 
 [[timing.port]]

@@ -29,10 +29,12 @@ set_input_delay {*}$ring -min 20 [get_ports {ring_i_valid ring_i_data*}]
 set_output_delay {*}$ring -max 4000 [get_ports {ring_o_valid ring_o_data*}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_o_valid ring_o_data*}]
 
-# payload and egress on the outer edge
+# payload and egress on the outer edge. The payload inputs may change 10 ps
+# before the mean arrival (revised budget), so the partition holds them
+# against the top's port buffer, which flat timing found short at FF.
 set payload_inputs [get_ports -filter "direction == input" pay_*]
 set_input_delay {*}$core -max 520 $payload_inputs
-set_input_delay {*}$core -min 10 $payload_inputs
+set_input_delay {*}$core -min -10 $payload_inputs
 set_output_delay {*}$core -max 520 [get_ports pay_ready]
 set_output_delay {*}$core -min 0 [get_ports pay_ready]
 set_output_delay {*}$core -max 475 [get_ports egr_*]
