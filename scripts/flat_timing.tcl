@@ -127,5 +127,55 @@ foreach {group patterns} $groups {
 }
 close $report
 
+# clock arrival at each partition's registers against the top's own, as the port budgets count it: rising-edge
+# registers at the mean of early and late, with macros and clock gates left out
+proc clock_arrival {pin clock} {
+  with_output_to_variable text {report_arrival -digits 3 $pin}
+  if {![regexp "\\($clock \\^\\) r (\[-\\d.\]+):(\[-\\d.\]+)" $text -> early late]} {
+    return {}
+  }
+  expr {($early + $late) / 2}
+}
+
+set arrival [open $flat/${corner}_${mode}_arrival.rpt w]
+puts $arrival "flat clock arrival, corner $corner, mode $mode, in ps"
+puts $arrival [format "%-10s %-8s %9s %9s %9s %9s %9s %9s" level clock registers pin mean earliest latest "from top"]
+foreach clock {clk ring_clk} {
+  set times {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} {
+      continue
+    }
+    if {[llength [get_pins -quiet -of_objects $cell -filter "direction == output && is_clock == 1"]]} {
+      continue
+    }
+    set time [clock_arrival $pin $clock]
+    if {$time eq ""} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set level [expr {[regexp {^(u_part\d+)/} $name -> partition] ? $partition : "top"}]
+    dict lappend times $level $time
+  }
+  if {![dict exists $times top]} {
+    error "flat timing: no register of the top on $clock"
+  }
+  set top_times [dict get $times top]
+  set top_mean [expr {[tcl::mathop::+ {*}$top_times] / [llength $top_times]}]
+  foreach level [concat top $partitions] {
+    if {![dict exists $times $level]} {
+      error "flat timing: no register of $level on $clock"
+    }
+    set values [dict get $times $level]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set pin [expr {$level eq "top" ? "" : [clock_arrival [get_pins $level/$clock] $clock]}]
+    puts $arrival [format "%-10s %-8s %9d %9s %9.1f %9.1f %9.1f %9.1f" $level $clock [llength $values] \
+      [expr {$pin eq "" ? "" : [format %.1f $pin]}] $mean \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {$mean - $top_mean}]]
+  }
+}
+close $arrival
+
 report_checks -path_delay max -group_path_count 10 -digits 1 > $flat/${corner}_${mode}_setup.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $flat/${corner}_${mode}_hold.txt
