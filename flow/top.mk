@@ -65,7 +65,13 @@ $(TOP_KEYS)/resize.key: $(TOP_BUILD)/7_scan_stitch.odb flow/khdr_top/resize.tcl 
 $(TOP_BUILD)/8_resize.odb $(TOP_BUILD)/8_resize.def &: $(TOP_KEYS)/resize.key
 	$(call run_top_stage,resize)
 
-$(TOP_KEYS)/cts.key: $(TOP_BUILD)/8_resize.odb flow/khdr_top/cts.tcl flow/khdr_top/rc.tcl $(TOP_SETUP)
+# mean clock arrival at the partition's registers, from its final netlist and parasitics
+$(TOP_KEYS)/insertion.key: $(PART_FINAL)/khdr_part.v $(PART_FINAL)/khdr_part.spef flow/khdr_top/insertion.tcl $(PART_SDC) \
+  flow/khdr_top/settings.tcl
+$(TOP_BUILD)/partition_insertion.tcl: $(TOP_KEYS)/insertion.key
+	$(call run_top_stage,insertion)
+
+$(TOP_KEYS)/cts.key: $(TOP_BUILD)/8_resize.odb $(TOP_BUILD)/partition_insertion.tcl flow/khdr_top/cts.tcl flow/khdr_top/rc.tcl $(TOP_SETUP)
 $(TOP_BUILD)/9_cts.odb: $(TOP_KEYS)/cts.key
 	$(call run_top_stage,cts)
 

@@ -5,7 +5,10 @@ read_sdc $sdc
 source flow/khdr_top/rc.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_wire_rc -clock -layer $clock_wire_layer
+
+# the tree is built and measured on estimates from the extraction rules, because the platform's clock wire values put
+# its latency about 60 ps above the extracted one at SS
+set_extraction_rules_file $platform/rcx_patterns.rules
 
 set block [ord::get_db_block]
 set clock_ports {clk ring_clk}
@@ -20,22 +23,26 @@ proc rising_arrival {pin clock corner} {
   list $early $late
 }
 
-# with ideal clocks the timer sets a partition's clock pin back by the partition's own insertion delay, as its view states
-set insertion {}
-foreach corner {ss ff} {
-  foreach {port clock} {clk clk ring_clk ring_clk} {
-    lassign [rising_arrival u_part0/$port $clock $corner] early late
-    dict set insertion $corner $clock [expr {-($early + $late) / 2}]
-  }
-}
-puts "partition insertion delay from its views: $insertion"
+# mean arrival at the partition's registers behind its clock pins, from its own netlist and parasitics
+source $build/partition_insertion.tcl
 
-# the partitions' own trees are counted in as the insertion delay of their clock pins, so the top's tree is balanced
-# against the partitions' registers
+# The tree builder takes a partition's insertion delay from max_clock_tree_path in its view, which is the latest register
+# inside, while the port budgets count from the mean of its registers. Each partition's clock pins therefore ask for the
+# difference as latency, which the tree builds as skew, so the partitions' registers meet the top's own in the mean.
+# With ideal clocks the timer sets the pin back by the view's clock tree path, the early time by the longer one.
+foreach {port clock} {clk clk ring_clk ring_clk} {
+  lassign [rising_arrival u_part0/$port $clock ss] early late
+  set latest [expr {-min($early, $late)}]
+  set skew [expr {$latest - [dict get $partition_insertion ss $clock]}]
+  puts [format "%s: partition view %.1f ps to its latest register, mean %.1f ps, pin latency %.1f ps" $clock $latest \
+    [dict get $partition_insertion ss $clock] $skew]
+  set_clock_latency -clock $clock $skew [get_pins [lmap partition $partitions {format %s/%s $partition $port}]]
+}
+
 # ring_clk is asynchronous to clk and every crossing is bounded without a hold check, so neither tree waits for the other
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -apply_ndr $clock_ndr -no_gate_clones -no_inverters -no_tree_balance
+  -apply_ndr $clock_ndr -no_gate_clones -no_inverters -no_tree_balance -latency_as_skew
 
 # a clock of a few registers can be left without a tree, which sign-off fails, so its port net gets one buffer
 foreach port $clock_ports {
@@ -66,7 +73,7 @@ puts $balance [format "%-8s %-8s %-6s %10s %10s %10s %10s" partition clock corne
 foreach corner {ss ff} {
   foreach {port clock} {clk clk ring_clk ring_clk} {
     set top [mean_clock_arrival $clock $corner]
-    set inside [dict get $insertion $corner $clock]
+    set inside [dict get $partition_insertion $corner $clock]
     set offsets {}
     foreach partition $partitions {
       lassign [rising_arrival $partition/$port $clock $corner] early late
