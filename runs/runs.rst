@@ -96,6 +96,16 @@ One row a run that reached placement or later, newest last. Slack is the worst s
      - not judged (stopped)
      - 50,204 top cells, 6,311 um2 with taps
      - Top routed against the partition views
+   * - top-4
+     - top-3 with the tree balanced on the partitions' mean register arrival
+     - GDS; flat timing
+     - +53.1 routed; flat +9.1
+     - 0
+     - +7.1; flat -5.0
+     - 0 after repair
+     - 0 router violations
+     - 39,468 top cells, 5,493 um2 with taps
+     - Top clock tree balanced on the partitions' mean arrival
    * - part-6
      - partition with coarse clock gates
      - GDS, whole sign-off: every check passes but the pending row that mutants no longer needed
