@@ -53,7 +53,9 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[3]}]
 # resets assert asynchronously and are released through synchronizers, so they are bounded to one core period with no hold check
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$ring 0 [get_ports ring_rst_n]
-set_max_delay -ignore_clock_latency 943 -from [get_ports {rst_n ring_rst_n}]
+# in mode shift the core period is 10 ns, and the raw resets pass the synchronizers' bypass
+set core_period [get_property [get_clocks clk] period]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # clk and ring_clk are asynchronous, and every crossing passes a synchronizer or a held handshake, so it is bounded to one core period with no hold check

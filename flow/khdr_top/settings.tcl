@@ -55,7 +55,7 @@ set m3_stack_rows 1
 set east_end_units {u_free_merge u_ring_station u_ring_reset_sync}
 set place_density 0.30
 set place_routing_target 0.8
-set ring_keepout 4.0
+set ring_keepout 6.0
 set signal_layers M2-M7
 set clock_layers M6-M7
 
@@ -82,7 +82,10 @@ set clock_ndr half
 # repair after the tree
 set setup_margin 10
 set hold_margin 15
-set routed_hold_margin 5
+# The partitions' trees scale less from SS to FF than the top's, so at FF
+# their registers land 8 to 10 ps before the top's and the flat mean moves
+# early. The routed hold margin covers that for the top's input ports.
+set routed_hold_margin 15
 set hold_buffer_percent 40
 set area_per_period 10
 
