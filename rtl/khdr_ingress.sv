@@ -57,7 +57,9 @@ module khdr_ingress
   logic accept;
   logic store;
 
-  assign accept = ing_valid & ing_ready;
+  // the registered ready, not the port's, which the raw reset forces low at
+  // any moment; a transfer taken as the reset asserts is cleared with the domain
+  assign accept = ing_valid & ready_q;
   assign store = accept & (ing_kind == expected_kind_q);
 
   always_ff @(posedge clk) begin
