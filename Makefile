@@ -23,9 +23,9 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Isim --top-module khdr_top \
 	  rtl/khdr_pkg.sv $(filter-out rtl/khdr_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(wildcard sim/*.sv)
 
-# sign-off's own checks on the sources, each run in a folder of its own
+# sign-off's own checks on the sources, each run in a folder of its own; coverage from the RTL freeze on
 check-design:
-	signoff run signoff/khdr_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/top_function -j $(FLOW_THREADS)
+	signoff run signoff/khdr_top.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/top_function -j $(FLOW_THREADS)
 	signoff run signoff/khdr_part.toml --only lock,design --out $(SIGNOFF_OUT)/part_design -j $(FLOW_THREADS)
 
 # the placement stage writes its DEF beside its database

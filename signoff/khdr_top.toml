@@ -166,7 +166,7 @@ reason = "four-phase request and acknowledge between ring_clk and clk, each thro
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_station.ring_o_data"]
-to = ["u_ring_station.access_address", "u_ring_station.access_write", "u_ring_station.access_write_data"]
+to = ["u_ring_station.access_address", "u_ring_station.access_write"]
 reason = "the held frame stays stable from before the request rises until the acknowledge is seen, and the core side loads it on the synchronized request"
 
 [[crossing]]
@@ -189,6 +189,21 @@ from = ["ring_rst_n"]
 to = ["u_ring_reset_sync.first_stage", "u_ring_reset_sync.second_stage"]
 modes = ["func"]
 reason = "the ring reset asserts asynchronously and is released through a two-stage synchronizer in ring_clk"
+
+# the partitions' pins, behind which each partition has synchronizers of its own
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_part*.rst_n", "u_part*.ring_rst_n"]
+modes = ["func"]
+reason = "each partition releases rst_n and ring_rst_n through its own reset synchronizers, which the partition's sign-off checks"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in*"]
+to = ["u_part*.scan_in*"]
+modes = ["func"]
+reason = "mode func holds scan_en at 0, so no register in a partition reads its scan inputs; the chains shift in mode shift alone"
 
 # supply bumps on M9, each rail on a 54 um grid and the two rails staggered, so that neighbouring bumps are 36 to 40 um apart
 # each bump is a 16 um pad over two straps of its rail, given as three points along each strap
