@@ -87,27 +87,34 @@ $(POWER_BENCH): $(CHECK_RTL) tb/khdr_model_pkg.sv tb/khdr_tb.sv tests/power/powe
 	  --top-module power_tb -Mdir $(POWER_BUILD)/obj $^ > $(POWER_BUILD)/build.log 2>&1 \
 	  || { tail -40 $(POWER_BUILD)/build.log; exit 1; }
 
-# a window's flops take the activity of their RTL registers, and the rest is propagated from them and the ports
+# A window's flops take the activity of their RTL registers, and the rest is propagated from them and the
+# ports. The second run holds the idle lines steady after the workload window, and its idle window is judged.
 check-idle-power: $(POWER_BENCH)
 	@for file in $(POWER_PART).v $(POWER_PART).spef; do \
 	  test -s $$file || { echo "IDLE POWER FAIL: $$file is missing"; exit 1; }; \
 	done
-	@timeout $(CHECK_TIMEOUT) $(POWER_BENCH) +test=workload +period_ns=$(TB_PERIOD_NS) +dump=$(POWER_BUILD)/workload.vcd \
-	  > $(POWER_BUILD)/workload.log 2>&1; \
-	status=$$?; \
-	if [ $$status -ne 0 ] || [ "$$(grep -v '^- ' $(POWER_BUILD)/workload.log | tail -1)" != "BENCH PASS" ]; then \
-	  tail -5 $(POWER_BUILD)/workload.log; echo "IDLE POWER FAIL: the workload run failed (exit $$status)"; exit 1; \
-	fi
-	@python3 tests/power/register_activity.py $(POWER_BUILD)/workload.vcd $(POWER_BUILD)/workload.log $(POWER_PART).v \
-	  power_tb.bench.dut.u_part0 $(POWER_BUILD)/register_activity.txt || { echo "IDLE POWER FAIL: no register activity"; exit 1; }
-	@POWER_NETLIST=$(POWER_PART).v POWER_SPEF=$(POWER_PART).spef POWER_DUMP=$(POWER_BUILD)/workload.vcd \
-	  POWER_ACTIVITY=$(POWER_BUILD)/register_activity.txt POWER_SCOPE=power_tb/bench/dut/u_part0 \
+	@for run in workload held; do \
+	  timeout $(CHECK_TIMEOUT) $(POWER_BENCH) +test=workload +period_ns=$(TB_PERIOD_NS) +dump=$(POWER_BUILD)/$$run.vcd \
+	    $$(test $$run = held && echo +hold_idle_data) > $(POWER_BUILD)/$$run.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] || [ "$$(grep -v '^- ' $(POWER_BUILD)/$$run.log | tail -1)" != "BENCH PASS" ]; then \
+	    tail -5 $(POWER_BUILD)/$$run.log; echo "IDLE POWER FAIL: the $$run run failed (exit $$status)"; exit 1; \
+	  fi; \
+	  python3 tests/power/register_activity.py $(POWER_BUILD)/$$run.vcd $(POWER_BUILD)/$$run.log $(POWER_PART).v \
+	    power_tb.bench.dut.u_part0 $(POWER_BUILD)/$$run.activity.txt \
+	    || { echo "IDLE POWER FAIL: no register activity from the $$run run"; exit 1; }; \
+	done
+	@POWER_NETLIST=$(POWER_PART).v POWER_SPEF=$(POWER_PART).spef POWER_SCOPE=power_tb/bench/dut/u_part0 \
+	  POWER_DUMP=$(POWER_BUILD)/workload.vcd POWER_ACTIVITY=$(POWER_BUILD)/workload.activity.txt \
+	  POWER_HELD_DUMP=$(POWER_BUILD)/held.vcd POWER_HELD_ACTIVITY=$(POWER_BUILD)/held.activity.txt \
 	  POWER_IDLE_LIMIT=$(IDLE_POWER_LIMIT) timeout $(CHECK_TIMEOUT) $(LAYOUT) $(CHECK_THREADS) scripts/idle_power.tcl \
 	  > $(POWER_BUILD)/idle_power.log 2>&1; \
 	status=$$?; \
-	grep -e '^registers:' -e 'annotated pins' -e '^standard cells' -e '^macros' -e '^idle over' $(POWER_BUILD)/idle_power.log; \
+	grep -e '^registers:' -e 'annotated pins' $(POWER_BUILD)/idle_power.log; \
+	grep -A 6 '^group ' $(POWER_BUILD)/idle_power.log; \
+	grep -e '^idle assumption' -e '^standard cells' -e '^macros' -e '^idle over' $(POWER_BUILD)/idle_power.log; \
 	if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(POWER_BUILD)/idle_power.log)" != "IDLE POWER PASS" ]; then \
-	  grep -m 5 -e '^Error' -e 'ERROR' $(POWER_BUILD)/idle_power.log; \
+	  grep -m 5 -e '^Error' -e 'ERROR' -e '^idle power:' $(POWER_BUILD)/idle_power.log; \
 	  echo "IDLE POWER FAIL (exit $$status), log in $(POWER_BUILD)/idle_power.log"; exit 1; \
 	fi; \
 	echo "IDLE POWER PASS"
