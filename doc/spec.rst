@@ -72,6 +72,8 @@ Clock           Source                        ``func``         ``shift``
 
 The top's ``clk`` tree runs along the spine and feeds each partition's ``clk`` pin and the top's own registers. Its latency to the partition pins is balanced against the partitions' internal insertion delay. SRAM clock pins hang on the register tree. Wide registers are clock-gated by their valid, and the SRAM enables are low when idle, because standard-cell power with no copies in flight must stay under 15% of full load. In each partition three coarse gates sit near the root of the tree: one stops the egress joiner and the copy queue while the queue is empty and its credit links are idle, one stops the receive stages after the pin register and the slot allocator between copies, and one stops the count unit and its handle list while no operation, free, credit or clear is under way. The finer gates hang below them. No gate enable is taken straight from a port: the pin registers stay on the main clock, and their outputs open the gates.
 
+Idle power is the standard-cell power of one partition over 800 cycles with no copy in flight, against its power over the sustained workload, both on the routed netlist with its parasitics at the typical corner. The figure assumes that the payload and ingress sources hold their data lines steady while valid is low, as an idle bus usually does. With random values on those lines while valid is low, the payload's input and hold buffers switch at every edge and idle power rises above the limit (21.3% of full load on the partition of run part-7), so a source that drives noise on an idle bus is outside this figure.
+
 Clock-domain crossings are the ring stations' request and acknowledge, each through a two-flop synchronizer, with the frame fields held stable as qualified data, and the reset synchronizers.
 
 Resets
