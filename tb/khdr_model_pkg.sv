@@ -21,8 +21,13 @@ package khdr_model_pkg;
   // the lookup of a copy lies within this many cycles of its acceptance (header latency limit plus margin)
   localparam int LOOKUP_WINDOW_CYCLES = 12;
 
-  // a core reset this close before a frame arrives can still be seen through the station's synchronizer
-  localparam realtime RESET_SEEN_MARGIN_NS = 40.0;
+  // The ring side of a station sees a core reset from the fourth ring_clk edge after rst_n falls to the
+  // sixth after it rises: two edges in the station's reset synchronizer and two in the flops that resample it.
+  localparam int STATION_RESET_ASSERT_EDGES = 4;
+  localparam int STATION_RESET_RELEASE_EDGES = 6;
+
+  // a core reset this close before a frame arrives can still be seen by its station
+  localparam realtime RESET_SEEN_MARGIN_NS = STATION_RESET_RELEASE_EDGES * RING_PERIOD_NS;
 
   // slack on the times at which a frame reaches its station and its answer leaves it
   localparam realtime ARRIVAL_MARGIN_NS = 1.0;
@@ -201,6 +206,7 @@ package khdr_model_pkg;
     counters_t low;
     int low_resets = 0;
     bit reset_seen = 0;
+    int reset_index = -1;
     counters_t before_reset;
 
     function int hop();
@@ -306,6 +312,7 @@ package khdr_model_pkg;
       foreach (pending[index])
         if (!pending[index].reset_seen) begin
           pending[index].reset_seen = 1;
+          pending[index].reset_index = reset_fall.size();
           pending[index].before_reset = counters;
         end
       reset_fall.push_back(now);
@@ -331,13 +338,13 @@ package khdr_model_pkg;
     endfunction
 
     // status 2 is owed when the reset was in force as the frame reached its station, or overlapped the
-    // access and began three ring cycles or more before the answer left
+    // access and began five ring cycles or more before the answer left
     function bit reset_required(realtime reached, realtime left);
       foreach (reset_fall[index]) begin
         realtime rise;
         realtime latest;
         rise = index < reset_rise.size() ? reset_rise[index] : left;
-        latest = left - 3 * RING_PERIOD_NS - DEPARTURE_MARGIN_NS;
+        latest = left - (STATION_RESET_ASSERT_EDGES + 1) * RING_PERIOD_NS - DEPARTURE_MARGIN_NS;
         if (latest < reached - ARRIVAL_MARGIN_NS)
           latest = reached - ARRIVAL_MARGIN_NS;
         if (rise >= reached + ARRIVAL_MARGIN_NS && reset_fall[index] <= latest)
@@ -702,6 +709,7 @@ package khdr_model_pkg;
     function string check_counter(khdr_frame frame, int station, bit [7:0] address, bit [31:0] got);
       int unsigned low;
       int unsigned high;
+      int unsigned prior;
       string name;
       name = station == 0 ? $sformatf("top register %h", address) : $sformatf("pipe %0d register %h", station - 1, address);
       high = counter_of(counters, station, address);
@@ -717,12 +725,26 @@ package khdr_model_pkg;
           return $sformatf("%s read %0d, expected %0d to %0d", name, got, low, high);
         return "";
       end
-      if (got <= high)
+
+      // Across a core reset the read returns the count from before the reset, or a cleared count only if
+      // the frame reached its station after the station had stopped seeing the reset. A copy can still
+      // leave egress in the edges before the reset takes effect, which the model no longer counts.
+      prior = counter_of(frame.before_reset, station, address);
+      if (station != 0 && address == PART_REG_SENT)
+        prior++;
+      if (got >= low && got <= prior)
         return "";
-      if (got >= low && got <= counter_of(frame.before_reset, station, address))
+      if (got <= high && reached_after_reset(frame, station))
         return "";
-      return $sformatf("%s read %0d across a core reset, expected 0 to %0d or %0d to %0d", name, got, high, low,
-                       counter_of(frame.before_reset, station, address));
+      return $sformatf("%s read %0d across a core reset, expected %0d to %0d from before it%s", name, got, low,
+                       prior, reached_after_reset(frame, station) ? $sformatf(" or 0 to %0d", high) : "");
+    endfunction
+
+    function bit reached_after_reset(khdr_frame frame, int station);
+      if (frame.reset_index < 0 || frame.reset_index >= reset_rise.size())
+        return 0;
+      return frame.arrival_time + station * RING_PERIOD_NS >
+             reset_rise[frame.reset_index] + (STATION_RESET_RELEASE_EDGES - 1) * RING_PERIOD_NS;
     endfunction
 
     // answer check for one frame; latency is in ring cycles from arrival at ring_i to departure at ring_o

@@ -20,7 +20,14 @@ module khdr_tb;
   import khdr_pkg::*;
   import khdr_model_pkg::*;
 
-  localparam realtime RESET_MINIMUM_NS = 20.0;
+  localparam realtime CORE_RESET_MINIMUM_NS = 40.0;
+  localparam realtime RING_RESET_MINIMUM_NS = 20.0;
+
+  // A domain's registers clear at the third edge of its clock after its raw reset falls and run again from
+  // the fifth edge after it rises. Frames that arrive in the first five ring edges after release may be lost.
+  localparam int RESET_CLEAR_EDGE = 3;
+  localparam int RESET_RUN_EDGE = 5;
+  localparam int RING_LOSS_EDGES = 5;
   localparam int RING_TIMEOUT = 40;
   localparam int READY_DEADLINE = 400;
   localparam int FREE_LATENCY_LIMIT = 32;
@@ -217,6 +224,10 @@ module khdr_tb;
 
   int core_reset_edges = 0;
   int core_release_edges = 0;
+  realtime core_fall_at = -1.0;
+  realtime core_edge_at = -1.0;
+  bit core_clear_late = 1'b0;
+  bit core_run_early = 1'b0;
   bit ready_seen = 1'b0;
   int free_latency_limit = 0;
   bit measure = 1'b0;
@@ -236,6 +247,8 @@ module khdr_tb;
   longint ring_cycle = 0;
   int ring_reset_edges = 0;
   int ring_release_edges = 0;
+  realtime ring_fall_at = -1.0;
+  bit ring_clear_late = 1'b0;
   bit ring_judged = 1'b0;
   bit ring_busy = 1'b0;
   int unsigned ring_identity = 0;
@@ -303,16 +316,25 @@ module khdr_tb;
     if (running && !failed)
       core_edge();
 
-  always @(negedge rst_n)
+  // A reset edge that meets a clock edge in the same time step may count from the next clock edge in the
+  // synchronizer, so the windows below move by one edge where that happened.
+  always @(negedge rst_n) begin
+    core_fall_at = $realtime;
     if (running)
       model.core_reset($realtime);
+  end
 
-  always @(posedge rst_n)
+  always @(posedge rst_n) begin
+    core_run_early = $realtime == core_edge_at;
     if (running)
       model.core_release($realtime);
+  end
 
   function automatic void core_edge();
+    core_edge_at = $realtime;
     if (rst_n !== 1'b1) begin
+      if (core_reset_edges == 0)
+        core_clear_late = $realtime == core_fall_at;
       reset_rules();
       core_reset_edges++;
       core_release_edges = 0;
@@ -342,13 +364,15 @@ module khdr_tb;
     for (int pipe = 0; pipe < NUM_PIPES; pipe++)
       if (pay_ready[pipe] !== 1'b0)
         fail($sformatf("pay%0d_ready expected 0 while rst_n is 0, got %b", pipe, pay_ready[pipe]));
-    if (core_reset_edges == 0)
+    if (core_reset_edges < RESET_CLEAR_EDGE + core_clear_late)
       return;
     for (int pipe = 0; pipe < NUM_PIPES; pipe++)
       if (egr_valid[pipe] !== 1'b0)
-        fail($sformatf("egr%0d_valid expected 0 after the first clk edge of a core reset, got %b", pipe, egr_valid[pipe]));
+        fail($sformatf("egr%0d_valid expected 0 from clk edge %0d of a core reset, got %b", pipe,
+                       RESET_CLEAR_EDGE + core_clear_late, egr_valid[pipe]));
     if (free_valid !== 1'b0)
-      fail($sformatf("free_valid expected 0 after the first clk edge of a core reset, got %b", free_valid));
+      fail($sformatf("free_valid expected 0 from clk edge %0d of a core reset, got %b", RESET_CLEAR_EDGE + core_clear_late,
+                     free_valid));
   endfunction
 
   function automatic void release_rules();
@@ -362,12 +386,14 @@ module khdr_tb;
       if (egr_valid[pipe] !== 1'b0 && egr_valid[pipe] !== 1'b1)
         fail($sformatf("egr%0d_valid unknown: %b", pipe, egr_valid[pipe]));
     end
-    if (core_release_edges <= 2) begin
+    if (core_release_edges <= RESET_RUN_EDGE - core_run_early) begin
       if (ing_ready !== 1'b0)
-        fail($sformatf("ing_ready rose at clk edge %0d after rst_n rose, expected the second edge at the earliest", core_release_edges));
+        fail($sformatf("ing_ready was 1 at clk edge %0d after rst_n rose, while the core domain was still in reset",
+                       core_release_edges));
       for (int pipe = 0; pipe < NUM_PIPES; pipe++)
         if (pay_ready[pipe] !== 1'b0)
-          fail($sformatf("pay%0d_ready rose at clk edge %0d after rst_n rose", pipe, core_release_edges));
+          fail($sformatf("pay%0d_ready was 1 at clk edge %0d after rst_n rose, while the partition was still in reset",
+                         pipe, core_release_edges));
     end
     if (ing_ready === 1'b1)
       ready_seen = 1'b1;
@@ -825,36 +851,41 @@ module khdr_tb;
     if (running && !failed)
       ring_edge();
 
-  always @(negedge ring_rst_n)
+  always @(negedge ring_rst_n) begin
+    ring_fall_at = $realtime;
     foreach (ring_flight[index])
       ring_flight[index].may_be_lost = 1'b1;
+  end
 
   function automatic void ring_edge();
     bit in_reset;
     in_reset = ring_rst_n !== 1'b1;
     ring_cycle++;
+    if (in_reset && ring_reset_edges == 0)
+      ring_clear_late = $realtime == ring_fall_at;
     if (in_reset)
       ring_release_edges = 0;
     else
       ring_release_edges++;
-    if (ring_release_edges >= 2)
+    if (ring_release_edges >= RESET_RUN_EDGE)
       ring_judged = 1'b1;
 
     // arrival at ring_i
     if (ring_i_valid === 1'b1 && ring_driving != null) begin
       ring_driving.arrival_time = $realtime;
       ring_driving.arrival_ring_cycle = ring_cycle;
-      if (in_reset || ring_release_edges <= 3)
+      if (in_reset || ring_release_edges <= RING_LOSS_EDGES)
         ring_driving.may_be_lost = 1'b1;
       model.ring_sent(ring_driving, $realtime);
       ring_flight.push_back(ring_driving);
       ring_driving = null;
     end
 
-    // departure at ring_o
-    if (in_reset && ring_reset_edges >= 1) begin
+    // departure at ring_o; the stations run on until the ring reset takes effect
+    if (in_reset && ring_reset_edges >= RESET_CLEAR_EDGE + ring_clear_late) begin
       if (ring_o_valid !== 1'b0)
-        fail($sformatf("ring_o_valid expected 0 after the first ring_clk edge of a ring reset, got %b", ring_o_valid));
+        fail($sformatf("ring_o_valid expected 0 from ring_clk edge %0d of a ring reset, got %b",
+                       RESET_CLEAR_EDGE + ring_clear_late, ring_o_valid));
     end else if (ring_judged && ring_o_valid !== 1'b0)
       ring_departure();
     if (in_reset)
@@ -1081,14 +1112,14 @@ module khdr_tb;
   task automatic core_reset_pulse(bit keep_sources);
     source_keep_in_reset = keep_sources;
     rst_n = 1'b0;
-    #(RESET_MINIMUM_NS);
+    #(CORE_RESET_MINIMUM_NS);
     rst_n = 1'b1;
     source_keep_in_reset = 1'b0;
   endtask
 
   task automatic ring_reset_pulse();
     ring_rst_n = 1'b0;
-    #(RESET_MINIMUM_NS);
+    #(RING_RESET_MINIMUM_NS);
     ring_rst_n = 1'b1;
   endtask
 
@@ -1101,7 +1132,7 @@ module khdr_tb;
     #1;
     start = ring_cycle;
     delay = ring_noise.range(100, 800) / 100.0;
-    frame = ring_post(request, start + 1 + edge_after);
+    frame = ring_post(request, start + int'(RING_RESET_MINIMUM_NS / RING_PERIOD_NS) - 1 + edge_after);
     #(delay);
     ring_reset_pulse();
     ring_wait(frame);
@@ -1577,7 +1608,7 @@ module khdr_tb;
     ring_background_stop();
 
     // one frame in each of the first ring cycles after release
-    for (int edge_after = 1; edge_after <= 6; edge_after++)
+    for (int edge_after = 1; edge_after <= RING_LOSS_EDGES + 2; edge_after++)
       ring_reset_with_frame(edge_after, frame_of(edge_after % RING_STATIONS, 1'b0,
                                                  edge_after % RING_STATIONS == 0 ? TOP_REG_ID : neighbor_pool[0], 0), frame);
 
@@ -1633,7 +1664,7 @@ module khdr_tb;
             #(skew);
           source_keep_in_reset = round % 2;
           rst_n = 1'b0;
-          #(RESET_MINIMUM_NS);
+          #(CORE_RESET_MINIMUM_NS);
           rst_n = 1'b1;
           source_keep_in_reset = 1'b0;
         end
@@ -1641,7 +1672,7 @@ module khdr_tb;
           if (skew < 0)
             #(-skew);
           ring_rst_n = 1'b0;
-          #(RESET_MINIMUM_NS + stimulus.range(0, 999) / 1000.0);
+          #(RING_RESET_MINIMUM_NS + stimulus.range(0, 999) / 1000.0);
           ring_rst_n = 1'b1;
         end
       join
@@ -1662,21 +1693,32 @@ module khdr_tb;
   endtask
 
   // the core reset swept over every core cycle of one ring access; the answer is right or status 2
-  task automatic ring_core_sweep(frame_t request, int step);
+  task automatic ring_core_sweep(frame_t request, int step, int packets = 0);
     khdr_frame frame;
+    pointer_t pointer;
     int hop;
     int first;
     int last;
     ring_access(request, frame);
 
-    // from two ring cycles before the frame reaches its station to one after the answer leaves it,
-    // counted in clk cycles from the frame's arrival at ring_i
+    // from a reset that ends as the frame reaches its station to one that begins a ring cycle after the
+    // answer leaves it, counted in clk cycles from the frame's arrival at ring_i
     hop = request[RING_HOP_MSB:RING_HOP_LSB];
-    first = int'((hop - 2) * RING_PERIOD_NS / period_ns);
+    first = int'((hop * RING_PERIOD_NS - CORE_RESET_MINIMUM_NS) / period_ns);
     last = int'((frame.answer_time - frame.arrival_time - (RING_STATIONS - hop - 1) * RING_PERIOD_NS) / period_ns);
     for (int delay = first; delay <= last; delay += step) begin
       realtime arrival;
       realtime start;
+
+      // packets before each reset give the counter a value that the reset clears
+      if (packets > 0) begin
+        wait_ready();
+        repeat (packets)
+          pointer = push_packet('{plan_copy(0, 9, 1)}, 40);
+        drain();
+        wait_cycles(COUNTER_LAG_CYCLES);
+      end
+
       if (request[RING_WRITE_BIT])
         request[RING_DATA_MSB:RING_DATA_LSB] = ring_noise.next();
       ring_claim();
@@ -1688,7 +1730,7 @@ module khdr_tb;
       if (start > $realtime)
         #(start - $realtime);
       rst_n = 1'b0;
-      #(RESET_MINIMUM_NS);
+      #(CORE_RESET_MINIMUM_NS);
       rst_n = 1'b1;
       ring_wait(frame);
       ring_busy = 1'b0;
@@ -1703,7 +1745,7 @@ module khdr_tb;
     ring_core_sweep(frame_of(1, 1'b0, 9, 0), 1);
     ring_core_sweep(frame_of(NUM_PIPES, 1'b1, 9, ring_noise.next()), 3);
     ring_core_sweep(frame_of(0, 1'b0, TOP_REG_ID, 0), 4);
-    ring_core_sweep(frame_of(0, 1'b0, TOP_REG_PACKETS, 0), 7);
+    ring_core_sweep(frame_of(0, 1'b0, TOP_REG_PACKETS, 0), 1, 4);
     wait_ready();
     pick_neighbors(2);
     neighbor_pool[0] = 9;
@@ -2046,6 +2088,11 @@ module khdr_tb;
     $display("khdr_tb: test %s seed %0d clk %0.3f ns ring_clk %0.1f ns", test_name, seed, period_ns,
              RING_PERIOD_NS);
 
+    // From a random start state a synchronized reset asserts only two edges after its raw reset falls,
+    // and the design's assertions would judge registers that no reset has set, so they stay off until
+    // the first reset has cleared every domain.
+    $assertoff;
+
     // both resets fall before the first clock edge, so that their synchronizers see a falling edge, and
     // are released at a random phase
     clocks_running = 1'b1;
@@ -2053,10 +2100,11 @@ module khdr_tb;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     running = 1'b1;
-    #(RESET_MINIMUM_NS + stimulus.range(0, 999) / 100.0);
+    #(CORE_RESET_MINIMUM_NS + stimulus.range(0, 999) / 100.0);
     ring_rst_n = 1'b1;
     #(stimulus.range(0, 999) / 1000.0);
     rst_n = 1'b1;
+    $asserton;
     wait_ready();
 
     case (test_name)

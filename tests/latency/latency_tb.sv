@@ -365,12 +365,18 @@ module latency_tb;
       $fatal(1, "no +limit=");
     end
 
+    // The synchronized resets start unknown and take two edges to assert, so the design's assertions stay
+    // off until the reset has cleared every domain.
+    $assertoff;
+
     // both resets at their minimum length
     waited = 0;
     overall = 0;
     #20;
-    rst_n = 1'b1;
     ring_rst_n = 1'b1;
+    #20;
+    rst_n = 1'b1;
+    $asserton;
     while (!ing_ready && waited < DRAIN_LIMIT) begin
       @(posedge clk);
       waited++;

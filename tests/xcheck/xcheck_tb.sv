@@ -329,10 +329,10 @@ module xcheck_tb;
     rst_n = 1'b0;
     #2;
     ring_rst_n = 1'b0;
+    #20;
+    ring_rst_n = 1'b1;
     #18;
     rst_n = 1'b1;
-    #2;
-    ring_rst_n = 1'b1;
     reset_done = 1'b1;
     $asserton;
 
