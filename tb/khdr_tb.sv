@@ -213,6 +213,8 @@ module khdr_tb;
   bit source_hold_eop [NUM_PIPES];
   int inject_mismatch [NUM_PIPES];
   bit source_keep_in_reset = 1'b0;
+  bit lookup_keep_in_reset = 1'b0;
+  longint ingress_accepted = 0;
   logic manager_ready = 1'b0;
 
   for (genvar pipe = 0; pipe < NUM_PIPES; pipe++) begin : g_source
@@ -432,6 +434,7 @@ module khdr_tb;
       return;
     if (!ingress_busy)
       fail("ingress transfer taken while the driver held no item");
+    ingress_accepted++;
     copy = model.ingress(ingress_current.kind, ingress_current.data, ingress_current.pipe, ingress_current.neighbor,
                          ingress_current.last, ingress_current.pointer, ingress_current.length, $realtime, error);
     check(error);
@@ -582,12 +585,15 @@ module khdr_tb;
       manager_ready <= stimulus.chance(free_ready_pct);
   endfunction
 
-  // the payload sources and the buffer manager are reset with the core
+  // the payload sources and the buffer manager are reset with the core, and the lookup stage too unless
+  // a test keeps it running
   function automatic void flush_sources();
-    ingress_queue.delete();
-    if (ingress_busy)
-      ingress_abandon = 1'b1;
-    ingress_gap = 0;
+    if (!lookup_keep_in_reset) begin
+      ingress_queue.delete();
+      if (ingress_busy)
+        ingress_abandon = 1'b1;
+      ingress_gap = 0;
+    end
     for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
       source_queue[pipe].delete();
       source_beat[pipe] = 0;
@@ -1643,6 +1649,115 @@ module khdr_tb;
     check_counters(1);
   endtask
 
+  // The lookup stage is left out of the core reset, so after the release it offers the rest of the packet
+  // that the reset cut off, either from the transfer it held on the port through the reset or from the
+  // release on. The ingress expects beat 0 after a reset, so every transfer of that tail is ignored and
+  // counted, and nothing of it may reach a partition or the count router.
+  task automatic reset_tail(int taken, bit offered);
+    copy_plan_t plan [$];
+    ingress_item_t items [$];
+    pointer_t pointer;
+    longint target;
+    longint deadline;
+    int tail;
+    bit [31:0] data;
+    bit [1:0] status;
+
+    // copies of earlier packets in flight when the reset asserts
+    repeat (stimulus.range(0, 2))
+      push_random_packet();
+    target = ingress_accepted + ingress_queue.size() + ingress_busy + taken;
+
+    repeat (3)
+      plan.push_back(plan_copy(pick_pipe(), pick_neighbor(), !stimulus.chance(30)));
+    build_packet(plan, pick_length(), items, pointer);
+    tail = items.size() - taken;
+    for (int index = 0; index < items.size(); index++)
+      if (index < taken || offered)
+        ingress_queue.push_back(items[index]);
+
+    // the reset asserts within the cycle after the last transfer before the cut is taken
+    deadline = model.cycle + 2000;
+    do begin
+      @(posedge clk);
+      #(0.3 * period_ns);
+      if (model.cycle > deadline)
+        fail($sformatf("reset tail: %0d transfers taken, expected %0d", ingress_accepted, target));
+    end while (ingress_accepted < target);
+    if (offered && ing_valid !== 1'b1)
+      fail("reset tail: the next transfer of the packet is not on the port as the reset asserts");
+
+    lookup_keep_in_reset = 1'b1;
+    core_reset_pulse(0);
+    lookup_keep_in_reset = 1'b0;
+    if (!offered)
+      for (int index = taken; index < items.size(); index++)
+        ingress_queue.push_back(items[index]);
+    wait_accepted();
+    if (offered)
+      $display("reset tail: core reset after %0d transfers of a packet, the next one held on the port, %0d ignored",
+               taken, tail);
+    else
+      $display("reset tail: core reset after %0d transfers of a packet, %0d offered after release and ignored",
+               taken, tail);
+    if (model.counters.ingress_errors != tail || model.counters.packets != 0)
+      fail($sformatf("reset tail: the model took %0d packets and ignored %0d transfers, expected none and %0d",
+                     model.counters.packets, model.counters.ingress_errors, tail));
+
+    wait_cycles(COUNTER_LAG_CYCLES);
+    for (int address = TOP_REG_PACKETS; address <= TOP_REG_INGRESS_ERRORS; address++) begin
+      read_register(0, address, data, status);
+      check(model.check_counter_exact(0, address, data));
+    end
+
+    // the packets after the tail
+    repeat (4)
+      push_random_packet();
+    drain();
+  endtask
+
+  // every copy queue still holds all its credits: with the payloads held back, a packet of
+  // COPY_QUEUE_DEPTH copies to each pipe must be taken whole
+  task automatic full_queues();
+    longint deadline;
+    pointer_t pointer;
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++) begin
+      copy_plan_t plan [$];
+      source_hold[pipe] = 1'b1;
+      repeat (COPY_QUEUE_DEPTH)
+        plan.push_back(plan_copy(pipe, pick_neighbor(), stimulus.chance(25)));
+      pointer = push_packet(plan, stimulus.range(1, 64));
+    end
+    deadline = model.cycle + 4000;
+    while (ingress_queue.size() != 0 || ingress_busy) begin
+      if (model.cycle > deadline) begin
+        for (int pipe = 0; pipe < NUM_PIPES; pipe++)
+          if (model.outstanding[pipe] < COPY_QUEUE_DEPTH)
+            fail($sformatf("pipe %0d took %0d of %0d copies with its payloads held back, so a queue credit was lost",
+                           pipe, model.outstanding[pipe], COPY_QUEUE_DEPTH));
+        fail("full queues: ingress stalled with every copy queue full");
+      end
+      @(posedge clk);
+    end
+    drain();
+  endtask
+
+  task automatic run_reset_tail();
+    use_defaults();
+    ingress_gap_pct = 0;
+    mismatch_pct = 0;
+    error_pct = 0;
+    max_copies = 4;
+    pick_neighbors(3);
+    setup_labels(neighbor_pool);
+    for (int taken = 1; taken <= 4; taken++) begin
+      reset_tail(taken, 1'b1);
+      reset_tail(taken, 1'b0);
+    end
+    full_queues();
+    check_counters(1);
+  endtask
+
   task automatic run_both_resets();
     use_defaults();
     pick_neighbors(3);
@@ -2114,6 +2229,7 @@ module khdr_tb;
       "ring": run_ring();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
+      "reset_tail": run_reset_tail();
       "both_resets": run_both_resets();
       "ring_core_reset": run_ring_core_reset();
       "grant_fifo": run_grant_fifo();
