@@ -45,7 +45,7 @@ Its ``clk`` insertion delay is 233 ps at SS, 165 ps at TT and 128 ps at FF, and 
 Clocks, resets and test
 -----------------------
 
-``clk`` (1.06 GHz) and ``ring_clk`` (100 MHz) are asynchronous, and every crossing passes a two-flop synchronizer or a held request and acknowledge. The resets may be asserted at any time and must each stay low for at least 20 ns with both clocks running. The payload sources and the buffer manager must be reset with the core reset.
+``clk`` (1.06 GHz) and ``ring_clk`` (100 MHz) are asynchronous, and every crossing passes a two-flop synchronizer or a held request and acknowledge. The resets may be asserted at any time. With both clocks running, ``rst_n`` must stay low for at least 40 ns and ``ring_rst_n`` for at least 20 ns. The payload sources and the buffer manager must be reset with the core reset, and the lookup stage need not be.
 
 Scan shift runs at 100 MHz with ``test_mode`` and ``scan_en`` at 1. The top has 34 chains: chains 0 and 1 are the top's own, and chains 2 + 4N to 5 + 4N are partition N's. Chain 1 and each partition's last chain hold the ``ring_clk`` flops and shift on ``ring_clk``. Every scan flop has an inverting output, so each chain inverts once per flop.
 

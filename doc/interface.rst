@@ -92,7 +92,7 @@ For each copy the top computes the copy's BitString as the remaining BitString A
 
 A discarded copy holds the header bus for two cycles, as a sent copy does. The last copy of a packet also waits until the previous packet's SET has been taken by the count router.
 
-A transfer whose kind is not the one expected (beat 0 at the start of a packet, then beat 1, then copies until one with ``ing_last`` = 1) is accepted and ignored, and counts in the register ``INGRESS_ERRORS``. Kind 3 is never expected.
+A transfer whose kind is not the one expected (beat 0 at the start of a packet and after the core reset, then beat 1, then copies until one with ``ing_last`` = 1) is accepted and ignored, and counts in the register ``INGRESS_ERRORS``. Kind 3 is never expected.
 
 ``ing_ready`` is a register output, ANDed with ``rst_n``. It does not depend on the current transfer's fields. It can be low while the top waits for a payload handle (needed before beat 0 is used), for a copy-queue credit of a copy's pipe, or for the header bus, which takes one copy every two cycles. With every credit free and a handle waiting, the top accepts a copy of a packet at least every second cycle, so the longest gap between two accepted copies of one packet is two cycles.
 
@@ -129,7 +129,7 @@ The partition pairs the payload at the head of its input with the copy at the he
 Frees
 -----
 
-When every copy transfer of a packet has finished, the packet's payload pointer and length are presented on ``free_valid``, ``free_pointer`` and ``free_length``. A copy finishes when the last beat of its egress copy leaves, or, for a discarded copy, when its payload has been consumed. Each pointer is freed exactly once, and never before the last beat of its last copy's payload has been consumed. Frees from different packets may leave in any order. With no other traffic and ``free_ready`` held at 1, the free is presented at most 32 ``clk`` cycles after the last beat of the packet's last copy has left egress or, where that copy was discarded, after its payload's last beat was taken. ``free_valid`` is cleared at the first ``clk`` edge after ``rst_n`` asserts.
+When every copy transfer of a packet has finished, the packet's payload pointer and length are presented on ``free_valid``, ``free_pointer`` and ``free_length``. A copy finishes when the last beat of its egress copy leaves, or, for a discarded copy, when its payload has been consumed. Each pointer is freed exactly once, and never before the last beat of its last copy's payload has been consumed. Frees from different packets may leave in any order. With no other traffic and ``free_ready`` held at 1, the free is presented at most 32 ``clk`` cycles after the last beat of the packet's last copy has left egress or, where that copy was discarded, after its payload's last beat was taken.
 
 Register ring
 -------------
@@ -187,13 +187,26 @@ Scan
 Resets
 ------
 
-Each reset clears its own domain only.
+Each reset clears its own domain only, and either may be asserted at any time. Every domain takes its reset through a reset synchronizer of its own, which passes both edges of the raw reset to the domain's registers on rising edges of the domain's clock. The edges are counted from the raw reset's change, and each event can come one edge later where that change falls within the sampling window of an edge.
 
-The core reset (``rst_n``) drops every packet, copy, count and free in flight, clears all counters and all link credits, and leaves the label tables as they were. The payload sources and the buffer manager must be reset with it, because the payloads and pointers of dropped packets are lost. After ``rst_n`` rises, each partition clears its 128 count entries (128 cycles) and only then hands out its handles and copy-queue credits, so ``ing_ready`` first rises roughly 140 ``clk`` cycles after ``rst_n`` rises. ``ing_ready`` and every ``payN_ready`` are 0 from the moment ``rst_n`` is 0, and rise no earlier than the second ``clk`` edge after ``rst_n`` rises. Every valid output of the core domain is 0 from the first ``clk`` edge after ``rst_n`` falls.
+=======================================  ===============================  ===============================
+Event                                    Core domain                      Ring domain
+=======================================  ===============================  ===============================
+registers cleared                        third ``clk`` edge after         third ``ring_clk`` edge after
+                                         ``rst_n`` falls                  ``ring_rst_n`` falls
+registers running again                  fifth ``clk`` edge after         fifth ``ring_clk`` edge after
+                                         ``rst_n`` rises                  ``ring_rst_n`` rises
+=======================================  ===============================  ===============================
 
-The ring reset (``ring_rst_n``) clears the ring stations' frame registers and handshakes. It leaves traffic, counters and label tables untouched. A frame that arrives while ``ring_rst_n`` is 0, or at one of the first three ``ring_clk`` edges after it rises, may be lost. A frame that arrives at the fourth edge or later is handled. A frame held by a station when the ring reset asserts is lost, and a label write that it carried may or may not have been done.
+The core reset (``rst_n``) drops every packet, copy, count and free in flight, clears all counters and all link credits, and leaves the label tables as they were. The payload sources and the buffer manager must be reset with it, because the payloads and pointers of dropped packets are lost. The lookup stage need not be. It may offer the rest of a packet that the reset cut off (beat 1 or copy transfers) after the reset, and since the ingress then expects beat 0, those transfers are accepted, ignored and counted in ``INGRESS_ERRORS``.
 
-Minimum lengths: ``rst_n`` and ``ring_rst_n`` must each stay 0 for at least 20 ns (two ``ring_clk`` cycles), with both clocks running. The two resets may overlap in any way.
+``ing_ready`` and every ``payN_ready`` are 0 from the moment ``rst_n`` is 0, so no transfer is taken in the edges before the registers are cleared. Egress can go on sending the copy in progress until then, and every valid output of the core domain is 0 from the edge at which the registers are cleared. The buffer manager, in reset with the core, takes no free in those edges. After the registers run again, each partition clears its 128 count entries (128 cycles) and only then hands out its handles and copy-queue credits, so ``ing_ready`` first rises roughly 140 ``clk`` cycles after ``rst_n`` rises.
+
+The ring side of each station takes ``rst_n`` through a synchronizer of its own and resamples it for its frame logic. It answers every frame for the station with status 2 at once from the fifth ``ring_clk`` edge after ``rst_n`` falls to the sixth after it rises, one edge later at each end where ``rst_n`` changes within a sampling window.
+
+The ring reset (``ring_rst_n``) clears the ring stations' frame registers and handshakes. It leaves traffic, counters and label tables untouched. The stations pass frames as usual until their registers are cleared, and ``ring_o_valid`` is 0 from that edge on. A frame that is in the ring when the registers are cleared is lost, and a label write that it carried may or may not have been done. A frame that arrives while ``ring_rst_n`` is 0, or at one of the first five ``ring_clk`` edges after it rises, may be lost. A frame that arrives at the sixth edge or later is handled.
+
+Minimum lengths, with both clocks running: ``rst_n`` must stay 0 for at least 40 ns (four ``ring_clk`` cycles) and ``ring_rst_n`` for at least 20 ns (two ``ring_clk`` cycles). The two resets may overlap in any way.
 
 Requests that meet
 ------------------
@@ -217,9 +230,9 @@ Requests that meet
    * - Free against a grant in one home
      - A handle index freed at one edge can be granted from the next edge on. A handle is never granted while in use.
    * - Ring access against a core reset
-     - An access overlapped by a core reset answers with status 2, and a write may or may not have been done. A reset that begins less than three ``ring_clk`` cycles before the answer leaves may instead let it leave with status 1 and the data read before the reset. A read never returns data cleared by the reset with status 1. While the core reset is in force, a frame for the station is answered at once with status 2.
+     - An access overlapped by a core reset answers with status 2, and a write may or may not have been done. A reset that begins less than five ``ring_clk`` cycles before the answer leaves may instead let it leave with status 1 and the data read before the reset. A read never returns data cleared by the reset with status 1. A frame that reaches the station while the station answers status 2 (see Resets) is answered at once.
    * - Ring access against a ring reset
-     - The frame is lost (see Resets).
+     - The frame may be lost (see Resets).
    * - Two frames at one station
      - The later frame is lost if it reaches the station at or before the edge at which the station sends the earlier frame on, and handled if it arrives after that edge.
 

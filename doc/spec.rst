@@ -77,11 +77,17 @@ Clock-domain crossings are the ring stations' request and acknowledge, each thro
 Resets
 ------
 
-``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are asserted asynchronously and released through a two-stage reset synchronizer in each domain that they reset, in each level, so no synchronized reset crosses the die. The ASAP7 scan flop has no asynchronous reset, so every register is reset synchronously from its domain's synchronized reset, and only the reset synchronizers take the raw reset. ``test_mode`` bypasses them. Each ring station also synchronizes ``rst_n`` into ``ring_clk`` itself.
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain, and either may be asserted at any time. Every domain that a reset clears, in each level, takes it through its own reset synchronizer (``khdr_reset_sync``), so no synchronized reset crosses the die. Each ring station also takes ``rst_n`` into ``ring_clk`` through one of its own. The raw reset clears the synchronizer's first two stages at once, and they release on the second edge after it rises. Two more stages without a clear follow, and the domain's reset is taken from the last one, so it asserts on the second clock edge after the raw reset falls and releases on the fourth after it rises. The domain's registers are cleared from the third edge and run again from the fifth. ``test_mode`` bypasses the synchronizers.
 
-The effect of each reset, the windows in which transfers and frames are lost, and the minimum lengths (20 ns for each reset, with both clocks running) are given in the Koyukuk-HDR interface specification, section Resets. The minimum length covers two ``ring_clk`` edges, which is what the ring stations' core-reset synchronizer and the handshake need, and over twenty ``clk`` edges. Every ready output is a register ANDed with ``rst_n``, so it falls as soon as the reset asserts. A clock gate's enable includes its domain's reset, so gated registers are reset too.
+The two plain stages make every path from a domain's reset an ordinary timed path. A reset that asserted asynchronously into the synchronous reset logic of the domain's flops could reach some registers of a transfer before a clock edge and others after it (a ring station's label-write request with a half-cleared address, which the core would then write into the label table), and static timing cannot check that. The ASAP7 scan flop has no asynchronous reset, so every register is reset synchronously from its domain's reset, and only the synchronizers' first two stages take the raw reset.
 
-After the core reset each partition clears its 128 count entries and then hands out its handles and credits. The top's credit and grant counts start at zero, so the top never sends to a partition that is still in reset.
+Every ready output is a register ANDed with the raw reset, so it falls as soon as the reset asserts, and no transfer is taken in the two edges before the registers clear. A clock gate's enable includes its domain's reset, so gated registers are reset too. After the core reset each partition clears its 128 count entries and then hands out its handles and credits. The top's credit and grant counts start at zero, so the top never sends to a partition that is still in reset.
+
+The effect of each reset and the windows in which transfers and frames are lost are given in the Koyukuk-HDR interface specification, section Resets. The minimum lengths follow from the ring stations.
+
+The core reset must be seen by the ring side of every station before the core domain can act on a request that the station raised earlier. Otherwise the released core domain would perform the access and acknowledge it, and the station would answer status 1 with a count that the reset had cleared. The ring side sees ``rst_n`` through four ``ring_clk`` stages, the two plain stages of its reset synchronizer and the two flops that resample the synchronizer's output for the frame logic, so ``rst_n`` must stay low for four ``ring_clk`` cycles, 40 ns. The station has then seen the reset by the time ``rst_n`` rises. Where the fall meets a sampling window it sees the reset one ``ring_clk`` cycle later, at most 10 ns after the rise. An acknowledge from the released core domain rises eight ``clk`` cycles (7.5 ns) after the rise at the earliest and then crosses two more ``ring_clk`` edges to the frame logic, so it always comes too late and such a request is answered with status 2.
+
+The ring reset needs no such margin. Its synchronizers' first stages clear at once, so even a short pulse clears the ring domain for two edges, and the core side of each station drops a request within three ``clk`` cycles of seeing it fall. Its length is set for test mode, where the synchronizers are bypassed and the ring registers must sample ``ring_rst_n`` at a ``ring_clk`` edge. Two ``ring_clk`` cycles, 20 ns, cover one whole cycle at any phase.
 
 Scan
 ----
