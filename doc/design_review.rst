@@ -35,7 +35,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - With a registered ready and synchronous resets, a transfer was retired at the edge at which the receiving register reset, and ring frames just after the ring reset were lost without trace.
      - serious
      - Every ready is forced low as soon as its reset asserts and rises one edge after release at the earliest, and the interface specification states the window after the ring reset in which frames may be lost.
-     - Bench runs ``test=core_reset`` (reset asserted at several points within a cycle with ingress and payload transfers in flight) and ``test=ring_reset`` (a frame in each of the first four ring cycles after release).
+     - Bench runs ``test=core_reset`` (reset asserted at several points within a cycle with ingress and payload transfers in flight) and ``test=ring_reset`` (a frame in each of the first seven ring cycles after release).
      - ``test=core_reset`` and ``test=ring_reset`` pass.
    * - R5
      - A core reset shorter than a ring cycle, falling between the acknowledge's synchronizer stages, let the station answer cleared data with good status.
@@ -85,3 +85,15 @@ The plan was reviewed before design work by readers who had only the requirement
      - The top's credit and grant counts start at zero, and each partition hands them out only after its own reset has ended and its count entries are cleared.
      - Bench runs ``test=both_resets`` and ``test=core_reset``, released at a random phase, sending in the first cycle that ``ing_ready`` allows.
      - ``test=both_resets`` and ``test=core_reset`` pass.
+   * - R13
+     - The lookup stage has sent beats 0 and 1 and copy 1 of 3 when ``rst_n`` pulses, and only the payload sources and the buffer manager are reset with the core. After the release it offers copies 2 and 3 with no header. A sequencer that took them would queue discard entries with a reset-value handle and pointer and send a stray SET, their payloads would never come, and the pipe would hang.
+     - serious
+     - None to the design. The ingress expects beat 0 after the core reset and ignores any other kind, counting it in ``INGRESS_ERRORS``. The interface specification now says that the lookup stage need not be reset with the core.
+     - Bench run ``test=reset_tail``: the lookup stage kept out of the reset, the packet cut after one to four of its transfers with the next one held on the port or offered after release, then later packets, a full copy queue on every pipe, and every counter at rest.
+     - ``test=reset_tail`` passes.
+   * - R14
+     - The synchronized reset asserted asynchronously into the synchronous reset logic of ordinary flops. A reset falling near a clock edge could clear some registers of a transfer before the edge and others after it (a ring station's label-write request with a half-cleared address, which the core then writes into the label table), and static timing could not check those paths.
+     - serious
+     - Two stages without a clear after each reset synchronizer, so a domain's reset asserts on the second edge after the raw reset falls and releases on the fourth after it rises. The minimum core reset is now 40 ns, because each station sees ``rst_n`` two ``ring_clk`` edges later than before.
+     - A bench check in every run that each synchronized reset changes only at a rising edge of its own clock. Bench runs ``test=core_reset``, ``test=ring_reset``, ``test=both_resets`` and ``test=ring_core_reset`` with the new windows and minimum lengths.
+     - All bench runs pass.
