@@ -77,7 +77,6 @@
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=reset_tail",
       "+test=both_resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=ring_core_reset",
       "+test=grant_fifo",

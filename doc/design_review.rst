@@ -89,8 +89,8 @@ The plan was reviewed before design work by readers who had only the requirement
      - The lookup stage has sent beats 0 and 1 and copy 1 of 3 when ``rst_n`` pulses, and only the payload sources and the buffer manager are reset with the core. After the release it offers copies 2 and 3 with no header. A sequencer that took them would queue discard entries with a reset-value handle and pointer and send a stray SET, their payloads would never come, and the pipe would hang.
      - serious
      - None to the design. The ingress expects beat 0 after the core reset and ignores any other kind, counting it in ``INGRESS_ERRORS``. The interface specification now says that the lookup stage need not be reset with the core.
-     - Bench run ``test=reset_tail``: the lookup stage kept out of the reset, the packet cut after one to four of its transfers with the next one held on the port or offered after release, then later packets, a full copy queue on every pipe, and every counter at rest.
-     - ``test=reset_tail`` passes.
+     - Bench run ``test=core_reset``, which ends with the lookup stage kept out of the reset and the packet cut after one to four of its transfers, with the next one held on the port or offered after release, then later packets, a full copy queue on every pipe, and every counter at rest.
+     - ``test=core_reset`` passes.
    * - R14
      - The synchronized reset asserted asynchronously into the synchronous reset logic of ordinary flops. A reset falling near a clock edge could clear some registers of a transfer before the edge and others after it (a ring station's label-write request with a half-cleared address, which the core then writes into the label table), and static timing could not check those paths.
      - serious

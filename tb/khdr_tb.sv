@@ -1593,6 +1593,7 @@ module khdr_tb;
     drain();
     ring_background_stop();
     check_counters(1);
+    reset_tails();
   endtask
 
   task automatic run_ring_reset();
@@ -1742,14 +1743,12 @@ module khdr_tb;
     drain();
   endtask
 
-  task automatic run_reset_tail();
-    use_defaults();
+  // with no stray transfers of its own, so that INGRESS_ERRORS counts exactly the tails
+  task automatic reset_tails();
     ingress_gap_pct = 0;
     mismatch_pct = 0;
     error_pct = 0;
     max_copies = 4;
-    pick_neighbors(3);
-    setup_labels(neighbor_pool);
     for (int taken = 1; taken <= 4; taken++) begin
       reset_tail(taken, 1'b1);
       reset_tail(taken, 1'b0);
@@ -2229,7 +2228,6 @@ module khdr_tb;
       "ring": run_ring();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
-      "reset_tail": run_reset_tail();
       "both_resets": run_both_resets();
       "ring_core_reset": run_ring_core_reset();
       "grant_fifo": run_grant_fifo();
