@@ -43,9 +43,9 @@ readme-picture: $(TOP_BUILD)/8_resize.def
 
 # every level from the checkout to GDS, the sign-off runs, and the project's own checks; -k reports every miss
 signoff:
-	$(MAKE) -k part-signoff top-route top-signoff flat-timing check-latency check-xstate check-scan check-vt-share check-idle-power
+	$(MAKE) -k part-signoff top-route top-signoff flat-timing check-latency check-xstate check-resets check-scan check-vt-share check-idle-power
 
-check: check-design ci-flow check-early check-latency check-xstate
+check: check-design ci-flow check-early check-latency check-xstate check-resets
 	@echo "check: sign-off function checks, partition flow, proof and early checks passed"
 
 clean:

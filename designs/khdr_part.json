@@ -61,7 +61,6 @@
       "rtl/khdr_top_registers.sv",
       "rtl/khdr_top.sv",
       "tb/khdr_model_pkg.sv",
-      "tb/khdr_reset_sync_check.sv",
       "tb/khdr_tb.sv"
     ],
     "inc": [],

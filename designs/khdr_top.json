@@ -60,7 +60,6 @@
     "top": "khdr_tb",
     "files": [
       "tb/khdr_model_pkg.sv",
-      "tb/khdr_reset_sync_check.sv",
       "tb/khdr_tb.sv"
     ],
     "inc": [],

@@ -95,5 +95,5 @@ The plan was reviewed before design work by readers who had only the requirement
      - The synchronized reset asserted asynchronously into the synchronous reset logic of ordinary flops. A reset falling near a clock edge could clear some registers of a transfer before the edge and others after it (a ring station's label-write request with a half-cleared address, which the core then writes into the label table), and static timing could not check those paths.
      - serious
      - Two stages without a clear after each reset synchronizer, so a domain's reset asserts on the second edge after the raw reset falls and releases on the fourth after it rises. The minimum core reset is now 40 ns, because each station sees ``rst_n`` two ``ring_clk`` edges later than before.
-     - A bench check in every run that each synchronized reset changes only at a rising edge of its own clock. Bench runs ``test=core_reset``, ``test=ring_reset``, ``test=both_resets`` and ``test=ring_core_reset`` with the new windows and minimum lengths.
-     - All bench runs pass.
+     - The reset check (``make check-resets``), which runs the bench's four reset runs with a checker in every reset synchronizer that fails when its output changes between edges of its clock. Bench runs ``test=core_reset``, ``test=ring_reset``, ``test=both_resets`` and ``test=ring_core_reset`` with the new windows and minimum lengths.
+     - The reset check and all bench runs pass.

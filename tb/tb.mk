@@ -3,7 +3,7 @@ TB_BUILD := build/tb
 TB_THREADS := 3
 TB_PERIOD_NS := 0.943
 TB_RTL ?= rtl/khdr_pkg.sv $(filter-out rtl/khdr_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard sim/*.sv))
-TB_FILES := tb/khdr_model_pkg.sv tb/khdr_reset_sync_check.sv tb/khdr_tb.sv
+TB_FILES := tb/khdr_model_pkg.sv tb/khdr_tb.sv
 TB_BINARY := $(TB_BUILD)/obj/V$(TB_TOP)
 
 # one run a word, its plusargs joined by commas

@@ -15,9 +15,9 @@ SCAN_PART_DATABASE = $(firstword $(shell ls -t $(wildcard build/part/9_resize.od
 SCAN_TOP_DATABASE = $(firstword $(shell ls -t $(wildcard build/top/8_resize.odb build/top/9_*.odb \
   build/top/1[0-9]_*.odb build/top/final/khdr_top.odb) 2>/dev/null))
 
-.PHONY: checks check-latency check-xstate check-scan check-scan-part check-scan-top
+.PHONY: checks check-latency check-xstate check-resets check-scan check-scan-part check-scan-top
 
-checks: check-latency check-xstate check-scan
+checks: check-latency check-xstate check-resets check-scan
 
 # a check passes only on the simulator's exit status 0 and a last line of NAME PASS
 define check_result
@@ -41,6 +41,29 @@ check-xstate:
 	@timeout $(CHECK_TIMEOUT) $(call simulate,xcheck_tb,,$(CHECK_RTL) tests/xcheck/xcheck_tb.sv) \
 	  > $(CHECKS_BUILD)/xcheck/sim.log 2>&1; \
 	$(call check_result,$(CHECKS_BUILD)/xcheck/sim.log,XCHECK,3)
+
+# The testbench's reset runs with a checker bound into every reset synchronizer, which fails a run when a
+# synchronized reset changes between edges of its clock. The sign-off bench may not reach inside the
+# design, so the checker runs here.
+RESET_RUNS = core_reset ring_reset both_resets ring_core_reset
+
+check-resets:
+	@mkdir -p $(CHECKS_BUILD)/resets
+	@failed=0; \
+	for run in $(RESET_RUNS); do \
+	  log=$(CHECKS_BUILD)/resets/$$run.log; \
+	  timeout $(CHECK_TIMEOUT) $(call simulate,khdr_tb,,$(CHECK_RTL) tb/khdr_model_pkg.sv tests/resets/reset_sync_check.sv \
+	    tb/khdr_tb.sv,test=$$run period_ns=$(TB_PERIOD_NS)) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '^ERROR' $$log; then \
+	    echo "pass $$run"; \
+	  else \
+	    failed=1; \
+	    echo "FAIL $$run (exit $$status): $$(grep -m 1 -e 'BENCH FAIL' -e '^ERROR' $$log)"; \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "RESETS FAIL, logs in $(CHECKS_BUILD)/resets"; exit 1; fi; \
+	echo "RESETS PASS"
 
 check-scan: check-scan-part check-scan-top
 
