@@ -96,4 +96,10 @@ The plan was reviewed before design work by readers who had only the requirement
      - serious
      - Two stages without a clear after each reset synchronizer, so a domain's reset asserts on the second edge after the raw reset falls and releases on the fourth after it rises. The minimum core reset is now 40 ns, because each station sees ``rst_n`` two ``ring_clk`` edges later than before.
      - The reset check (``make check-resets``), which runs the bench's four reset runs with a checker in every reset synchronizer that fails when its output changes between edges of its clock. Bench runs ``test=core_reset``, ``test=ring_reset``, ``test=both_resets`` and ``test=ring_core_reset`` with the new windows and minimum lengths.
-     - The reset check and all bench runs pass.
+     - The reset check and all bench runs pass. The top's crossing check then found the raw reset, through ``ing_ready``, in the ingress's own state, so the ingress now reads its registered ready; the crossing check of both levels passes.
+   * - R15
+     - The payload and free budgets leave 443 ps after the clock edge at the ``clk`` pin, and the egress 488 ps. A tree of about 300 ps to the east partitions leaves about 140 ps for the partition's tree, the register and the output driver. Inputs may change at the edge, so about 290 payload inputs per partition need hold delay matching that latency, which the area estimate did not count.
+     - serious
+     - Port budgets count from the mean clock arrival at the registers of the level being timed, and integration balances the chip's tree to the top's insertion delay, which the integration notes give. The top's tree is balanced on the partitions' mean register arrival, taken from their final netlist and parasitics. The revised partition budget lets the payload inputs change 10 ps before the mean arrival, so the partition holds them itself, and those hold buffers are in its area.
+     - Flat timing of both routed levels with every partition's parasitics, at SS and FF in both modes, with slack per port group and each partition's mean arrival against the top's; sign-off's check that port registers lie within 30 ps of the mean.
+     - Flat timing meets: the payload inputs keep 21.2 ps of hold at FF (-4.9 ps under the first budget), the worst setup is +23.5 ps at SS, and the partitions' mean arrival lies 0.5 to 10.1 ps before the top's at SS.
