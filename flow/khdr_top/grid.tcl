@@ -9,31 +9,67 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# partition sink column
+# the drop analysis draws a partition's current at the middle of each of its M6 supply pins, so every partition
+# sinks its whole supply current on one column at the same x in its own frame
+set block [ord::get_db_block]
+set first_partition [$block findInst u_part0]
+set pin_centres {}
+foreach mterm [[$first_partition getMaster] getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend pin_centres [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+}
+if {![llength $pin_centres]} {
+  error "the $block_master abstract has no supply pins"
+}
+if {[llength [lsort -unique $pin_centres]] != 1} {
+  error "the $block_master supply pins do not share one centre column"
+}
+set sink_offset [ord::dbu_to_microns [lindex $pin_centres 0]]
+set sink_x [expr {[ord::dbu_to_microns [lindex [$first_partition getLocation] 0]] + $sink_offset}]
+set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set column_pitch [ord::dbu_to_microns [expr {[lindex [[$block findInst u_part1] getLocation] 0] - [lindex [$first_partition getLocation] 0]}]]
+set m9_strap_pitch [expr {round(1000 * $column_pitch / $m9_straps_per_column) / 1000.0}]
+puts [format "partition sink column %.3f um from its origin, %.3f um in u_part0; M9 pitch %.3f um" $sink_offset $sink_x $m9_strap_pitch]
+
 # rails on M1, straps on M3, M8 and M9
 # the rails rise only to M3, since a via stack at every rail up to M5 would block M2 and M4 tracks of the spine's east-west
 # wires at each strap
+# the M9 pitch divides the partition column pitch, so every sink column has a VDD strap on its west side and a VSS strap on
+# its east side
+# M3 straps are 0.234 um wide, so that a one-row stack holds three cuts on each layer
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M3 -width $m3_strap_width -spacing $m3_strap_spacing -pitch $m3_strap_pitch -offset $m3_strap_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing $m8_strap_spacing -pitch $m8_strap_pitch -offset $m8_strap_offset
-add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_strap_spacing -pitch $m9_strap_pitch -offset $m9_strap_offset
+set m9_offset [expr {fmod($sink_x - $core_x - ($m9_sink_gap + $m9_strap_width) / 2, $m9_strap_pitch)}]
+add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M3}
 
 # vias above M6 at a wider cut pitch, since the default arrays break the kit's via spacing there
 # the stacks from M3 to M8 are held to one row of cuts, because stacks as tall as the M8 strap take about 30 M4 and 25 M6
 # tracks each and overflowed the spine under every M8 strap that crosses it
-add_pdn_connect -grid core -layers {M3 M8} -cut_pitch {0.34 0.08} -max_rows $m3_stack_rows
+# their cuts stand 0.078 um apart across the strap, since at a 0.34 um pitch each via of the stack had one cut, and the
+# stacks dropped 12 mV under the dense logic at the spine's west end
+add_pdn_connect -grid core -layers {M3 M8} -cut_pitch 0.078 -max_rows $m3_stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# partitions' M6 supply pins from the M9 straps
-# an abstract from before the partition's grid has no supply pins, and its partitions stay unconnected
-set supplies [lsearch -all -inline -regexp [lmap mterm [[[ord::get_db] findMaster $block_master] getMTerms] {$mterm getSigType}] {POWER|GROUND}]
-if {[llength $supplies]} {
-  define_pdn_grid -name partitions -macro -cells $block_master -voltage_domains CORE -halo [lrepeat 4 $block_halo]
-  add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.34 0.08}
-} else {
-  puts "WARNING: the $block_master abstract has no supply pins, so the partitions are left off the grid"
-}
+# partitions' M6 supply pins through an M7 band on the sink column and dense M8
+# the M8 of the partitions' grid replaces the core straps over them, and the band leaves the rest of M7 over a partition free
+set m7_offset [expr {$sink_offset - ($m7_band_pairs * 2 - 1) * $m7_strap_pitch / 2}]
+define_pdn_grid -name partitions -macro -cells $block_master -voltage_domains CORE -halo [lrepeat 4 $block_halo]
+add_pdn_stripe -grid partitions -layer M7 -width $m7_strap_width -pitch [expr {2 * $m7_strap_pitch}] -offset $m7_offset \
+  -number_of_straps $m7_band_pairs -starts_with POWER
+add_pdn_stripe -grid partitions -layer M8 -width $partition_m8_width -pitch $partition_m8_pitch -offset $partition_m8_offset \
+  -starts_with POWER
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partitions -layers {M7 M8}
+add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
 

@@ -33,20 +33,23 @@ set block_halo 1.08
 # grid
 set rail_width 0.018
 set rail_pitch 0.54
-set m3_strap_width 0.09
+set m3_strap_width 0.234
 set m3_strap_spacing 0.072
 set m3_strap_pitch 10.8
 set m3_strap_offset 2.7
-# the top grid carries the eight partitions' current to them from the bumps, and at 27 um pitches on M8 and M9 it
-# dropped 7.6% of VDD at the partitions' centres
 set m8_strap_width 1.6
 set m8_strap_spacing 1.0
 set m8_strap_pitch 13.5
 set m8_strap_offset 5.0
-set m9_strap_width 1.6
-set m9_strap_spacing 1.0
-set m9_strap_pitch 9.0
-set m9_strap_offset 5.0
+set m9_strap_width 2.0
+set m9_straps_per_column 26
+set m9_sink_gap 1.0
+set m7_strap_width 0.544
+set m7_strap_pitch 0.616
+set m7_band_pairs 8
+set partition_m8_width 2.0
+set partition_m8_pitch 6.0
+set partition_m8_offset 0.5
 set m3_stack_rows 1
 
 # placement
