@@ -72,7 +72,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - minor
      - The project states what its IR runs draw for each macro, and either removes the Liberty energy in run-time copies of the views or carries it as margin.
      - A partition layout run with macro power per instance against the assumption and IR drop at most 1.0%; the top with its feed points at most 2.0%.
-     - Partition: 0.61% at sign-off, each macro drawing the assumed power plus its Liberty clock-pin energy as margin (6.99 mW per 256x128). Top grid: 5.03% against 2.0%, open.
+     - Partition: 0.61% at sign-off, each macro drawing the assumed power plus its Liberty clock-pin energy as margin (6.99 mW per 256x128). Top grid: 1.79% on VDD and 2.06% on VSS against 2.0% (top-4), VSS open.
    * - R11
      - A queue entry is a few tens of bits, so the whole accepted depth range moves the partition by only 3 to 4%, although the requirements say that depth sets most of the area.
      - minor

@@ -96,6 +96,16 @@ One row a run that reached placement or later, newest last. Slack is the worst s
      - not judged (stopped)
      - 50,204 top cells, 6,311 um2 with taps
      - Top routed against the partition views
+   * - top-4
+     - top, grid fed at the partitions' centre columns
+     - GDS; placement, grid, macros, routing and IR sign-off runs
+     - +14.0 routed; -4.0 at global route
+     - 0
+     - +12.4
+     - 0 after repair
+     - not run
+     - 47,596 top cells, 6,095 um2 with taps
+     - Top grid for the partitions' centre columns
    * - part-6
      - partition with coarse clock gates
      - GDS, whole sign-off: every check passes but the pending row that mutants no longer needed
