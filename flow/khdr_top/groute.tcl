@@ -27,7 +27,7 @@ set block [ord::get_db_block]
 set spine_bottom [ord::dbu_to_microns [[[$block findInst u_part0] getBBox] yMax]]
 set spine_top [ord::dbu_to_microns [[[$block findInst u_part4] getBBox] yMin]]
 proc count_congestion {name {earlier ""}} {
-  global build spine_bottom spine_top
+  global build spine_bottom spine_top routing_derate
   set file $build/reports/$name.rpt
   if {![file exists $file] || ($earlier ne "" && [file exists $earlier] && [read_file $file] eq [read_file $earlier])} {
     if {![check_routability -report_file $build/reports/${name}_check.rpt]} {
@@ -39,10 +39,15 @@ proc count_congestion {name {earlier ""}} {
   set inside 0
   set outside 0
   set entries 0
+  set short 0
   set report [open $file]
   foreach line [split [read $report] \n] {
     if {[string match "violation type:*" $line]} {
       incr entries
+    } elseif {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
+      if {$usage > $capacity / $routing_derate} {
+        incr short
+      }
     } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} {
       if {$y1 > $spine_bottom && $y0 < $spine_top} {
         incr inside
@@ -50,6 +55,9 @@ proc count_congestion {name {earlier ""}} {
         incr outside
       }
     }
+  }
+  if {$short} {
+    error "$short gcells of $name.rpt are over the routing layers' whole capacity"
   }
   close $report
   if {$inside + $outside != $entries} {
@@ -76,7 +84,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
 global_connect
 check_placement -verbose
-if {[count_congestion congestion_repair $build/reports/congestion.rpt]} {
+# A gcell edge or two over the reserve by a track, with tracks to spare below the whole capacity, is left to the detailed
+# router: the free links and ring hop leaving a north partition's east corner fill the spine's edge there by one track.
+if {[count_congestion congestion_repair $build/reports/congestion.rpt] > $spine_reserve_overflow} {
   error "the spine's routes overflow its reserve"
 }
 

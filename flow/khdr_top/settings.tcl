@@ -16,6 +16,7 @@ set channel 12.0
 set spine_wires 1150
 set spine_layers {M4 M6}
 set routing_derate 0.7
+set spine_reserve_overflow 2
 set spine_logic_density 0.5
 set layout_growth 1.3
 set core_margin 1.08
