@@ -109,3 +109,24 @@ Resets                     north        both      bound 943
 =========================  ===========  ========  =============  ==============  ================
 
 The partition's constraint set holds this revision.
+
+Flat slack under the revised budget
+-----------------------------------
+
+Flat timing ran again on the partition closed to the revised budget (run part-8) and the routed top (run top-6), whose tree is balanced on the partitions' mean register arrival. Slack in ps by partition port group, in mode ``func``. Mode ``shift`` gave the same hold and over 9 ns of setup slack on every group.
+
+=========  ==================  ==================
+Group      SS setup, in / out  FF hold, in / out
+=========  ==================  ==================
+``hb_``    177.1 /             62.0 /
+``co_``    207.7 / 235.5       61.3 / 64.1
+``cd_``    223.2 / 156.3       79.2 / 46.1
+``hg_``    287.8 / 220.9       67.9 / 57.5
+``pf_``    170.8 / 121.4       84.4 / 40.6
+``cr_``    / 206.5             / 54.3
+``pay_``   62.5 / 69.1         21.3 / 44.1
+``egr_``   / 142.0             / 39.7
+ring       8,360.7 / 5,352.3   132.4 / 115.2
+=========  ==================  ==================
+
+Flat timing meets in both modes at both corners. The worst setup slack is +23.5 ps at SS, on a path inside a partition, and the worst hold slack +12.4 ps at FF. The payload inputs, which missed hold by 4.9 ps under the first budget, keep 21.3 ps.

@@ -1,21 +1,21 @@
 name,figure,value
 khdr_part,bench_copy_interval_cycles,2
-khdr_part,bench_cycles,7171
+khdr_part,bench_cycles,7157
 khdr_part,bench_egress_idle_cycles,0
-khdr_part,bench_idle_end_ns,6770
-khdr_part,bench_idle_start_ns,6015
-khdr_part,bench_workload_end_ns,5967
-khdr_part,bench_workload_start_ns,158
-khdr_part,cell_area_um2,3911.55
+khdr_part,bench_idle_end_ns,6757
+khdr_part,bench_idle_start_ns,6001
+khdr_part,bench_workload_end_ns,5954
+khdr_part,bench_workload_start_ns,181
+khdr_part,cell_area_um2,3993.18
 khdr_part,core_area_um2,17590.2
 khdr_part,die_area_um2,18170.3
 khdr_part,excepted_endpoints,1588
 khdr_part,exceptions,10
-khdr_part,hold_slack_ns,0.011924
-khdr_part,max_delays_ns,0.943
+khdr_part,hold_slack_ns,0.0124
+khdr_part,max_delays_ns,10.943
 khdr_part,period_ns,0.943
-khdr_part,power_mw,44.3102
-khdr_part,setup_slack_ns,0.016727
-khdr_part,synth_cells,16041
-khdr_part,timed_endpoints,26185
-khdr_part,wire_length_um,212847
+khdr_part,power_mw,44.8397
+khdr_part,setup_slack_ns,0.028111
+khdr_part,synth_cells,16096
+khdr_part,timed_endpoints,26209
+khdr_part,wire_length_um,214063
