@@ -179,3 +179,11 @@ close $arrival
 
 report_checks -path_delay max -group_path_count 10 -digits 1 > $flat/${corner}_${mode}_setup.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $flat/${corner}_${mode}_hold.txt
+
+# the verdict comes last, so that a miss still leaves its reports
+set worst_setup [worst_slack -max]
+set worst_hold [worst_slack -min]
+if {$worst_setup < 0 || $worst_hold < 0} {
+  error [format "FLAT TIMING FAIL: corner %s, mode %s, worst setup %.1f ps, worst hold %.1f ps" $corner $mode $worst_setup $worst_hold]
+}
+puts [format "FLAT TIMING PASS: corner %s, mode %s, worst setup %.1f ps, worst hold %.1f ps" $corner $mode $worst_setup $worst_hold]
