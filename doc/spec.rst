@@ -72,7 +72,7 @@ Clock           Source                        ``func``         ``shift``
 
 The top's ``clk`` tree runs along the spine and feeds each partition's ``clk`` pin and the top's own registers. Its latency to the partition pins is balanced against the partitions' internal insertion delay. SRAM clock pins hang on the register tree. Wide registers are clock-gated by their valid, and the SRAM enables are low when idle, because standard-cell power with no copies in flight must stay under 15% of full load. In each partition three coarse gates sit near the root of the tree: one stops the egress joiner and the copy queue while the queue is empty and its credit links are idle, one stops the receive stages after the pin register and the slot allocator between copies, and one stops the count unit and its handle list while no operation, free, credit or clear is under way. The finer gates hang below them. No gate enable is taken straight from a port: the pin registers stay on the main clock, and their outputs open the gates.
 
-Idle power is the standard-cell power of one partition over 800 cycles with no copy in flight, against its power over the sustained workload, both on the routed netlist with its parasitics at the typical corner. The figure assumes that the payload and ingress sources hold their data lines steady while valid is low, as an idle bus usually does. With random values on those lines while valid is low, the payload's input and hold buffers switch at every edge and idle power rises above the limit (21.3% of full load on the partition of run part-7), so a source that drives noise on an idle bus is outside this figure.
+Idle power is the standard-cell power of one partition over 800 cycles with no copy in flight, against its power over the sustained workload, both on the routed netlist with its parasitics at the typical corner. The figure assumes that the payload and ingress sources hold their data lines steady while valid is low, as an idle bus usually does. With random values on those lines while valid is low, the payload's input and hold buffers switch at every edge and idle power rises above the limit (23.2% of full load on the partition of run part-8, against 8.0% with the lines held), so a source that drives noise on an idle bus is outside this figure.
 
 Clock-domain crossings are the ring stations' request and acknowledge, each through a two-flop synchronizer, with the frame fields held stable as qualified data, and the reset synchronizers.
 
@@ -136,3 +136,8 @@ total                         15,648    16,674
 A queue entry costs about 68 cells, so the whole accepted range moves the partition by about 2,200 cells, and no depth comes within 10% of 22,000. The depth is therefore 48, the nearest, and the planned size of the partition is corrected to about 17,000 cells (16,674 at the first synthesis). Nothing was added or removed for size. At depth 48 each bank still has at least 80 free slots, because at most 48 of its 128 slots are in use.
 
 The top's own logic came to 15,609 cells at its first synthesis, against the planned 14,000, most of it in the count router (4,765) and the free merge (2,980), whose link buffers the specification sizes.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ``56ac005``, after the changes that the first full pass called for: the two plain stages of each reset synchronizer and the ingress's registered ready. The outlines at the freeze are 147.6 x 123.0 um for the partition and 650.2 x 325.9 um for the die. After the freeze an RTL change needs a reason from a report, a review or a failing test, and coverage runs on every landing.

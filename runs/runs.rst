@@ -136,3 +136,23 @@ One row a run that reached placement or later, newest last. Slack is the worst s
      - 0
      - 56.7%, 23,926 cells
      - Partition routed
+   * - part-8
+     - part-7 with the reset synchronizers' plain stages and the revised payload budget
+     - whole sign-off: SIGNOFF PASS
+     - +28.1
+     - 0
+     - +12.4
+     - as part-4
+     - 0
+     - 57.2%, 24,860 cells, 3,993 um2 of cells
+     - Reset stages, revised budget and the combined top
+   * - top-6
+     - top-4's tree and top-5's grid on part-8, ingress on its registered ready
+     - GDS; flat timing; whole sign-off run
+     - +56.6 routed; flat +23.5
+     - 0
+     - +17.3; flat +12.4
+     - 1 edge over the reserve after repair, none over capacity
+     - see the record
+     - 41,712 top cells, 5,585 um2 with taps
+     - Reset stages, revised budget and the combined top
