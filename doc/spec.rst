@@ -137,6 +137,18 @@ A queue entry costs about 68 cells, so the whole accepted range moves the partit
 
 The top's own logic came to 15,609 cells at its first synthesis, against the planned 14,000, most of it in the count router (4,765) and the free merge (2,980), whose link buffers the specification sizes.
 
+Verification
+------------
+
+The self-checking testbench of the top checks every port against the reference model in twelve runs: the sustained workload, three random runs, the directed cases, ring accesses, each reset alone and together at its minimum length, a core reset across ring accesses, the grant FIFO and the count protocol's counterexamples. The project's own checks add the header latency, a four-state run after reset, an edge check on every reset synchronizer, scan shifts through every chain of both levels, idle power and the SLVT share. The testbench covers 100% of the RTL's lines and branches.
+
+Sign-off draws 30 mutants over all modules and 20 in control logic. The testbench catches 27 and 18 of them, and one more is proved equivalent. The five that survive change nothing that a port can show, so no test at the ports can catch them:
+
+* the receive stage's lookup gate without its reset term, and the lookup stage's valid without its reset: the pin register's valid is cleared by the reset and empties the stage one edge later, long before a reset of the minimum length ends;
+* the header store's read-bank register loaded at every edge: the read data is used only at the edge after a read, when both forms hold the same bank;
+* a header SRAM's enable held at 1: it reads at every edge, and the data is used only after a read was asked for, so only its power changes;
+* a partition's core reset synchronizer with its first stage held at 1: the partition is released one edge early, and it grants no handle and no credit until its count table is cleared 128 edges later.
+
 RTL freeze
 ----------
 
