@@ -37,9 +37,11 @@ check-early: $(PART_BUILD)/9_resize.def $(PART_VIEWS) $(TOP_SYNTH)/khdr_top.v
 	signoff run signoff/khdr_top.toml --early $(TOP_SYNTH)/khdr_top.v --out $(SIGNOFF_OUT)/top_early -j $(FLOW_THREADS)
 
 # the README's picture, drawn from the placed top
-readme-picture: $(TOP_BUILD)/8_resize.def
+readme-picture: $(TOP_BUILD)/8_resize.def $(PART_BUILD)/9_resize.def
 	QT_QPA_PLATFORM=offscreen PICTURE=doc/figures/top_placed.png PICTURE_RESOLUTION=0.75 \
 	  openroad -no_init -no_splash -exit flow/khdr_top/picture.tcl > $(TOP_BUILD)/readme_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE=doc/figures/part_placed.png PICTURE_RESOLUTION=0.2 \
+	  openroad -no_init -no_splash -exit flow/khdr_part/picture.tcl > $(PART_BUILD)/readme_picture.log 2>&1
 
 # every level from the checkout to GDS, the sign-off runs, and the project's own checks; -k reports every miss
 signoff:

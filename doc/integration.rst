@@ -38,6 +38,11 @@ Each corner's Liberty view of the partition is written in a session of its own, 
 Partition
 ---------
 
+.. image:: figures/part_placed.png
+   :width: 400
+
+The partition placed in its own frame (run part-8, drawn by ``make readme-picture``): the two banks' SRAM pairs facing across their channels, the label table and count table along the north edge, and the M6 supply straps that are its supply pins.
+
 The partition is a 147.6 x 123.0 um rectangle, routed on M1 to M6, with its supply pins on its M6 straps. In its own frame the spine pins (header bus, count, credit, grant and free links, ring, clocks, resets and scan) sit on the north edge and the payload and egress pins on the south edge. The north row of the top is the partition mirrored about the x axis, so one constraint set serves all eight instances.
 
 Its registers' mean ``clk`` arrival lies 237 ps behind its ``clk`` pin at SS and 136 ps at FF, and their mean ``ring_clk`` arrival 112 ps behind its ``ring_clk`` pin at SS (flat timing of run top-5). The top's tree is balanced against the partition's mean register arrival, which it measures on the partition's final netlist and parasitics.

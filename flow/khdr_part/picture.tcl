@@ -8,4 +8,8 @@ foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
 read_def $build/9_resize.def
-save_image -resolution 0.1 $build/khdr_part.png
+
+# um per pixel and the file, both with defaults for the build's own picture
+set resolution [expr {[info exists env(PICTURE_RESOLUTION)] ? $env(PICTURE_RESOLUTION) : 0.1}]
+set picture [expr {[info exists env(PICTURE)] ? $env(PICTURE) : "$build/khdr_part.png"}]
+save_image -resolution $resolution $picture
