@@ -66,13 +66,13 @@ The plan was reviewed before design work by readers who had only the requirement
      - serious
      - The outline is sized from placed area, about 150 x 125 um, and set again from the first placed run.
      - Floorplan check in CI on the placed partition; the utilization figure of sign-off on the routed one.
-     - Floorplan check passes at 53.9% placed in 147.6 x 123.0 um; 56.6% routed at sign-off, with the clock tree and about 3,300 hold buffers.
+     - Floorplan check passes at 53.9% placed in 147.6 x 123.0 um; 57.2% routed at sign-off (part-8), with the clock tree and the hold buffers, those of the payload inputs included.
    * - R10
      - Sign-off adds the assumed macro power to the Liberty's own clock-pin energy (about 2.85 mW a pin at 1.06 GHz), so IR runs drew about twice the assumed macro power.
      - minor
      - The project states what its IR runs draw for each macro, and either removes the Liberty energy in run-time copies of the views or carries it as margin.
      - A partition layout run with macro power per instance against the assumption and IR drop at most 1.0%; the top with its feed points at most 2.0%.
-     - Partition: 0.61% at sign-off, each macro drawing the assumed power plus its Liberty clock-pin energy as margin (6.99 mW per 256x128). Top grid: 1.79% on VDD and 2.06% on VSS against 2.0% (top-5), VSS open.
+     - Partition: 0.59% at sign-off (part-8), each macro drawing the assumed power plus its Liberty clock-pin energy as margin (6.99 mW per 256x128). Top grid: 1.65% on VDD and 1.89% on VSS against 2.0% in the top's whole sign-off run (top-6), each partition drawing its own run's 44.8 mW.
    * - R11
      - A queue entry is a few tens of bits, so the whole accepted depth range moves the partition by only 3 to 4%, although the requirements say that depth sets most of the area.
      - minor

@@ -153,6 +153,6 @@ One row a run that reached placement or later, newest last. Slack is the worst s
      - 0
      - +17.3; flat +12.4
      - 1 edge over the reserve after repair, none over capacity
-     - see the record
+     - 0 outside the stock rules (436 windows)
      - 41,712 top cells, 5,585 um2 with taps
      - Reset stages, revised budget and the combined top

@@ -36,3 +36,19 @@ router violations                           0                   0
 The IR figures of top-6 come from the IR check alone, with each partition drawing the 44.8 mW of its own sign-off run. A variant with the top's M8 straps at 2.0 um instead of 1.6 um gave 1.83% and 1.78%, too little to take.
 
 Flat slack by port group under the revised budget is in the Koyukuk-HDR port budgets, section Flat slack under the revised budget.
+
+Whole sign-off run of the top
+-----------------------------
+
+The top's whole sign-off run on top-6 took 71 minutes with 6 threads, most of it in DRC (436 of the die's 2,178 windows) and the extraction. Every check passed but three: ``ir`` and ``drc`` failed only because their pending rows no longer covered a miss, and ``record`` because ``runs/signoff.csv`` had no row for the top. The rows were removed, and the run was made again with ``--record`` to write the top's figures.
+
+::
+
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  levels       1 of 1 items passed
+   FAIL  drc          3 of 4 items passed
+           fail pending/*: nothing fails under the pending row khdr_top:drc: remove the row
+           note: 115959 markers lie in 17 rules that stock blocks break too, and are not judged
+   figures: synth_cells=16123 cell_area_um2=5197.5 power_mw=373.27 setup_slack_ns=0.057398 hold_slack_ns=0.016531
