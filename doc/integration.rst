@@ -45,12 +45,12 @@ The partition placed in its own frame (run part-8, drawn by ``make readme-pictur
 
 The partition is a 147.6 x 123.0 um rectangle, routed on M1 to M6, with its supply pins on its M6 straps. In its own frame the spine pins (header bus, count, credit, grant and free links, ring, clocks, resets and scan) sit on the north edge and the payload and egress pins on the south edge. The north row of the top is the partition mirrored about the x axis, so one constraint set serves all eight instances.
 
-Its registers' mean ``clk`` arrival lies 237 ps behind its ``clk`` pin at SS and 136 ps at FF, and their mean ``ring_clk`` arrival 112 ps behind its ``ring_clk`` pin at SS (flat timing of run top-5). The top's tree is balanced against the partition's mean register arrival, which it measures on the partition's final netlist and parasitics.
+Its registers' mean ``clk`` arrival lies 234 ps behind its ``clk`` pin at SS and 130 ps at FF, and their mean ``ring_clk`` arrival 114 ps behind its ``ring_clk`` pin at SS (run part-8, timed alone from its final netlist and parasitics). The top's tree is balanced against the partition's mean register arrival, which it measures on the partition's final netlist and parasitics.
 
 Top
 ---
 
-The mean ``clk`` arrival at the top's registers, and within 10 ps at every partition's registers, is 471 ps after the ``clk`` port at SS and 297 ps at FF, and the mean ``ring_clk`` arrival 376 ps at SS and 243 ps at FF (run top-5). The port budgets count from these mean arrivals, so the chip's tree must be balanced to them.
+The mean ``clk`` arrival at the top's registers, and within 13 ps at every partition's registers, is 487 ps after the ``clk`` port at SS and 302 ps at FF, and the mean ``ring_clk`` arrival 414 ps at SS and 255 ps at FF (flat timing of run top-6). The port budgets count from these mean arrivals, so the chip's tree must be balanced to them.
 
 Clocks, resets and test
 -----------------------
