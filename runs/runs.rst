@@ -148,7 +148,7 @@ One row a run that reached placement or later, newest last. Slack is the worst s
      - Reset stages, revised budget and the combined top
    * - top-6
      - top-4's tree and top-5's grid on part-8, ingress on its registered ready
-     - GDS; flat timing; whole sign-off run
+     - whole sign-off: SIGNOFF PASS
      - +56.6 routed; flat +23.5
      - 0
      - +17.3; flat +12.4

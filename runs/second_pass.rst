@@ -52,3 +52,5 @@ The top's whole sign-off run on top-6 took 71 minutes with 6 threads, most of it
            fail pending/*: nothing fails under the pending row khdr_top:drc: remove the row
            note: 115959 markers lie in 17 rules that stock blocks break too, and are not judged
    figures: synth_cells=16123 cell_area_um2=5197.5 power_mw=373.27 setup_slack_ns=0.057398 hold_slack_ns=0.016531
+
+The second whole run, with ``--record``, gave ``SIGNOFF PASS khdr_top: 29 passed`` in 76 minutes with 8 threads, with the same figures: IR drop 1.65% on VDD and 1.89% on VSS (13.2 mV at the copy sequencer's gate in the spine's west end), no DRC marker outside the stock rules, 72.0% utilization of the core with the partitions counted, and a mean ``clk`` latency of 493 ps at SS.
