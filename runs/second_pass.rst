@@ -54,3 +54,5 @@ The top's whole sign-off run on top-6 took 71 minutes with 6 threads, most of it
    figures: synth_cells=16123 cell_area_um2=5197.5 power_mw=373.27 setup_slack_ns=0.057398 hold_slack_ns=0.016531
 
 The second whole run, with ``--record``, gave ``SIGNOFF PASS khdr_top: 29 passed`` in 76 minutes with 8 threads, with the same figures: IR drop 1.65% on VDD and 1.89% on VSS (13.2 mV at the copy sequencer's gate in the spine's west end), no DRC marker outside the stock rules, 72.0% utilization of the core with the partitions counted, and a mean ``clk`` latency of 493 ps at SS.
+
+``make signoff`` was then run on a fresh clone of this state with 6 threads. It rebuilt both levels to GDS with the same figures (41,712 top cells, +56.6 ps and +17.3 ps in the top's flow), gave SIGNOFF PASS for the partition and the top, and passed flat timing and every project check (latency, four-state, resets, scan on 4 and 34 chains, SLVT share, idle power 8.0%), in 111 minutes.
