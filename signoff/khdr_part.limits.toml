@@ -33,3 +33,8 @@ name = "ring_clk"
 modes = ["func", "shift"]
 period_ns = 10.0                       # register ring, 100 MHz
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 147.6 x 123.0 um, 6:5 at 54% placed utilization
+[[goal]]
+figure = "die_area_um2"
+max = 18200

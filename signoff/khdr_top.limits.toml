@@ -75,3 +75,8 @@ max = 2
 [[goal]]
 figure = "bench_egress_idle_cycles"
 max = 0
+
+# outline at RTL freeze: 650.2 x 325.9 um, two rows of four around the spine, channels at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 212000
