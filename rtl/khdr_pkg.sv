@@ -36,7 +36,7 @@ package khdr_pkg;
 
   // scan
   localparam int PART_SCAN_CHAINS = 4;
-  localparam int TOP_SCAN_CHAINS = 2;
+  localparam int TOP_SCAN_CHAINS = 4;
   localparam int ALL_SCAN_CHAINS = TOP_SCAN_CHAINS + NUM_PIPES * PART_SCAN_CHAINS;
 
   // ingress kinds

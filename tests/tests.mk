@@ -88,11 +88,11 @@ check-scan-part:
 # the top's netlist holds each partition as a block, so the partition's own netlist goes under it
 check-scan-top: check-scan-part
 	$(call scan_netlist,top,$(SCAN_TOP_DATABASE),SCAN_BLOCK_CHAINS=$(CHECKS_BUILD)/scan/part/chains.txt)
-	@timeout $(CHECK_TIMEOUT) $(call simulate_netlist,scan_tb,SCAN_CHAINS=34 SCAN_DESIGN=khdr_top, \
+	@timeout $(CHECK_TIMEOUT) $(call simulate_netlist,scan_tb,SCAN_CHAINS=36 SCAN_DESIGN=khdr_top, \
 	  $(KIT_CELL_MODELS) $(MACRO_MODELS) $(CHECKS_BUILD)/scan/part/khdr_part.sim.v \
 	  $(CHECKS_BUILD)/scan/top/khdr_top.sim.v tests/scan/scan_tb.sv, \
 	  chains=$(CHECKS_BUILD)/scan/top/chains.txt) > $(CHECKS_BUILD)/scan/top/sim.log 2>&1; \
-	$(call check_result,$(CHECKS_BUILD)/scan/top/sim.log,SCAN,35)
+	$(call check_result,$(CHECKS_BUILD)/scan/top/sim.log,SCAN,37)
 
 POWER_BUILD = build/power
 POWER_PART = build/part/final/khdr_part

@@ -41,13 +41,13 @@ set_input_delay {*}$ring -min 0 [get_ports {ring_i_valid ring_i_data*}]
 set_output_delay {*}$ring -max 4000 [get_ports {ring_o_valid ring_o_data*}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_o_valid ring_o_data*}]
 
-# scan chains on the west edge, where the top's chain 1 and the last chain of each partition hold the ring_clk flops
+# scan chains on the west edge, where the top's chain 3 and the last chain of each partition hold the ring_clk flops
 set core_scan_inputs {}
 set core_scan_outputs {}
 set ring_scan_inputs {}
 set ring_scan_outputs {}
-for {set chain 0} {$chain < 34} {incr chain} {
-  set domain [expr {$chain == 1 || ($chain >= 2 && $chain % 4 == 1) ? "ring" : "core"}]
+for {set chain 0} {$chain < 36} {incr chain} {
+  set domain [expr {$chain % 4 == 3 ? "ring" : "core"}]
   lappend ${domain}_scan_inputs [format {scan_in[%d]} $chain]
   lappend ${domain}_scan_outputs [format {scan_out[%d]} $chain]
 }

@@ -51,32 +51,31 @@ foreach inst [$block getInsts] {
 }
 set total [tcl::mathop::+ {*}[lmap {root flops} $domains {llength $flops}]]
 
-# chains shared out by flop count, at least one to each domain
+# chains shared out by flop count, at least one to each domain, and in the order of the clocks' names, so that the
+# ring_clk flops take the last chain, as the constraints expect
 set shares {}
 foreach {root flops} [lsort -stride 2 -index 0 $domains] {
   dict set shares $root [expr {max(1, round($scan_chains * [llength $flops] / double($total)))}]
 }
 set largest [lindex [lsort -stride 2 -index 1 -integer -decreasing $shares] 0]
 dict incr shares $largest [expr {$scan_chains - [tcl::mathop::+ {*}[dict values $shares]]}]
+if {[lindex [dict keys $shares] end] ne "ring_clk" || [dict get $shares ring_clk] != 1} {
+  error "the constraints expect the ring_clk flops on the last chain alone, the shares are $shares"
+}
 
-# east along the south half of the spine and back along the north half, since both scan pins are on the west edge
+# Each chain takes a band of the spine by height, east along its south half and back along its north half, since
+# both scan pins are on the west edge.
 set chains {}
 dict for {root count} $shares {
-  set flops [lmap inst [dict get $domains $root] {concat $inst [center $inst]}]
-  set middle [lindex [lsort -integer -index 2 $flops] [expr {[llength $flops] / 2}] 2]
-  set south {}
-  set north {}
-  foreach flop $flops {
-    if {[lindex $flop 2] < $middle} {
-      lappend south $flop
-    } else {
-      lappend north $flop
-    }
-  }
-  set walk [concat [lsort -integer -index 1 $south] [lsort -integer -decreasing -index 1 $north]]
-  set size [expr {int(ceil([llength $walk] / double($count)))}]
+  set flops [lsort -integer -index 2 [lmap inst [dict get $domains $root] {concat $inst [center $inst]}]]
+  set size [expr {int(ceil([llength $flops] / double($count)))}]
   for {set piece 0} {$piece < $count} {incr piece} {
-    lappend chains [lmap flop [lrange $walk [expr {$piece * $size}] [expr {($piece + 1) * $size - 1}]] {lindex $flop 0}]
+    set band [lrange $flops [expr {$piece * $size}] [expr {($piece + 1) * $size - 1}]]
+    set half [expr {[llength $band] / 2}]
+    set south [lrange $band 0 [expr {$half - 1}]]
+    set north [lrange $band $half end]
+    set walk [concat [lsort -integer -index 1 $south] [lsort -integer -decreasing -index 1 $north]]
+    lappend chains [lmap flop $walk {lindex $flop 0}]
   }
 }
 

@@ -72,7 +72,7 @@ set reset_layers M6-M7
 set max_wire_length 100
 
 # scan
-set scan_chains 2
+set scan_chains 4
 
 # clock tree, in LVT and on the low-resistance layers, since its latency over a die this long is paid in OCV on every port path
 set clock_wire_layer M6
