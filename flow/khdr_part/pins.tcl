@@ -59,25 +59,53 @@ set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
 set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer]]
 set track_pitch [ord::dbu_to_microns [lindex [$grid getGridPatternX 0] 2]]
 set strap_span [expr {2 * $m5_strap_width + $m5_strap_spacing}]
-set tracks {}
-foreach dbu [$grid getGridX] {
-  set x [ord::dbu_to_microns $dbu]
-  set into [expr {fmod($x - $core_left - $m5_strap_offset + $track_pitch, $m5_strap_pitch)}]
-  if {$x >= $pin_margin && $x <= $die_width - $pin_margin && $into > $strap_span + 2 * $track_pitch} {
-    lappend tracks $x
+proc edge_tracks {margin} {
+  global grid core_left die_width track_pitch m5_strap_offset m5_strap_pitch strap_span
+  set tracks {}
+  foreach dbu [$grid getGridX] {
+    set x [ord::dbu_to_microns $dbu]
+    set into [expr {fmod($x - $core_left - $m5_strap_offset + $track_pitch, $m5_strap_pitch)}]
+    if {$x >= $margin && $x <= $die_width - $margin && $into > $strap_span + 2 * $track_pitch} {
+      lappend tracks $x
+    }
   }
+  return $tracks
+}
+
+# a spread pin takes two slots, the second left empty
+proc slots {names} {
+  global spread_pins
+  set slots {}
+  foreach name $names {
+    lappend slots $name
+    foreach pattern $spread_pins {
+      if {[string match $pattern $name]} {
+        lappend slots ""
+        break
+      }
+    }
+  }
+  return $slots
 }
 
 set placed {}
-foreach {edge entries} [list $die_height $spine_pins 0 $outer_pins] {
-  set names [concat {*}[lmap entry $entries {expand $entry}]]
+foreach {edge entries margin} [list $die_height $spine_pins $spine_corner_margin 0 $outer_pins $pin_margin] {
+  set tracks [edge_tracks $margin]
+  set names [slots [concat {*}[lmap entry $entries {expand $entry}]]]
+  if {[lindex $names end] eq ""} {
+    set names [lrange $names 0 end-1]
+  }
   set count [llength $names]
   if {$count > [llength $tracks]} {
-    error "$count pins for [llength $tracks] tracks on the edge at y $edge"
+    error "$count pin slots for [llength $tracks] tracks on the edge at y $edge"
   }
   set step [expr {([llength $tracks] - 1.0) / max(1, $count - 1)}]
-  set index 0
+  set index -1
   foreach name $names {
+    incr index
+    if {$name eq ""} {
+      continue
+    }
     if {$name ni $ports} {
       error "pin list names $name, which is no port"
     }
@@ -87,7 +115,6 @@ foreach {edge entries} [list $die_height $spine_pins 0 $outer_pins] {
     set x [lindex $tracks [expr {round($index * $step)}]]
     place_pin -pin_name $name -layer $pin_layer -location [list $x $edge] -pin_size $pin_size -force_to_die_boundary
     lappend placed $name
-    incr index
   }
 }
 

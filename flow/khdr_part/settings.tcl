@@ -26,12 +26,16 @@ set pin_layer M5
 set pin_size {0.024 0.192}
 set pin_margin 4.0
 set spine_pins {
-  ring_i_valid ring_i_data* rst_n ring_rst_n ring_clk test_mode scan_en scan_in* scan_out*
+  rst_n ring_rst_n ring_clk test_mode scan_en scan_in* scan_out* ring_i_valid ring_i_data*
   hb_valid hb_first hb_discard hb_neighbor* hb_handle* hb_pointer* hb_data[255:128] clk hb_data[127:0]
   co_valid co_set co_index* co_amount* co_pointer* co_length* co_credit
   cd_valid cd_handle* cd_credit hg_valid hg_index* hg_credit
   pf_valid pf_pointer* pf_length* pf_credit cr_valid ring_o_valid ring_o_data*
 }
+# The ring hop and the free links turn east into the spine beside the corners, where they filled the top's routing
+# reserve. Their pins keep clear of the corners and stand two slots apart.
+set spine_corner_margin 10.0
+set spread_pins {ring_i_* ring_o_* pf_*}
 set outer_pins {
   pay_valid pay_sop pay_eop pay_empty* pay_offset* pay_tag* pay_ready
   {pay_data egr_data} egr_valid egr_sop egr_eop egr_empty*
