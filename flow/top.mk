@@ -6,7 +6,7 @@ TOP_FLAT = $(TOP_BUILD)/flat
 TOP_KEYS = $(TOP_BUILD)/keys
 TOP_RTL = rtl/khdr_pkg.sv $(filter-out rtl/khdr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_SDC = $(wildcard constraints/khdr_top/*.sdc)
-TOP_SETUP = flow/khdr_top/settings.tcl flow/khdr_top/load.tcl $(TOP_SDC) $(PART_VIEWS)
+TOP_SETUP = flow/khdr_top/settings.tcl flow/khdr_top/load.tcl $(TOP_SDC) $(PART_VIEWS) $(LAYOUT_HOOKS)
 SYNTHESIZE_TOP ?= $(firstword $(SYNTHESIZE)) tools/synth_top.tcl
 
 .PHONY: top-synth top-flow top-groute top-route top-signoff flat-timing
@@ -75,15 +75,15 @@ $(TOP_KEYS)/cts.key: $(TOP_BUILD)/8_resize.odb $(TOP_BUILD)/partition_insertion.
 $(TOP_BUILD)/9_cts.odb: $(TOP_KEYS)/cts.key
 	$(call run_top_stage,cts)
 
-$(TOP_KEYS)/repair.key: $(TOP_BUILD)/9_cts.odb flow/khdr_top/repair.tcl flow/khdr_top/rc.tcl $(TOP_SETUP)
+$(TOP_KEYS)/repair.key: $(TOP_BUILD)/9_cts.odb flow/khdr_top/repair.tcl flow/khdr_top/rc.tcl flow/khdr_top/hold_offset.tcl $(TOP_SETUP)
 $(TOP_BUILD)/10_repair.odb: $(TOP_KEYS)/repair.key
 	$(call run_top_stage,repair)
 
-$(TOP_KEYS)/groute.key: $(TOP_BUILD)/10_repair.odb flow/khdr_top/groute.tcl flow/khdr_top/rc.tcl $(TOP_SETUP)
+$(TOP_KEYS)/groute.key: $(TOP_BUILD)/10_repair.odb flow/khdr_top/groute.tcl flow/khdr_top/rc.tcl flow/khdr_top/hold_offset.tcl $(TOP_SETUP)
 $(TOP_BUILD)/11_groute.odb: $(TOP_KEYS)/groute.key
 	$(call run_top_stage,groute)
 
-$(TOP_KEYS)/droute.key: $(TOP_BUILD)/11_groute.odb flow/khdr_top/droute.tcl flow/khdr_top/rc.tcl $(TOP_SETUP)
+$(TOP_KEYS)/droute.key: $(TOP_BUILD)/11_groute.odb flow/khdr_top/droute.tcl flow/khdr_top/rc.tcl flow/khdr_top/hold_offset.tcl $(TOP_SETUP)
 $(TOP_BUILD)/12_droute.odb: $(TOP_KEYS)/droute.key
 	$(call run_top_stage,droute)
 

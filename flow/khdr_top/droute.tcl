@@ -4,6 +4,9 @@ source flow/khdr_top/load.tcl
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+source flow/khdr_top/hold_offset.tcl
+
 source flow/khdr_top/rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -16,8 +19,7 @@ detailed_route -output_drc $build/reports/droute_drc.rpt {*}$route_args -verbose
 # later than the top's mean arrival at FF and failed hold at their inputs
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_dont_use $dont_use
-repair_routed_timing -hold_margin $routed_hold_margin -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-  -route_args $route_args
+top_routed_repair $routed_setup_margin $routed_hold_margin [list -ext_model_file $platform/rcx_patterns.rules] $route_args
 
 write_db $build/12_droute.odb
 write_def $build/12_droute.def

@@ -4,6 +4,9 @@ source flow/khdr_top/load.tcl
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+source flow/khdr_top/hold_offset.tcl
+
 unset_case_analysis [get_ports {scan_en test_mode}]
 source flow/khdr_top/rc.tcl
 set_wire_rc -clock -layer $clock_wire_layer
@@ -13,6 +16,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # the raw resets' paths to the ready outputs miss by far, and the repair would otherwise take the clock as out of reach
 # and stop early on every other path
 set_opt_config -close_reachable 1 -area_per_period $area_per_period
+top_repair_settings
 
 # overflow in the spine and elsewhere, counted on the report of each routing
 # the router writes no report where no gcell is over capacity, and an incremental route that stores no markers rewrites the
@@ -79,14 +83,12 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+top_hold_repair $hold_margin $hold_buffer_percent
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
 global_connect
 check_placement -verbose
-# A gcell edge or two over the reserve by a track, with tracks to spare below the whole capacity, is left to the detailed
-# router: the free links and ring hop leaving a north partition's east corner fill the spine's edge there by one track.
-if {[count_congestion congestion_repair $build/reports/congestion.rpt] > $spine_reserve_overflow} {
+if {[count_congestion congestion_repair $build/reports/congestion.rpt] > 0} {
   error "the spine's routes overflow its reserve"
 }
 

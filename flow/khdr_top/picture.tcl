@@ -5,7 +5,7 @@ foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $abstract/$block_master.lef
-read_def $build/8_resize.def
+read_def [expr {[info exists env(PICTURE_DEF)] ? $env(PICTURE_DEF) : "$build/8_resize.def"}]
 
 # supply straps and taps hidden
 set hidden {Nets/Power Nets/Ground Instances/Physical/*}

@@ -7,6 +7,8 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+source flow/khdr_top/hold_offset.tcl
+
 # the scan enable and test mode are left free here, so that shift paths get hold repair at the functional period
 unset_case_analysis [get_ports {scan_en test_mode}]
 
@@ -18,11 +20,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # the raw resets' paths to the ready outputs miss by far, and the repair would otherwise take the clock as out of reach
 # and stop early on every other path
 set_opt_config -close_reachable 1 -area_per_period $area_per_period
+top_repair_settings
 
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+top_hold_repair $hold_margin $hold_buffer_percent
 detailed_placement
 global_connect
 check_placement -verbose

@@ -4,6 +4,7 @@ source flow/khdr_top/load.tcl
 read_sdc $sdc
 source flow/khdr_top/rc.tcl
 set_dont_use $dont_use
+top_repair_settings
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 estimate_parasitics -placement

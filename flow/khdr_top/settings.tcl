@@ -3,6 +3,7 @@ set abstract build/part/final
 set netlist $build/synth/khdr_top.v
 set sdc constraints/khdr_top/func.sdc
 set platform $env(FLOW_HOME)/platforms/asap7
+source $env(LAYOUT_HOOKS)
 
 # libraries
 set library_families {SEQ 220123 SIMPLE 211120 AO 211120 OA 211120 INVBUF 220122}
@@ -16,7 +17,6 @@ set channel 12.0
 set spine_wires 1150
 set spine_layers {M4 M6}
 set routing_derate 0.7
-set spine_reserve_overflow 2
 set spine_logic_density 0.5
 set layout_growth 1.3
 set core_margin 1.08
@@ -85,11 +85,16 @@ set clock_ndr half
 
 # repair after the tree
 set setup_margin 10
-set hold_margin 15
-# The partitions' trees scale less from SS to FF than the top's, so at FF
-# their registers land 8 to 10 ps before the top's and the flat mean moves
-# early. The routed hold margin covers that for the top's input ports.
-set routed_hold_margin 15
+set hold_margin 5
+set routed_hold_margin 5
+# the routed repair gives setup slack beyond this back for area
+set routed_setup_margin 15
+# The partitions' trees scale less from SS to FF than the top's, so at FF their registers land 8 to 18 ps before
+# the top's on clk, and up to 15 ps before on ring_clk, whose top tree is not balanced on them. The flat mean
+# arrival then moves early, and repair takes that as an offset on the input ports (hold_offset.tcl), in place of
+# a margin on every path.
+set input_hold_offset 10
+set ring_input_hold_offset 40
 set hold_buffer_percent 40
 set area_per_period 10
 
