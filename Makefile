@@ -9,7 +9,7 @@ include tests/tests.mk
 
 SIGNOFF_OUT = build/signoff
 
-.PHONY: help check lint check-design check-early clean signoff readme-picture
+.PHONY: help check lint check-design check-early clean signoff readme-picture report-cells
 
 help:
 	@echo "make check        tests run on every landing (the README's test command)"
@@ -18,6 +18,7 @@ help:
 	@echo "make signoff      both levels to GDS, the sign-off runs and the project's own checks"
 	@echo "make part-flow    partition from RTL to global placement"
 	@echo "make top-flow     top level from RTL to global placement, partitions as abstracts"
+	@echo "make report-cells the routed top's cells by class"
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Isim --top-module khdr_top \
@@ -36,11 +37,11 @@ check-early: $(PART_BUILD)/9_resize.def $(PART_VIEWS) $(TOP_SYNTH)/khdr_top.v
 	signoff run signoff/khdr_part.toml --early $(PART_BUILD)/9_resize.def --out $(SIGNOFF_OUT)/part_early -j $(FLOW_THREADS)
 	signoff run signoff/khdr_top.toml --early $(TOP_SYNTH)/khdr_top.v --out $(SIGNOFF_OUT)/top_early -j $(FLOW_THREADS)
 
-# the README's picture, drawn from the placed top
-readme-picture: $(TOP_BUILD)/8_resize.def $(PART_BUILD)/9_resize.def
-	QT_QPA_PLATFORM=offscreen PICTURE=doc/figures/top_placed.png PICTURE_RESOLUTION=0.75 \
+# the README's picture of the routed top and the integration notes' picture of the routed partition, from their final DEFs
+readme-picture: $(TOP_FINAL)/khdr_top.def $(PART_FINAL)/khdr_part.def
+	QT_QPA_PLATFORM=offscreen PICTURE=doc/figures/top_routed.png PICTURE_RESOLUTION=0.75 PICTURE_DEF=$(TOP_FINAL)/khdr_top.def \
 	  openroad -no_init -no_splash -exit flow/khdr_top/picture.tcl > $(TOP_BUILD)/readme_picture.log 2>&1
-	QT_QPA_PLATFORM=offscreen PICTURE=doc/figures/part_placed.png PICTURE_RESOLUTION=0.2 \
+	QT_QPA_PLATFORM=offscreen PICTURE=doc/figures/part_routed.png PICTURE_RESOLUTION=0.2 PICTURE_DEF=$(PART_FINAL)/khdr_part.def \
 	  openroad -no_init -no_splash -exit flow/khdr_part/picture.tcl > $(PART_BUILD)/readme_picture.log 2>&1
 
 # every level from the checkout to GDS, the sign-off runs, and the project's own checks; -k reports every miss
@@ -49,6 +50,12 @@ signoff:
 
 check: check-design ci-flow check-early check-latency check-xstate check-resets
 	@echo "check: sign-off function checks, partition flow, proof and early checks passed"
+
+# the routed top's cells by class: taps, clock tree, port buffers, repeaters, hold buffers, scan and logic
+report-cells: $(TOP_FINAL)/khdr_top.def
+	CELLS_DATABASE=$(TOP_FINAL)/khdr_top.odb $(LAYOUT) 1 scripts/cell_classes.tcl > $(TOP_BUILD)/cells.log 2>&1 \
+	  || { tail -5 $(TOP_BUILD)/cells.log; false; }
+	@sed -n '/^class/,$$p' $(TOP_BUILD)/cells.log
 
 clean:
 	rm -rf build/*

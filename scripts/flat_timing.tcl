@@ -125,6 +125,43 @@ foreach {group patterns} $groups {
       [expr {[llength $setup] ? "[lindex $setup 1] to [lindex $setup 2]" : ""}]]
   }
 }
+
+# the same groups by instance, so that the one partition constraint set is seen in each of the eight contexts:
+# the worst instance, and the worst of the south row (R0) against the mirrored north row (MX)
+set rows {south {u_part0 u_part1 u_part2 u_part3} north {u_part4 u_part5 u_part6 u_part7}}
+puts $report ""
+puts $report [format "%-6s %-9s %-6s %-9s %9s %9s %9s" group direction check instance worst south north]
+foreach {group patterns} $groups {
+  foreach direction {input output} {
+    foreach check {max min} {
+      set by_instance {}
+      foreach partition $partitions {
+        set pins [get_pins -quiet -filter "direction == $direction" [lmap pattern $patterns {format %s/%s $partition $pattern}]]
+        if {![llength $pins]} {
+          continue
+        }
+        set worst [worst_through $pins $check]
+        if {[llength $worst]} {
+          dict set by_instance $partition [lindex $worst 0]
+        }
+      }
+      if {![dict size $by_instance]} {
+        continue
+      }
+      if {[dict size $by_instance] != [llength $partitions]} {
+        error "flat timing: $group $direction $check is timed in [dict size $by_instance] of [llength $partitions] instances"
+      }
+      set ranked [lsort -real -stride 2 -index 1 $by_instance]
+      set row_worst {}
+      foreach {row members} $rows {
+        dict set row_worst $row [tcl::mathfunc::min {*}[lmap member $members {dict get $by_instance $member}]]
+      }
+      puts $report [format "%-6s %-9s %-6s %-9s %9.1f %9.1f %9.1f" $group $direction \
+        [dict get {max setup min hold} $check] [lindex $ranked 0] [lindex $ranked 1] \
+        [dict get $row_worst south] [dict get $row_worst north]]
+    }
+  }
+}
 close $report
 
 # clock arrival at each partition's registers against the top's own, as the port budgets count it: rising-edge

@@ -7,9 +7,11 @@ foreach vt {R L SL} {
 foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
-read_def $build/9_resize.def
+read_def [expr {[info exists env(PICTURE_DEF)] ? $env(PICTURE_DEF) : "$build/9_resize.def"}]
 
 # um per pixel and the file, both with defaults for the build's own picture
 set resolution [expr {[info exists env(PICTURE_RESOLUTION)] ? $env(PICTURE_RESOLUTION) : 0.1}]
 set picture [expr {[info exists env(PICTURE)] ? $env(PICTURE) : "$build/khdr_part.png"}]
-save_image -resolution $resolution $picture
+# supply straps, taps and fill hidden
+set hidden {Nets/Power Nets/Ground Instances/Physical/*}
+save_image -resolution $resolution {*}[concat {*}[lmap control $hidden {list -display_option [list $control false]}]] $picture
