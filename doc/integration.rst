@@ -57,7 +57,18 @@ Clocks, resets and test
 
 ``clk`` (1.06 GHz) and ``ring_clk`` (100 MHz) are asynchronous, and every crossing passes a two-flop synchronizer or a held request and acknowledge. The resets may be asserted at any time. With both clocks running, ``rst_n`` must stay low for at least 40 ns and ``ring_rst_n`` for at least 20 ns. The payload sources and the buffer manager must be reset with the core reset, and the lookup stage need not be.
 
-Scan shift runs at 100 MHz with ``test_mode`` and ``scan_en`` at 1. The top has 34 chains: chains 0 and 1 are the top's own, and chains 2 + 4N to 5 + 4N are partition N's. Chain 1 and each partition's last chain hold the ``ring_clk`` flops and shift on ``ring_clk``. Every scan flop has an inverting output, so each chain inverts once per flop.
+Scan shift runs at 100 MHz with ``test_mode`` and ``scan_en`` at 1. The top has 36 chains: chains 0 to 3 are the top's own, and chains 4 + 4N to 7 + 4N are partition N's. Chain 3 and each partition's last chain hold the ``ring_clk`` flops and shift on ``ring_clk``. Every scan flop has an inverting output, so each chain inverts once per flop.
+
+=================  ============  ============  ========================
+Chains             Level         Clock         Flops a chain
+=================  ============  ============  ========================
+0 to 2             top           ``clk``       1,896, 1,896 and 1,895
+3                  top           ``ring_clk``  74
+4 + 4N to 6 + 4N   partition N   ``clk``       1,969, 1,969 and 1,967
+7 + 4N             partition N   ``ring_clk``  74
+=================  ============  ============  ========================
+
+A pattern shifts for the longest chain, a partition's 1,969 flops, which is 19.7 us at 100 MHz. Before the top's ``clk`` flops were shared over three chains they filled one chain of 5,687, which took 56.9 us a pattern.
 
 Power
 -----

@@ -39,8 +39,8 @@ Port                       Dir    Width  Description
 ``ring_rst_n``             in     1      ring reset, active low, asynchronous assertion
 ``test_mode``              in     1      1 in scan test, 0 in function
 ``scan_en``                in     1      scan shift enable
-``scan_in``                in     34     scan chain inputs (see Scan)
-``scan_out``               out    34     scan chain outputs
+``scan_in``                in     36     scan chain inputs (see Scan)
+``scan_out``               out    36     scan chain outputs
 ``ing_valid``              in     1      ingress transfer valid
 ``ing_ready``              out    1      ingress ready
 ``ing_kind``               in     2      0 header beat 0, 1 header beat 1, 2 copy, 3 not used
@@ -182,7 +182,7 @@ A write to a read-only register, or any access to another address, answers with 
 Scan
 ----
 
-``scan_in`` and ``scan_out`` carry 34 chains. Chains 0 and 1 are the top's own, and chains 2 + 4N to 5 + 4N are the four chains of partition N. Scan shift runs with ``test_mode`` = 1 and ``scan_en`` = 1 at 100 MHz on both clocks. With ``test_mode`` = 1 the reset synchronizers are bypassed, so ``rst_n`` and ``ring_rst_n`` act directly.
+``scan_in`` and ``scan_out`` carry 36 chains. Chains 0 to 3 are the top's own, and chains 4 + 4N to 7 + 4N are the four chains of partition N. Chain 3 and the last chain of each partition hold the ``ring_clk`` flops and shift on ``ring_clk``, and the others shift on ``clk``. Scan shift runs with ``test_mode`` = 1 and ``scan_en`` = 1 at 100 MHz on both clocks. With ``test_mode`` = 1 the reset synchronizers are bypassed, so ``rst_n`` and ``ring_rst_n`` act directly.
 
 Resets
 ------

@@ -94,7 +94,7 @@ The ring reset needs no such margin. Its synchronizers' first stages clear at on
 Scan
 ----
 
-Each partition has four scan chains and the top two. Flops are replaced by scan flops after the floorplan and stitched by placement after global placement. The ASAP7 scan flop has only an inverted output, so chains invert. Lockup latches are inserted where a chain changes clock.
+Each partition has four scan chains and the top four. Flops are replaced by scan flops after the floorplan and stitched by placement after global placement. Each chain holds the flops of one clock, so no chain changes clock and none needs a lockup latch. The last chain of each level holds its ``ring_clk`` flops, and the ``clk`` flops are shared out evenly over the others. No top chain is longer than a partition chain, so the longest chain, and with it the shift time of a pattern, is a partition's. The top's ``clk`` chains each take a band of the spine by height, running east along the band's south half and back along its north half, so that both ends lie near the scan pins on the west edge. The ASAP7 scan flop has only an inverted output, so chains invert.
 
 Floorplan
 ---------
