@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include flow/top.mk
+include flow/handoff.mk
 -include tb/tb.mk
 -include model/model.mk
 include tests/tests.mk
@@ -18,6 +19,7 @@ help:
 	@echo "make signoff      both levels to GDS, the sign-off runs and the project's own checks"
 	@echo "make part-flow    partition from RTL to global placement"
 	@echo "make top-flow     top level from RTL to global placement, partitions as abstracts"
+	@echo "make handoff      hand-off views, standalone SDC and manifest in build/handoff (HANDOFF_RUN=name)"
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Isim --top-module khdr_top \
