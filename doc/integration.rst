@@ -3,37 +3,80 @@ Integration notes
 
 Koyukuk-HDR is delivered as the top level ``khdr_top`` with eight instances of the hardened partition ``khdr_part``. The router carries two such stores, each a separate instance of ``khdr_top``. The ports, registers and behaviour at the boundary are given in the Koyukuk-HDR interface specification, and the port budgets in the Koyukuk-HDR port budgets.
 
-Views
------
+Hand-off views
+--------------
 
-``make`` builds every view from the checkout, into ``build/``.
+``make handoff HANDOFF_RUN=NAME`` builds both levels from the checkout where their files are out of date and collects the views that chip integration takes into ``build/handoff/``. ``NAME`` is the run that made the layouts (such as ``top-7``). It is required, and it goes into every row of the manifest and the header of every standalone SDC. The session logs are kept in ``build/handoff/logs/`` and are not part of the hand-off.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Files
-     - Built by
-   * - GDS
-     - ``build/part/final/khdr_part.gds``, ``build/top/final/khdr_top.gds``
-     - ``make part-route``, ``make top-route``
-   * - LEF abstract
-     - ``build/part/final/khdr_part.lef``
+   * - File
+     - Contents
+     - Written by
+     - Rebuilt by
+   * - ``khdr_part.lef``
+     - abstract of the partition, pins and obstructions on M1 to M6
+     - ``flow/khdr_part/abstract.tcl``, SS session
      - ``make part-abstract``
-   * - Liberty, SS, TT and FF
-     - ``build/part/final/khdr_part_ss.lib``, ``_tt.lib``, ``_ff.lib``
+   * - ``khdr_part_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing views of the partition
+     - ``flow/khdr_part/abstract.tcl``, one corner a session
      - ``make part-abstract``
-   * - Netlist
-     - ``build/part/final/khdr_part.v``, ``build/top/final/khdr_top.v``
-     - the final stages
-   * - SPEF
-     - ``build/part/final/khdr_part.spef``, ``build/top/final/khdr_top.spef``
-     - the final stages
-   * - SDC
-     - ``constraints/khdr_part/``, ``constraints/khdr_top/``
+   * - ``khdr_part.odb``, ``.def``, ``.v``, ``.spef``
+     - final database, DEF, netlist and extracted parasitics of the partition
+     - ``flow/khdr_part/final.tcl``
+     - ``make part-route``
+   * - ``khdr_part.gds``
+     - GDS of the partition
+     - ``flow/khdr_part/gds.py``
+     - ``make part-route``
+   * - ``khdr_top.odb``, ``.def``, ``.v``, ``.spef``
+     - final database, DEF, netlist and extracted parasitics of the top, partitions as blocks
+     - ``flow/khdr_top/final.tcl``
+     - ``make top-route``
+   * - ``khdr_top.gds``
+     - GDS of the top, with the partition's GDS placed eight times
+     - ``flow/khdr_top/gds.py``
+     - ``make top-route``
+   * - ``constraints/khdr_part/``, ``constraints/khdr_top/``
+     - the committed constraint sets, ``func.sdc`` and ``shift.sdc``, each sourcing ``common.sdc``
      - committed
+     - copied
+   * - ``sdc/LEVEL_MODE_CORNER.sdc``
+     - standalone constraints of one level, mode and corner
+     - ``scripts/handoff_sdc.tcl``
+     - ``make handoff``
+   * - ``timing/LEVEL_MODE_CORNER.rpt``, ``_committed.tsv``, ``_handoff.tsv``
+     - slack of every endpoint with both constraint sets, and their comparison
+     - ``scripts/handoff_sdc.tcl``, ``scripts/handoff_check.tcl``
+     - ``make handoff``
+   * - ``MANIFEST.csv``
+     - every file above with its stage, run, commit, tree state, SHA-256 and estimate mark
+     - ``scripts/handoff_manifest.tcl``
+     - ``make handoff``
 
-Each corner's Liberty view of the partition is written in a session of its own, with only that corner loaded, from the partition's constraints without a driving cell on the clock port, because a view written with several corners loaded takes the slow corner's clock-to-output and hides hold misses at the top. The SRAM macros have only a typical Liberty view, so every timing figure that rests on them is an estimate, and the views derate them by 10%.
+The commit in the manifest is ``git rev-parse HEAD`` when ``make handoff`` ran, and the tree state is ``dirty`` where ``git status`` listed any change. Every stage of the flow is keyed by the contents of its inputs, so after ``make handoff`` on a clean tree the files come from that commit's sources.
+
+Each corner's Liberty view of the partition is written in a session of its own, with only that corner loaded and without the driving cell on its inputs, because a view written with several corners loaded takes the slow corner's clock-to-output and hides hold misses at the top. The SRAM macros have no drawing in the kit, so they are empty cells of their own name in both GDS files and must be filled with the real macros' layout at integration.
+
+Standalone constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+The committed constraints count every port budget from the registers' mean clock arrival. They find it with ``at_mean_arrival`` from the sign-off command's SDC helper, which names the register nearest the mean as the reference pin of each port delay. A timer without that helper reads the files in ``sdc/`` instead: one for each mode (``func``, ``shift``) and corner, at SS, TT and FF for the partition and at SS and FF for the top. Each is written in a session that loads the final database and that corner's parasitics alone and reads the committed constraints. It contains the same constraints, with these port delays rewritten as a number against the clock alone:
+
+* an input delay adds the reference register's late latency to its maximum and the early latency to its minimum;
+* an output delay subtracts the early latency from its maximum and the late latency from its minimum, and also takes the clock reconvergence credit of the port's worst path, because the reference pin shares the clock tree with the launching register and a plain number does not;
+* the bound on the reset inputs ignores clock latency, and with it the latency of a reference pin, so it is restated with its own number for each path from a reset input to such an output (``rst_n`` to ``pay_ready`` in the partition, and to ``ing_ready`` and every ``payN_ready`` in the top).
+
+The files source nothing. Their header names the script, the committed SDC, the corner, the run and the commit. The numbers hold for the layout that they were written from, so the files are written again with every layout.
+
+``make handoff`` times each final database at each corner and mode with the committed constraints and with its standalone file, and fails when the setup or hold slack of any endpoint differs by more than 1 ps. On the sign-off layouts of part-8 and top-6 (the top with the constraints of its own commit), all ten comparisons passed, with a largest difference of 0.002 ps over 13,133 partition and 19,671 top endpoints. The check was seen to fail with the maximum output delay of ``egr_valid`` in ``khdr_part_func_ss.sdc`` raised by 5 ps. The SS functional file of the partition was also read by OpenSTA (``sta``) with the hand-off netlist and SPEF, without an error, and the slacks of ``egr_valid``, ``pay_ready`` and ``hb_valid`` came within 0.2 ps of the committed constraints'.
+
+Estimates
+~~~~~~~~~
+
+The SRAM macros have a typical Liberty view only, which the partition's views derate by 10%. Every figure that rests on it is an estimate, and the manifest marks each such file: the partition's Liberty views at every corner (their arcs through the macros) and the slack tables and reports in ``timing/``, which time paths through the macros or through the partition's views. The static IR drop and power figures below rest on the assumed macro power and are estimates as well. The layouts, netlists, parasitics and standalone constraints are not figures and carry no mark. The standalone constraints' numbers are clock latencies of standard-cell registers, which do not pass the macros.
 
 Partition
 ---------
