@@ -6,18 +6,18 @@ set commit $env(HANDOFF_COMMIT)
 set tree $env(HANDOFF_TREE)
 
 # stage and estimate note by file name, first match wins
-set sram "rests on the SRAM macros' typical-only Liberty views"
+set sram "through the SRAM macros use their typical-only Liberty views"
 set stages [list \
   khdr_part.lef {partition abstract (flow/khdr_part/abstract.tcl)} {} \
-  khdr_part_*.lib {partition abstract (flow/khdr_part/abstract.tcl)} "estimate: SRAM arcs $sram" \
+  khdr_part_*.lib {partition abstract (flow/khdr_part/abstract.tcl)} "estimate: arcs $sram" \
   {khdr_part.odb khdr_part.def khdr_part.v khdr_part.spef} {partition final (flow/khdr_part/final.tcl)} {} \
   khdr_part.gds {partition GDS (flow/khdr_part/gds.py)} {} \
   {khdr_top.odb khdr_top.def khdr_top.v khdr_top.spef} {top final (flow/khdr_top/final.tcl)} {} \
   khdr_top.gds {top GDS (flow/khdr_top/gds.py)} {} \
   constraints/*.sdc {committed constraints} {} \
   sdc/*.sdc {hand-off SDC (scripts/handoff_sdc.tcl)} {} \
-  timing/*_committed.tsv {hand-off SDC (scripts/handoff_sdc.tcl)} "estimate: slack through the SRAM macros $sram" \
-  {timing/*_handoff.tsv timing/*.rpt} {hand-off check (scripts/handoff_check.tcl)} "estimate: slack through the SRAM macros $sram" \
+  timing/*_committed.tsv {hand-off SDC (scripts/handoff_sdc.tcl)} "estimate: paths $sram" \
+  {timing/*_handoff.tsv timing/*.rpt} {hand-off check (scripts/handoff_check.tcl)} "estimate: paths $sram" \
 ]
 
 set files [lsort [split [exec find $out -type f -not -path $out/logs/* -not -name MANIFEST.csv] \n]]
