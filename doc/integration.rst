@@ -63,7 +63,7 @@ Each corner's Liberty view of the partition is written in a session of its own, 
 Standalone constraints
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The committed constraints count every port budget from the registers' mean clock arrival. They find it with ``at_mean_arrival`` from the sign-off command's SDC helper, which names the register nearest the mean as the reference pin of each port delay. A timer without that helper reads the files in ``sdc/`` instead: one for each mode (``func``, ``shift``) and corner, at SS, TT and FF for the partition and at SS and FF for the top. Each is written in a session that loads the final database and that corner's parasitics alone and reads the committed constraints. It contains the same constraints, with these port delays rewritten as a number against the clock alone:
+The committed constraints count every port budget from the registers' mean clock arrival. They find it with ``at_mean_arrival`` from the sign-off command's SDC helper, which names the register nearest the mean as the reference pin of each port delay. A timer without that helper reads the files in ``sdc/`` instead: one for each mode (``func``, ``shift``) and corner, at SS, TT and FF for the partition and at SS and FF for the top. Each is written in a session that loads the final database and that corner's parasitics alone and then reads the committed constraints, in the order that sign-off reads them, so that the reference registers are chosen with the extracted wires. It contains the same constraints, with these port delays rewritten as a number against the clock alone:
 
 * an input delay adds the reference register's late latency to its maximum and the early latency to its minimum;
 * an output delay subtracts the early latency from its maximum and the late latency from its minimum, and also takes the clock reconvergence credit of the port's worst path, because the reference pin shares the clock tree with the launching register and a plain number does not;

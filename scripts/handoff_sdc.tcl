@@ -79,8 +79,8 @@ foreach line $lines {
   }
 }
 
-# A bound that ignores clock latency drops the reference latency from the committed output delay, but not the one
-# folded into its number, so each such path from a port gets the committed required time back on its own bound.
+# a bound that ignores clock latency drops the reference latency from the committed output delay, but not the one
+# folded into its number, so each such path from a port gets the committed required time back on its own bound
 dict for {port delays} $output_delays {
   lassign $delays delay value
   set bounds {}
