@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include flow/top.mk
+include flow/handoff.mk
 -include tb/tb.mk
 -include model/model.mk
 include tests/tests.mk
@@ -19,6 +20,7 @@ help:
 	@echo "make part-flow    partition from RTL to global placement"
 	@echo "make top-flow     top level from RTL to global placement, partitions as abstracts"
 	@echo "make report-cells the routed top's cells by class"
+	@echo "make handoff      hand-off views, standalone SDC and manifest in build/handoff (HANDOFF_RUN=name)"
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Isim --top-module khdr_top \
