@@ -1,13 +1,22 @@
-source flow/khdr_part/settings.tcl
+set design $env(POWER_DESIGN)
+source flow/$design/settings.tcl
 
-set netlist $env(POWER_NETLIST)
+set netlists $env(POWER_NETLISTS)
 set spef $env(POWER_SPEF)
-set limit $env(POWER_IDLE_LIMIT)
+set blocks $env(POWER_BLOCKS)
+set block_spef $env(POWER_BLOCK_SPEF)
 set scope $env(POWER_SCOPE)
+set prefix $env(POWER_PREFIX)
+set limit $env(POWER_IDLE_LIMIT)
+set unpaired_limit $env(POWER_UNPAIRED_LIMIT)
 set runs [dict create \
   random [list $env(POWER_DUMP) $env(POWER_ACTIVITY)] \
   held [list $env(POWER_HELD_DUMP) $env(POWER_HELD_ACTIVITY)]]
-foreach file [list $netlist $spef $sdc {*}[dict values $runs]] {
+set files [list {*}$netlists $spef $sdc {*}[dict values $runs]]
+if {[llength $blocks]} {
+  lappend files $block_spef
+}
+foreach file $files {
   foreach name $file {
     if {![file isfile $name] || [file size $name] == 0} {
       error "idle power: $name is missing or empty"
@@ -24,36 +33,77 @@ foreach vt {RVT LVT SLVT} {
 foreach macro $macro_masters {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
-read_verilog $netlist
-link_design khdr_part
+foreach netlist $netlists {
+  read_verilog $netlist
+}
+link_design -hier $design
 
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# parasitics of each level
 read_spef $spef
+foreach block $blocks {
+  read_spef -path $block $block_spef
+}
+
+# an output that drives nothing has no wire to extract, so only drivers with loads must be annotated
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers.\n(.*)Found (\d+) partially unannotated drivers.\n(.*)$} $annotation \
+      -> unannotated unannotated_pins partial partial_pins]} {
+  error "idle power: the annotation report could not be read: $annotation"
+}
+if {[llength $unannotated_pins] != $unannotated || [llength $partial_pins] != $partial} {
+  error "idle power: the annotation report lists other counts than it states"
+}
+set missing {}
+foreach name [concat $unannotated_pins $partial_pins] {
+  set pattern [string map {[ \\[ ] \\]} $name]
+  set driver [get_pins -quiet $pattern]
+  if {![llength $driver]} {
+    set driver [get_ports -quiet $pattern]
+  }
+  if {![llength $driver]} {
+    error "idle power: the annotation report names $name, which is neither pin nor port"
+  }
+  if {[llength [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"]]} {
+    lappend missing $name
+  }
+}
+puts "parasitics: [expr {$unannotated + $partial}] drivers without wire, [llength $missing] of them with loads"
+if {[llength $missing]} {
+  error "idle power: [llength $missing] drivers with loads have no parasitics, such as [lrange $missing 0 4]"
+}
 
 # register activity per window, paired with the netlist by register name
-proc read_activity {name} {
+proc read_activity {name prefix} {
   set windows {}
   set flops {}
   set channel [open $name]
   while {[gets $channel line] >= 0} {
     switch -- [lindex $line 0] {
       window { lappend windows [lrange $line 1 3] }
-      flop { dict set flops [lindex $line 1] [lrange $line 2 end] }
+      level {}
+      flop {
+        set flop [lindex $line 1]
+        if {[string equal -length [string length $prefix] $prefix $flop]} {
+          dict set flops [string range $flop [string length $prefix] end] [lrange $line 2 end]
+        }
+      }
       default { error "idle power: unexpected line in $name: $line" }
     }
   }
   close $channel
   if {[llength $windows] != 2 || [dict size $flops] == 0} {
-    error "idle power: $name holds [llength $windows] windows and [dict size $flops] flops"
+    error "idle power: $name holds [llength $windows] windows and [dict size $flops] flops under '$prefix'"
   }
   return [list $windows $flops]
 }
 
 set activity {}
 dict for {run files} $runs {
-  dict set activity $run [read_activity [lindex $files 1]]
+  dict set activity $run [read_activity [lindex $files 1] $prefix]
 }
 lassign [dict get $activity random] windows flops
 lassign [dict get $activity held] held_windows held_flops
@@ -69,20 +119,49 @@ dict for {flop figures} $flops {
   }
 }
 
+# levels: the design's own cells and each block instance
+set own_level [dict get {khdr_top top khdr_part partition} $design]
+proc level_of {name} {
+  global blocks own_level
+  if {[regexp {^([^/]+)/} $name -> instance] && $instance in $blocks} {
+    return $instance
+  }
+  return $own_level
+}
+set levels [concat $own_level $blocks]
+
 set outputs {}
+set registers {}
+foreach level $levels {
+  dict set registers $level [list 0 0]
+}
 foreach cell [all_registers -cells] {
+  if {[get_property $cell ref_name] in $macro_masters} {
+    continue
+  }
   set name [get_full_name $cell]
+  lassign [dict get $registers [level_of $name]] total paired
+  incr total
   if {[dict exists $flops $name]} {
     dict set outputs $name [get_pins -of_objects $cell -filter "direction == output"]
+    incr paired
+  }
+  dict set registers [level_of $name] [list $total $paired]
+}
+foreach level $levels {
+  lassign [dict get $registers $level] total paired
+  set share [expr {$total ? 100.0 * ($total - $paired) / $total : 100.0}]
+  puts [format "registers: %s, %d in the netlist, %d with activity from the dump, %.2f%% without" \
+    $level $total $paired $share]
+  if {$share > $unpaired_limit} {
+    error "idle power: $level has [expr {$total - $paired}] of $total registers without activity, above $unpaired_limit%"
   }
 }
-puts [format "registers: %d in the netlist, %d with activity from the dump" \
-  [llength [all_registers -cells]] [dict size $outputs]]
-if {[dict size $outputs] == 0} {
-  error "idle power: no register of the netlist has activity from the dump"
+if {[dict size $outputs] != [dict size $flops]} {
+  error "idle power: [expr {[dict size $flops] - [dict size $outputs]}] registers of the dump are not in the netlist"
 }
 
-# groups of cells
+# groups of cells, found from each level's own clock and input nets
 set groups {}
 proc fanout_cells {net} {
   return [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == input"]]
@@ -91,53 +170,64 @@ proc output_net {cell} {
   return [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
 }
 
-set nets [get_nets -of_objects [get_ports {clk ring_clk}]]
-while {[llength $nets] > 0} {
-  set next {}
-  foreach cell [fanout_cells $nets] {
-    set master [get_property $cell ref_name]
-    if {[string match ICG* $master]} {
-      dict set groups [get_full_name $cell] "clock gates"
-    } elseif {[regexp {^(BUF|INV)} $master]} {
-      dict set groups [get_full_name $cell] "clock tree"
-    } else {
-      continue
+proc find_groups {clock_nets input_nets} {
+  global groups macro_masters
+  set nets $clock_nets
+  set found {}
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach cell [fanout_cells $nets] {
+      set master [get_property $cell ref_name]
+      if {[string match ICG* $master]} {
+        dict set groups [get_full_name $cell] "clock gates"
+      } elseif {[regexp {^(BUF|INV)} $master]} {
+        dict set groups [get_full_name $cell] "clock tree"
+        lappend found [get_full_name $cell]
+      } else {
+        continue
+      }
+      lappend next [output_net $cell]
     }
-    lappend next [output_net $cell]
+    set nets $next
   }
-  set nets $next
+
+  # a clock buffer that drives macros alone
+  foreach name $found {
+    set loads [fanout_cells [output_net [get_cells $name]]]
+    set macros 0
+    foreach load $loads {
+      if {[get_property $load ref_name] in $macro_masters} {
+        incr macros
+      }
+    }
+    if {$macros > 0 && $macros == [llength $loads]} {
+      dict set groups $name "SRAM clock buffers"
+    }
+  }
+
+  # input and hold buffers between a data port and its first gate or register
+  set nets $input_nets
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach cell [fanout_cells $nets] {
+      set name [get_full_name $cell]
+      if {[dict exists $groups $name] || ![regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
+        continue
+      }
+      dict set groups $name "input and hold buffers"
+      lappend next [output_net $cell]
+    }
+    set nets $next
+  }
 }
 
-# a clock buffer that drives macros alone
-dict for {name group} $groups {
-  if {$group ne "clock tree"} {
-    continue
-  }
-  set loads [fanout_cells [output_net [get_cells $name]]]
-  set macros 0
-  foreach load $loads {
-    if {[get_property $load ref_name] in $macro_masters} {
-      incr macros
-    }
-  }
-  if {$macros > 0 && $macros == [llength $loads]} {
-    dict set groups $name "SRAM clock buffers"
-  }
-}
-
-# input and hold buffers between a data port and its first gate or register
-set nets [get_nets -of_objects [get_ports -filter "direction == input"]]
-while {[llength $nets] > 0} {
-  set next {}
-  foreach cell [fanout_cells $nets] {
-    set name [get_full_name $cell]
-    if {[dict exists $groups $name] || ![regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
-      continue
-    }
-    dict set groups $name "input and hold buffers"
-    lappend next [output_net $cell]
-  }
-  set nets $next
+# The traversal stops at a block instance, which is no buffer. Inside a block, the net of each port
+# has the port's own name.
+find_groups [get_nets -of_objects [get_ports {clk ring_clk}]] \
+  [get_nets -of_objects [get_ports -filter "direction == input"]]
+foreach block $blocks {
+  set inputs [lmap pin [get_pins -filter "direction == input" $block/*] {get_full_name $pin}]
+  find_groups [get_nets [list $block/clk $block/ring_clk]] [get_nets -quiet $inputs]
 }
 
 foreach cell [all_registers -cells] {
@@ -146,20 +236,27 @@ foreach cell [all_registers -cells] {
   }
 }
 set cells {}
-foreach cell [get_cells *] {
+set macro_count {}
+foreach cell [get_cells -hierarchical *] {
   set name [get_full_name $cell]
-  if {[get_property $cell ref_name] in $macro_masters} {
+  set master [get_property $cell ref_name]
+  if {[get_property $cell is_hierarchical]} {
+    continue
+  }
+  if {$master in $macro_masters} {
+    dict incr macro_count $master
     continue
   }
   if {![dict exists $groups $name]} {
     dict set groups $name logic
   }
-  lappend cells $cell
+  lappend cells [list $cell [level_of $name] [dict get $groups $name]]
 }
+puts "cells: [llength $cells] standard cells and [tcl::mathop::+ 0 {*}[dict values $macro_count]] macros"
 set group_names {"clock tree" "clock gates" "SRAM clock buffers" flops "input and hold buffers" logic}
 
 proc window_power {run index} {
-  global runs activity outputs groups group_names cells scope
+  global runs activity outputs cells scope levels group_names
   set dump [lindex [dict get $runs $run] 0]
   lassign [dict get $activity $run] run_windows flops
   lassign [lindex $run_windows $index] name start end
@@ -168,6 +265,15 @@ proc window_power {run index} {
 
   # ports from the dump, register outputs from their RTL register
   read_vcd -scope $scope -begin_time $start -end_time $end $dump
+  set unread {}
+  foreach port [get_ports -filter "direction == input"] {
+    if {[lindex [get_property $port activity] 2] ni {vcd clock}} {
+      lappend unread [get_full_name $port]
+    }
+  }
+  if {[llength $unread]} {
+    error "idle power: [llength $unread] input ports have no activity from $dump under $scope, such as [lrange $unread 0 4]"
+  }
   dict for {flop pin} $outputs {
     set toggles [lindex [dict get $flops $flop] [expr {2 * $index}]]
     set high [lindex [dict get $flops $flop] [expr {2 * $index + 1}]]
@@ -201,17 +307,22 @@ proc window_power {run index} {
   }
 
   set sums {}
-  foreach group $group_names {
-    dict set sums $group 0.0
+  foreach level $levels {
+    foreach group $group_names {
+      dict set sums $level $group 0.0
+    }
   }
   set corner [sta::cmd_corner]
-  foreach cell $cells {
-    set group [dict get $groups [get_full_name $cell]]
+  foreach entry $cells {
+    lassign $entry cell level group
     set power [lindex [sta::instance_power $cell $corner] 3]
-    dict set sums $group [expr {[dict get $sums $group] + $power}]
+    dict set sums $level $group [expr {[dict get $sums $level $group] + $power}]
   }
   set standard [expr {[dict get $totals Sequential] + [dict get $totals Combinational] + [dict get $totals Clock]}]
-  set grouped [tcl::mathop::+ {*}[dict values $sums]]
+  set grouped 0.0
+  foreach level $levels {
+    set grouped [expr {$grouped + [tcl::mathop::+ {*}[dict values [dict get $sums $level]]]}]
+  }
   if {abs($grouped - $standard) > 0.001 * $standard} {
     error "idle power: the groups add up to $grouped W against $standard W in the $name window of the $run run"
   }
@@ -220,24 +331,65 @@ proc window_power {run index} {
   puts $report
   puts [format "%s, %s run: annotated pins %d of %d (%.1f%%), the rest propagated" $name $run $annotated \
     [expr {$annotated + $unannotated}] [expr {100.0 * $annotated / ($annotated + $unannotated)}]]
-  return [list cells $standard macros [dict get $totals Macro] groups $sums]
+  return [list cells $standard macros [dict get $totals Macro] sums $sums]
 }
 
 set full [window_power random 0]
 set idle_random [window_power random 1]
 set idle_held [window_power held 1]
+set results [list $full $idle_held $idle_random]
 
+proc level_sum {result level {group ""}} {
+  if {$group ne ""} {
+    return [dict get $result sums $level $group]
+  }
+  return [tcl::mathop::+ {*}[dict values [dict get $result sums $level]]]
+}
+
+# by group, the design's own cells apart from the blocks together
+set classes [list $own_level]
+if {[llength $blocks]} {
+  lappend classes "[llength $blocks] partitions"
+}
 puts ""
-puts [format "%-24s%22s%22s%22s" group "full load" "idle, lines held" "idle, random lines"]
+puts [format "%-24s%-14s%22s%22s%22s" group level "full load" "idle, lines held" "idle, random lines"]
 foreach group $group_names {
-  set row [format "%-24s" $group]
-  foreach result [list $full $idle_held $idle_random] {
-    set power [dict get $result groups $group]
+  foreach class $classes {
+    set row [format "%-24s%-14s" $group $class]
+    foreach result $results {
+      set power 0.0
+      foreach level [expr {$class eq $own_level ? $own_level : $blocks}] {
+        set power [expr {$power + [level_sum $result $level $group]}]
+      }
+      append row [format " %11.1f uW %5.1f%%" [expr {1e6 * $power}] [expr {100.0 * $power / [dict get $full cells]}]]
+    }
+    puts $row
+  }
+}
+
+# by level, each with its own idle ratio
+puts ""
+puts [format "%-14s%22s%22s%22s%17s%17s" level "full load" "idle, lines held" "idle, random lines" \
+  "held over full" "random over full"]
+foreach level $levels {
+  set row [format "%-14s" $level]
+  foreach result $results {
+    set power [level_sum $result $level]
     append row [format " %11.1f uW %5.1f%%" [expr {1e6 * $power}] [expr {100.0 * $power / [dict get $full cells]}]]
   }
+  set own [level_sum $full $level]
+  append row [format "%16.1f%%%16.1f%%" [expr {100.0 * [level_sum $idle_held $level] / $own}] \
+    [expr {100.0 * [level_sum $idle_random $level] / $own}]]
   puts $row
 }
 puts ""
+
+# The macros have a typical view alone, and the specification gives their power as an assumption.
+set assumed_macro_power {fakeram_256x128 4.0 fakeregfile_128x64 2.0 fakeram7_64x28 0.5}
+set assumed 0.0
+dict for {master count} $macro_count {
+  set assumed [expr {$assumed + $count * [dict get $assumed_macro_power $master]}]
+}
 
 set ratio [expr {100.0 * [dict get $idle_held cells] / [dict get $full cells]}]
 set random_ratio [expr {100.0 * [dict get $idle_random cells] / [dict get $full cells]}]
@@ -246,8 +398,13 @@ puts [format "standard cells, full load: %.3f mW (estimate)" [expr {1000 * [dict
 puts [format "standard cells, idle with lines held: %.3f mW (estimate)" [expr {1000 * [dict get $idle_held cells]}]]
 puts [format "standard cells, idle with random data on lines whose valid is low: %.3f mW, %.1f%% of full load (not judged)" \
   [expr {1000 * [dict get $idle_random cells]}] $random_ratio]
-puts [format "macros, full load: %.3f mW, idle: %.3f mW (typical view only, not counted)" \
+puts [format "macros, assumed: %.1f mW; typical view, full load %.3f mW, idle %.3f mW (not counted)" $assumed \
   [expr {1000 * [dict get $full macros]}] [expr {1000 * [dict get $idle_held macros]}]]
+if {$limit eq ""} {
+  puts [format "idle over full load: %.1f%% (not judged)" $ratio]
+  puts "IDLE POWER REPORTED"
+  exit 0
+}
 puts [format "idle over full load: %.1f%%, limit %s%%" $ratio $limit]
 if {$ratio > $limit} {
   puts "IDLE POWER FAIL"

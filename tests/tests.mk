@@ -96,24 +96,31 @@ check-scan-top: check-scan-part
 
 POWER_BUILD = build/power
 POWER_PART = build/part/final/khdr_part
-POWER_TOP_DATABASE = build/top/final/khdr_top.odb
+POWER_TOP = build/top/final/khdr_top
 POWER_BENCH = $(POWER_BUILD)/obj/Vpower_tb
 IDLE_POWER_LIMIT = 15
 SLVT_LIMIT = 28
 
 .PHONY: check-idle-power check-vt-share check-vt-share-part check-vt-share-top
 
-# the testbench again with a dump of one partition instance
+# the testbench again with a dump of the whole design
 $(POWER_BENCH): $(CHECK_RTL) tb/khdr_model_pkg.sv tb/khdr_tb.sv tests/power/power_tb.sv
 	@mkdir -p $(POWER_BUILD)
 	verilator --binary --timing --trace --timescale 1ns/1ps -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module power_tb -Mdir $(POWER_BUILD)/obj $^ > $(POWER_BUILD)/build.log 2>&1 \
 	  || { tail -40 $(POWER_BUILD)/build.log; exit 1; }
 
-# A window's flops take the activity of their RTL registers, and the rest is propagated from them and the
-# ports. The second run holds the idle lines steady after the workload window, and its idle window is judged.
-check-idle-power: $(POWER_BENCH)
-	@for file in $(POWER_PART).v $(POWER_PART).spef; do \
+# Each run's flops take the activity of their RTL registers, at every level of the store, and the rest is
+# propagated from them and the ports. The held run holds the idle lines steady after the workload window.
+POWER_BLOCKS = u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7
+POWER_LEVELS = =power_tb.bench.dut=$(POWER_TOP).v \
+  $(foreach block,$(POWER_BLOCKS),$(block)/=power_tb.bench.dut.$(block)=$(POWER_PART).v)
+POWER_NETLISTS = $(POWER_PART).v $(POWER_TOP).v
+# largest share of a level's registers, in percent, that may lack activity from the dump
+POWER_UNPAIRED_LIMIT = 1
+
+power-activity: $(POWER_BENCH)
+	@for file in $(POWER_TOP).v $(POWER_TOP).spef $(POWER_PART).v $(POWER_PART).spef; do \
 	  test -s $$file || { echo "IDLE POWER FAIL: $$file is missing"; exit 1; }; \
 	done
 	@for run in workload held; do \
@@ -123,24 +130,46 @@ check-idle-power: $(POWER_BENCH)
 	  if [ $$status -ne 0 ] || [ "$$(grep -v '^- ' $(POWER_BUILD)/$$run.log | tail -1)" != "BENCH PASS" ]; then \
 	    tail -5 $(POWER_BUILD)/$$run.log; echo "IDLE POWER FAIL: the $$run run failed (exit $$status)"; exit 1; \
 	  fi; \
-	  python3 tests/power/register_activity.py $(POWER_BUILD)/$$run.vcd $(POWER_BUILD)/$$run.log $(POWER_PART).v \
-	    power_tb.bench.dut.u_part0 $(POWER_BUILD)/$$run.activity.txt \
-	    || { echo "IDLE POWER FAIL: no register activity from the $$run run"; exit 1; }; \
 	done
-	@POWER_NETLIST=$(POWER_PART).v POWER_SPEF=$(POWER_PART).spef POWER_SCOPE=power_tb/bench/dut/u_part0 \
-	  POWER_DUMP=$(POWER_BUILD)/workload.vcd POWER_ACTIVITY=$(POWER_BUILD)/workload.activity.txt \
-	  POWER_HELD_DUMP=$(POWER_BUILD)/held.vcd POWER_HELD_ACTIVITY=$(POWER_BUILD)/held.activity.txt \
-	  POWER_IDLE_LIMIT=$(IDLE_POWER_LIMIT) timeout $(CHECK_TIMEOUT) $(LAYOUT) $(CHECK_THREADS) scripts/idle_power.tcl \
-	  > $(POWER_BUILD)/idle_power.log 2>&1; \
-	status=$$?; \
-	grep -e '^registers:' -e 'annotated pins' $(POWER_BUILD)/idle_power.log; \
-	grep -A 6 '^group ' $(POWER_BUILD)/idle_power.log; \
-	grep -e '^idle assumption' -e '^standard cells' -e '^macros' -e '^idle over' $(POWER_BUILD)/idle_power.log; \
-	if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(POWER_BUILD)/idle_power.log)" != "IDLE POWER PASS" ]; then \
-	  grep -m 5 -e '^Error' -e 'ERROR' -e '^idle power:' $(POWER_BUILD)/idle_power.log; \
-	  echo "IDLE POWER FAIL (exit $$status), log in $(POWER_BUILD)/idle_power.log"; exit 1; \
-	fi; \
-	echo "IDLE POWER PASS"
+	@status=0; \
+	jobs=""; \
+	for run in workload held; do \
+	  timeout $(CHECK_TIMEOUT) python3 tests/power/register_activity.py $(POWER_BUILD)/$$run.vcd $(POWER_BUILD)/$$run.log \
+	    $(POWER_BUILD)/$$run.activity.txt $(POWER_LEVELS) > $(POWER_BUILD)/$$run.activity.log 2>&1 & \
+	  jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	cat $(POWER_BUILD)/workload.activity.log; \
+	if [ $$status -ne 0 ]; then \
+	  cat $(POWER_BUILD)/held.activity.log; echo "IDLE POWER FAIL: no register activity from a run"; exit 1; \
+	fi
+
+# $(call idle_power,LOG,DESIGN,NETLISTS,SPEF,BLOCKS,SCOPE,PREFIX,LIMIT,LAST LINE)
+define idle_power
+@POWER_DESIGN=$(2) POWER_NETLISTS="$(3)" POWER_SPEF=$(4) POWER_BLOCKS="$(5)" POWER_BLOCK_SPEF=$(POWER_PART).spef \
+  POWER_SCOPE=$(6) POWER_PREFIX=$(7) POWER_IDLE_LIMIT=$(8) POWER_UNPAIRED_LIMIT=$(POWER_UNPAIRED_LIMIT) \
+  POWER_DUMP=$(POWER_BUILD)/workload.vcd POWER_ACTIVITY=$(POWER_BUILD)/workload.activity.txt \
+  POWER_HELD_DUMP=$(POWER_BUILD)/held.vcd POWER_HELD_ACTIVITY=$(POWER_BUILD)/held.activity.txt \
+  timeout $(CHECK_TIMEOUT) $(LAYOUT) $(CHECK_THREADS) scripts/idle_power.tcl > $(POWER_BUILD)/$(1).log 2>&1; \
+status=$$?; \
+grep -e '^registers:' -e '^cells:' -e '^parasitics:' -e 'annotated pins' $(POWER_BUILD)/$(1).log; \
+sed -n '/^group /,/^idle over/p' $(POWER_BUILD)/$(1).log; \
+if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(POWER_BUILD)/$(1).log)" != "$(9)" ]; then \
+  grep -m 5 -e '^Error' -e 'ERROR' -e '^idle power:' $(POWER_BUILD)/$(1).log; \
+  echo "IDLE POWER FAIL (exit $$status), log in $(POWER_BUILD)/$(1).log"; exit 1; \
+fi; \
+echo "$(9)"
+endef
+
+.PHONY: power-activity check-idle-power-part
+
+# one partition alone, with its own ports from the dump, reported for comparison with earlier runs
+check-idle-power-part: power-activity
+	$(call idle_power,idle_power_part,khdr_part,$(POWER_PART).v,$(POWER_PART).spef,,power_tb/bench/dut/u_part0,u_part0/,,IDLE POWER REPORTED)
+
+# the whole store, the top's own cells and the eight partitions, judged against the limit
+check-idle-power: power-activity check-idle-power-part
+	$(call idle_power,idle_power,khdr_top,$(POWER_NETLISTS),$(POWER_TOP).spef,$(POWER_BLOCKS),power_tb/bench/dut,,$(IDLE_POWER_LIMIT),IDLE POWER PASS)
 
 check-vt-share: check-vt-share-part check-vt-share-top
 
@@ -160,4 +189,4 @@ check-vt-share-part:
 	$(call vt_share,part,$(POWER_PART).odb)
 
 check-vt-share-top:
-	$(call vt_share,top,$(POWER_TOP_DATABASE))
+	$(call vt_share,top,$(POWER_TOP).odb)

@@ -42,11 +42,10 @@ def read_flops(netlist_name):
     return flops
 
 
-def read_header(dump, scope):
-    """Variables under scope, as {(path, name): (code, msb, lsb)}."""
+def read_header(dump):
+    """Every variable of the dump, as {(scope path, name): (code, msb, lsb)}."""
     stack = []
     variables = {}
-    target = scope.split(".")
     for line in dump:
         words = line.split()
         if not words:
@@ -55,7 +54,7 @@ def read_header(dump, scope):
             stack.append(words[2])
         elif words[0] == "$upscope":
             stack.pop()
-        elif words[0] == "$var" and stack[: len(target)] == target:
+        elif words[0] == "$var":
             code = words[3]
             name = words[4]
             msb = lsb = 0
@@ -63,14 +62,13 @@ def read_header(dump, scope):
                 bounds = words[5].strip("[]").split(":")
                 msb = int(bounds[0])
                 lsb = int(bounds[-1])
-            path = ".".join(stack[len(target):])
-            variables[(path, name)] = (code, msb, lsb)
+            variables[(".".join(stack), name)] = (code, msb, lsb)
         elif words[0] == "$enddefinitions":
             return variables
     fail("the dump has no $enddefinitions")
 
 
-def pair_flops(flops, variables):
+def pair_flops(flops, variables, scope):
     """Map each flop to (code, position from the right of the dumped value).
 
     Synthesis keeps every register under its RTL name, with the cell type appended.
@@ -79,6 +77,7 @@ def pair_flops(flops, variables):
     for flop in flops:
         base = re.sub(r"\$_\w+_$", "", flop)
         path, _, leaf = base.rpartition(".")
+        path = f"{scope}.{path}" if path else scope
         match = LEAF.match(leaf)
         if not match:
             continue
@@ -112,9 +111,9 @@ def overlap(first, last, start, end):
     return max(0, min(last, end) - max(first, start))
 
 
-def count(dump, pairs, windows):
+def count(dump, keys, windows):
     watched = {}
-    for code, position in pairs.values():
+    for code, position in keys:
         watched.setdefault(code, set()).add(position)
     value = {code: 0 for code in watched}
     since = {code: {position: 0 for position in positions} for code, positions in watched.items()}
@@ -161,27 +160,50 @@ def count(dump, pairs, windows):
 
 
 def main():
-    if len(sys.argv) != 6:
-        fail("usage: register_activity.py DUMP LOG NETLIST SCOPE OUTPUT")
-    dump_name, log_name, netlist_name, scope, output_name = sys.argv[1:]
+    if len(sys.argv) < 5:
+        fail("usage: register_activity.py DUMP LOG OUTPUT LEVEL... with LEVEL as PREFIX=SCOPE=NETLIST")
+    dump_name, log_name, output_name = sys.argv[1:4]
+    levels = []
+    for argument in sys.argv[4:]:
+        fields = argument.split("=")
+        if len(fields) != 3:
+            fail(f"a level is PREFIX=SCOPE=NETLIST, not {argument}")
+        levels.append(fields)
     windows = read_windows(log_name)
-    flops = read_flops(netlist_name)
+
+    netlists = {}
+    for _, _, netlist_name in levels:
+        if netlist_name not in netlists:
+            netlists[netlist_name] = read_flops(netlist_name)
+
     with open(dump_name) as dump:
-        variables = read_header(dump, scope)
-        if not variables:
-            fail(f"the dump has no scope {scope}")
-        pairs = pair_flops(flops, variables)
+        variables = read_header(dump)
+        scopes = {path for path, _ in variables}
+        # Each level is named in the output by the instance path that the flat netlist gives its cells.
+        pairs = {}
+        counts = []
+        for prefix, scope, netlist_name in levels:
+            if scope not in scopes:
+                fail(f"the dump has no scope {scope}")
+            flops = netlists[netlist_name]
+            level_pairs = pair_flops(flops, variables, scope)
+            for flop, key in level_pairs.items():
+                pairs[prefix + flop] = key
+            counts.append((prefix.rstrip("/") or "top", len(level_pairs), len(flops)))
         if not pairs:
-            fail("no flop of the netlist pairs with a signal of the dump")
-        toggles, high = count(dump, pairs, windows)
+            fail("no flop of the netlists pairs with a signal of the dump")
+        toggles, high = count(dump, set(pairs.values()), windows)
 
     with open(output_name, "w") as output:
         for name, start, end in windows:
             output.write(f"window {name} {start} {end}\n")
+        for level, paired, flops in counts:
+            output.write(f"level {level} {paired} {flops}\n")
         for flop, key in sorted(pairs.items()):
             figures = " ".join(f"{toggles[key][index]} {high[key][index]}" for index in range(len(windows)))
             output.write(f"flop {flop} {figures}\n")
-    print(f"register activity: {len(pairs)} of {len(flops)} flops paired with the dump")
+    for level, paired, flops in counts:
+        print(f"register activity: {level}, {paired} of {flops} flops paired with the dump")
 
 
 if __name__ == "__main__":
