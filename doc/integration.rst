@@ -63,3 +63,15 @@ Power
 -----
 
 Each partition's static IR drop is held to 1.0% of the supply and the top's grid to 2.0%, so that the two add up to at most 3%. A partition draws its current on the centre column of its M6 supply pins, 73.791 um from its west edge. Over each partition the top's grid has a band of M7 straps on that column, tied to every M6 pin, and dense M8 straps, and its M9 straps are aligned so that both rails pass next to every column. It is fed from bumps on M9 in columns 12 um either side of each partition's centre column. The partition IR runs draw the assumed macro power (4 mW per 256x128, 2 mW per 128x64 and 0.5 mW per 64x28) plus the Liberty's own clock-pin energy, which is carried as margin.
+
+The idle-power limit holds only if the lookup stage and the eight payload sources hold their data lines steady while their valid is low. The lines below must keep any steady value from the cycle after the last transfer until the next transfer, because the input and hold buffers behind them, in the top and in every partition, switch with every change of a line whether or not it is valid.
+
+==================  ==========================================================================================
+Valid               Lines held while valid is low
+==================  ==========================================================================================
+``ing_valid``       ``ing_kind``, ``ing_data``, ``ing_pipe``, ``ing_neighbor``, ``ing_last``, ``ing_pointer``,
+                    ``ing_length``
+``payN_valid``      ``payN_data``, ``payN_sop``, ``payN_eop``, ``payN_empty``, ``payN_offset``, ``payN_tag``
+==================  ==========================================================================================
+
+With the lines held, the store idles at 12.9% of its full-load standard-cell power, and with random data on them at 29.4%, against the specification's limit of 15% (``make check-idle-power`` on runs part-8 and top-6, typical corner). The ring's ``ring_i_data`` was left random in both runs, at 100 MHz.
