@@ -15,9 +15,9 @@ SCAN_PART_DATABASE = $(firstword $(shell ls -t $(wildcard build/part/9_resize.od
 SCAN_TOP_DATABASE = $(firstword $(shell ls -t $(wildcard build/top/8_resize.odb build/top/9_*.odb \
   build/top/1[0-9]_*.odb build/top/final/khdr_top.odb) 2>/dev/null))
 
-.PHONY: checks check-latency check-xstate check-resets check-scan check-scan-part check-scan-top
+.PHONY: checks check-latency check-xstate check-resets check-internal check-scan check-scan-part check-scan-top
 
-checks: check-latency check-xstate check-resets check-scan
+checks: check-latency check-xstate check-resets check-internal check-scan
 
 # a check passes only on the simulator's exit status 0 and a last line of NAME PASS
 define check_result
@@ -64,6 +64,33 @@ check-resets:
 	done; \
 	if [ $$failed -ne 0 ]; then echo "RESETS FAIL, logs in $(CHECKS_BUILD)/resets"; exit 1; fi; \
 	echo "RESETS PASS"
+
+# Checkers bound inside the design hold the registers and wrappers that no port shows to their stated
+# behaviour in every testbench run: memory enables while idle, the edges of each reset synchronizer, clock
+# gates and valid registers in reset, the read-bank register and the grant order.
+INTERNAL_CHECKS = $(sort $(wildcard tests/internal/*.sv))
+
+check-internal:
+	@test -n "$(INTERNAL_CHECKS)" || { echo "INTERNAL FAIL: no checkers in tests/internal"; exit 1; }
+	@mkdir -p $(CHECKS_BUILD)/internal
+	@failed=0; \
+	for run in $(TB_RUNS); do \
+	  log=$(CHECKS_BUILD)/internal/$$run.log; \
+	  plusargs=$$(echo $$run | sed 's/,/ +/g'); \
+	  timeout $(CHECK_TIMEOUT) $(call simulate,khdr_tb,,$(CHECK_RTL) tb/khdr_model_pkg.sv $(INTERNAL_CHECKS) \
+	    tb/khdr_tb.sv,$$plusargs period_ns=$(TB_PERIOD_NS)) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] \
+	     && ! grep -q -e 'INTERNAL FAIL' -e 'BENCH FAIL' -e '^ERROR' $$log; then \
+	    echo "pass $$run"; \
+	  else \
+	    failed=1; \
+	    echo "FAIL $$run (exit $$status)"; \
+	    grep -m 3 'INTERNAL FAIL' $$log || grep -m 3 -e 'BENCH FAIL' -e '^ERROR' $$log || tail -n 3 $$log; \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "INTERNAL FAIL, logs in $(CHECKS_BUILD)/internal"; exit 1; fi; \
+	echo "INTERNAL PASS"
 
 check-scan: check-scan-part check-scan-top
 
