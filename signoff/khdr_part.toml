@@ -136,3 +136,24 @@ from = ["ring_rst_n"]
 to = ["u_ring_reset.first_stage", "u_ring_reset.second_stage"]
 modes = ["func"]
 reason = "the ring reset asserts asynchronously and is released through a two-stage synchronizer in ring_clk"
+
+# stated behaviour inside the design that no port shows, each a surviving mutant of the partition's draw
+[[fault]]
+patch = "tests/faults/read_bank_every_edge.patch"
+command = "make check-internal"
+says = "u_read_bank_check: read-bank register changed"
+
+[[fault]]
+patch = "tests/faults/count_buffer_gate_without_reset.patch"
+command = "make check-internal"
+says = "u_buffer0_gate_check: clock gate enable is"
+
+[[fault]]
+patch = "tests/faults/grant_skips_index_32.patch"
+command = "make check-internal"
+says = "u_grant_order_check: granted index 33"
+
+[[fault]]
+patch = "tests/faults/free_valid_without_reset.patch"
+command = "make check-internal"
+says = "u_free_valid_check: valid is"

@@ -205,6 +205,32 @@ to = ["u_part*.scan_in*"]
 modes = ["func"]
 reason = "mode func holds scan_en at 0, so no register in a partition reads its scan inputs; the chains shift in mode shift alone"
 
+# stated behaviour inside the design that no port shows, each a surviving mutant of the top's draw
+[[fault]]
+patch = "tests/faults/lookup_gate_without_reset.patch"
+command = "make check-internal"
+says = "u_lookup_stage_gate_check: clock gate enable is"
+
+[[fault]]
+patch = "tests/faults/read_bank_every_edge.patch"
+command = "make check-internal"
+says = "u_read_bank_check: read-bank register changed"
+
+[[fault]]
+patch = "tests/faults/header_sram_enable_stuck.patch"
+command = "make check-internal"
+says = "u_high.u_enable_check: enable is 1 with no access requested"
+
+[[fault]]
+patch = "tests/faults/reset_sync_first_stage_stuck.patch"
+command = "make check-internal"
+says = "u_release_check: rst_n_sync is 1 after 3 edges with rst_n high"
+
+[[fault]]
+patch = "tests/faults/lookup_valid_without_reset.patch"
+command = "make check-internal"
+says = "u_lookup_stage_valid_check: valid is"
+
 
 # supply bumps on M9, 72 for each rail, in columns 53.184 um apart (three to a partition column) and rows 54 um apart
 # each partition draws its current on its centre column, which lies midway between a VDD column 12 um to its west and a VSS
