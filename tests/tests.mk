@@ -92,6 +92,43 @@ check-internal:
 	if [ $$failed -ne 0 ]; then echo "INTERNAL FAIL, logs in $(CHECKS_BUILD)/internal"; exit 1; fi; \
 	echo "INTERNAL PASS"
 
+# The receive stage with each of its two reset faults applied is proved to give the RTL's outputs at every
+# edge outside reset, from any start state, for resets of two edges or more. With resets of one edge the
+# lookup valid fault must fail, and the cover task shows that writes and pushes are reached.
+PROOF_BUILD = build/proofs/receive_reset
+PROOF_TIMEOUT = 900
+RECEIVE_FAULTS = lookup_gate_without_reset lookup_valid_without_reset
+RECEIVE_TASKS = lookup_gate lookup_valid lookup_valid_short lookup_valid_reach
+
+.PHONY: prove-receive-reset
+
+prove-receive-reset:
+	@mkdir -p $(PROOF_BUILD)
+	@for fault in $(RECEIVE_FAULTS); do \
+	  rm -rf $(PROOF_BUILD)/$$fault.d; \
+	  mkdir -p $(PROOF_BUILD)/$$fault.d/rtl; \
+	  cp rtl/khdr_receive.sv $(PROOF_BUILD)/$$fault.d/rtl/; \
+	  patch -s -p1 -d $(PROOF_BUILD)/$$fault.d < tests/faults/$$fault.patch \
+	    || { echo "RECEIVE PROOF FAIL: tests/faults/$$fault.patch does not apply"; exit 1; }; \
+	  sed 's/^module khdr_receive$$/module khdr_receive_mutant/' $(PROOF_BUILD)/$$fault.d/rtl/khdr_receive.sv \
+	    > $(PROOF_BUILD)/$$fault.sv; \
+	done
+	@failed=0; \
+	for task in $(RECEIVE_TASKS); do \
+	  timeout $(PROOF_TIMEOUT) sby -f -d $(PROOF_BUILD)/$$task tests/proofs/receive_reset/receive_reset.sby $$task \
+	    > $(PROOF_BUILD)/$$task.log 2>&1; \
+	  status=$$?; \
+	  result="$$(grep -o 'DONE ([A-Z]*' $(PROOF_BUILD)/$$task.log | cut -c 7-)"; \
+	  if [ $$status -eq 0 ] && [ -n "$$result" ]; then \
+	    echo "pass $$task ($$result as expected)"; \
+	  else \
+	    failed=1; \
+	    echo "FAIL $$task (exit $$status, $${result:-no result}), log in $(PROOF_BUILD)/$$task.log"; \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "RECEIVE PROOF FAIL"; exit 1; fi; \
+	echo "RECEIVE PROOF PASS"
+
 check-scan: check-scan-part check-scan-top
 
 # The kit has Verilog models of its RVT cells only. The other thresholds have the same functions, so the
