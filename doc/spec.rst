@@ -13,7 +13,7 @@ Data flow
 3. Copy sequencer. For each copy the new BitString is the remaining BitString AND the mask, and the mask's bits are then cleared from the remaining BitString. A copy whose new BitString is zero goes to its partition as a discard entry, because its payload source still delivers one payload for it. Every copy transfer takes one copy-queue credit of its partition. The header bus carries one copy every two cycles.
 4. Header bus. One 256-bit trunk runs east along the spine, registered at the west end and once at mid-spine. Each partition has its own select line. Beat 0 leaves one edge after the copy is accepted, with neighbor, handle, entry kind and pointer, and beat 1 (the new BitString) follows on the next edge.
 5. Partition receive. The partition registers the bus at its pins, reads the 64x28 label table with the neighbor from that register, merges the label into bits 255:228 of beat 0, and writes the two beats into a slot in two consecutive cycles.
-6. Header store. 256 slots of 64 bytes. Bank 0 holds the even slots and bank 1 the odd ones, and each bank is two 256x128 macros side by side (256 bits a row, two rows a slot). The slot allocator writes into the bank that egress will not read in those two cycles, and egress defers a read by one cycle where it would meet a write in progress. A slot is taken only against a queue credit, so at most ``COPY_QUEUE_DEPTH`` slots are in use and each bank always has at least 80 free.
+6. Header store. 256 slots of 64 bytes. Bank 0 holds the even slots and bank 1 the odd ones, and each bank is two 256x128 macros side by side (256 bits a row, two rows a slot). A read-bank register takes the bank of each read at the edge of the read, holds it at every other edge, and selects the bank whose data egress takes. The slot allocator writes into the bank that egress will not read in those two cycles, and egress defers a read by one cycle where it would meet a write in progress. A slot is taken only against a queue credit, so at most ``COPY_QUEUE_DEPTH`` slots are in use and each bank always has at least 80 free.
 7. Copy queue. A FIFO of ``COPY_QUEUE_DEPTH`` entries {kind, slot, handle, pointer}. An entry is freed, and its credit returned to the top, when its copy's last beat leaves or its discarded payload has been consumed.
 8. Egress joiner. It reads the head copy's header while the previous copy's payload is still leaving, sends the two header beats, and then the payload realigned by a byte shifter so that the payload bytes follow the header with no gap. Payloads are paired with copies by their tag, the payload pointer.
 9. Counts. Each finished copy sends a decrement for its handle to the top. When the last copy transfer of a packet is accepted, the sequencer sends SET with the number of copy transfers, the pointer and the length. The count router delivers one operation a cycle to each home, merging decrements of one handle that arrive in the same cycle.
@@ -140,14 +140,66 @@ The top's own logic came to 15,609 cells at its first synthesis, against the pla
 Verification
 ------------
 
-The self-checking testbench of the top checks every port against the reference model in twelve runs: the sustained workload, three random runs, the directed cases, ring accesses, each reset alone and together at its minimum length, a core reset across ring accesses, the grant FIFO and the count protocol's counterexamples. The project's own checks add the header latency, a four-state run after reset, an edge check on every reset synchronizer, scan shifts through every chain of both levels, idle power and the SLVT share. The testbench covers 100% of the RTL's lines and branches.
+The self-checking testbench of the top checks every port against the reference model in twelve runs: the sustained workload, three random runs, the directed cases, ring accesses, each reset alone and together at its minimum length, a core reset across ring accesses, the grant FIFO and the count protocol's counterexamples. The project's own checks add the header latency, a four-state run after reset, an edge check on every reset synchronizer, checkers inside the design for the behaviour that no port shows, a proof of the receive stage under reset, scan shifts through every chain of both levels, idle power and the SLVT share. The testbench covers 100% of the RTL's lines and branches.
 
-Sign-off draws 30 mutants over all modules and 20 in control logic. The testbench catches 27 and 18 of them, and one more is proved equivalent. The five that survive change nothing that a port can show, so no test at the ports can catch them:
+Sign-off draws 30 mutants over all modules and 20 in control logic at each level, and runs the partition's in partition 0 of the same testbench. In the whole sign-off runs of part-8 and top-6 the testbench catches 27 and 18 at each level. The survivors change nothing that a port of the top shows, so they are answered by checks inside the design.
 
-* the receive stage's lookup gate without its reset term, and the lookup stage's valid without its reset: the pin register's valid is cleared by the reset and empties the stage one edge later, long before a reset of the minimum length ends;
-* the header store's read-bank register loaded at every edge: the read data is used only at the edge after a read, when both forms hold the same bank;
-* a header SRAM's enable held at 1: it reads at every edge, and the data is used only after a read was asked for, so only its power changes;
-* a partition's core reset synchronizer with its first stage held at 1: the partition is released one edge early, and it grants no handle and no credit until its count table is cleared 128 edges later.
+The internal check (``make check-internal``) binds checkers into the RTL and runs the twelve testbench runs with them. It fails a run on any of these:
+
+* a macro enable or write enable that is 1 in a cycle with no access requested, at each wrapper of all three macro kinds and at the header store, label table and count table that use them;
+* a synchronized reset that is not released exactly at the fourth edge after its raw reset rises, or that asserts at any edge but the second after the raw reset falls, in every reset synchronizer of both clocks;
+* a clock gate enable of the receive stages or the count unit that is 0 at an edge in reset, or a valid register of those units that is not 0 after such an edge;
+* a read-bank register that is not loaded at a read or changes at any other edge;
+* a grant of any index but the lowest free one in a home.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 40 16
+
+   * - Survivor
+     - Draw
+     - Why no port of the top shows it
+     - Caught by
+   * - lookup stage's clock gate without its reset term
+     - top 13
+     - the pin register's valid is cleared by the reset and empties the stage one edge later
+     - internal check, and proved
+   * - lookup stage's valid without its reset
+     - top 104
+     - as above
+     - internal check, and proved
+   * - read-bank register loaded at every edge
+     - top 19, partition 7
+     - the read data is used only at the edge after a read, when both forms hold the same bank
+     - internal check
+   * - a header SRAM's enable held at 1
+     - top 22
+     - the data is used only after a read was asked for, so only power changes
+     - internal check
+   * - core reset synchronizer's first stage held at 1
+     - top 102
+     - the partition is released one edge early and grants nothing until its count table is cleared
+     - internal check
+   * - count unit's buffer gates without their reset term
+     - partition 20
+     - an entry is always written before it is read
+     - internal check
+   * - grant search that skips index 32
+     - partition 23
+     - handles are granted in another order, and no handle index leaves the top
+     - internal check
+   * - ``pf_valid`` without its reset
+     - partition 106
+     - the top's free merge is in reset at that edge
+     - internal check
+   * - hand-out credit lost at a take
+     - partition 103
+     - a take in the four edges of the hand-out needs an operation that the registered credit link cannot deliver so soon
+     - none
+
+Each caught survivor is a fault of the sign-off configuration of its level, a patch that must fail the internal check while the unchanged design passes it. The runs are recorded in the run record Internal checks of the surviving mutants.
+
+The two lookup stage mutants are proved (``make prove-receive-reset``) to give the receive stage's outputs unchanged at every edge outside reset, each valid output always and each field with its valid, from any start state and for every reset of two edges or more. The proof is unbounded (abc pdr), and covers the stated minimum length of a core reset, so these two mutants are equivalent in use. It assumes the header bus protocol (beat 1 only at the edge after a beat 0 that is not discarded) and takes the lookup label and the allocated slot as free inputs. With resets of one edge the valid mutant fails it.
 
 RTL freeze
 ----------
