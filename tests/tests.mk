@@ -72,6 +72,7 @@ INTERNAL_CHECKS = $(sort $(wildcard tests/internal/*.sv))
 
 check-internal:
 	@test -n "$(INTERNAL_CHECKS)" || { echo "INTERNAL FAIL: no checkers in tests/internal"; exit 1; }
+	@test -n "$(TB_RUNS)" || { echo "INTERNAL FAIL: no testbench runs listed"; exit 1; }
 	@mkdir -p $(CHECKS_BUILD)/internal
 	@failed=0; \
 	for run in $(TB_RUNS); do \
