@@ -45,9 +45,9 @@ readme-picture: $(TOP_BUILD)/8_resize.def $(PART_BUILD)/9_resize.def
 
 # every level from the checkout to GDS, the sign-off runs, and the project's own checks; -k reports every miss
 signoff:
-	$(MAKE) -k part-signoff top-route top-signoff flat-timing check-latency check-xstate check-resets check-internal prove-receive-reset check-scan check-vt-share check-idle-power
+	$(MAKE) -k part-signoff top-route top-signoff flat-timing check-latency check-xstate check-resets check-internal prove-mutants check-scan check-vt-share check-idle-power
 
-check: check-design ci-flow check-early check-latency check-xstate check-resets check-internal prove-receive-reset
+check: check-design ci-flow check-early check-latency check-xstate check-resets check-internal prove-mutants
 	@echo "check: sign-off function checks, partition flow, proof and early checks passed"
 
 clean:

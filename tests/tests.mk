@@ -93,42 +93,49 @@ check-internal:
 	if [ $$failed -ne 0 ]; then echo "INTERNAL FAIL, logs in $(CHECKS_BUILD)/internal"; exit 1; fi; \
 	echo "INTERNAL PASS"
 
-# The receive stage with each of its two reset faults applied is proved to give the RTL's outputs at every
-# edge outside reset, from any start state, for resets of two edges or more. With resets of one edge the
-# lookup valid fault must fail, and the cover task shows that writes and pushes are reached.
-PROOF_BUILD = build/proofs/receive_reset
+# Proofs for the surviving mutants that no check can catch in use. The receive stage with each of its two
+# reset faults applied gives the RTL's outputs at every edge outside reset, from any start state, for
+# resets of two edges or more. The count unit never takes an operation at an edge of its credit hand-out
+# while the co_ link is registered. Each has a task that must fail (one-edge resets, a credit used in the
+# cycle it leaves) and the receive proof a cover task that reaches a push and a write after reset.
+PROOF_BUILD = build/proofs
 PROOF_TIMEOUT = 900
 RECEIVE_FAULTS = lookup_gate_without_reset lookup_valid_without_reset
-RECEIVE_TASKS = lookup_gate lookup_valid lookup_valid_short lookup_valid_reach
+PROOF_TASKS = receive_reset:lookup_gate receive_reset:lookup_valid receive_reset:lookup_valid_short \
+  receive_reset:lookup_valid_reach count_handout:registered count_handout:credit_same_cycle
 
-.PHONY: prove-receive-reset
+.PHONY: prove-mutants
 
-prove-receive-reset:
-	@mkdir -p $(PROOF_BUILD)
+prove-mutants:
+	@mkdir -p $(PROOF_BUILD)/receive_reset
 	@for fault in $(RECEIVE_FAULTS); do \
-	  rm -rf $(PROOF_BUILD)/$$fault.d; \
-	  mkdir -p $(PROOF_BUILD)/$$fault.d/rtl; \
-	  cp rtl/khdr_receive.sv $(PROOF_BUILD)/$$fault.d/rtl/; \
-	  patch -s -p1 -d $(PROOF_BUILD)/$$fault.d < tests/faults/$$fault.patch \
-	    || { echo "RECEIVE PROOF FAIL: tests/faults/$$fault.patch does not apply"; exit 1; }; \
-	  sed 's/^module khdr_receive$$/module khdr_receive_mutant/' $(PROOF_BUILD)/$$fault.d/rtl/khdr_receive.sv \
-	    > $(PROOF_BUILD)/$$fault.sv; \
+	  work=$(PROOF_BUILD)/receive_reset/$$fault.d; \
+	  rm -rf $$work; \
+	  mkdir -p $$work/rtl; \
+	  cp rtl/khdr_receive.sv $$work/rtl/; \
+	  patch -s -p1 -d $$work < tests/faults/$$fault.patch \
+	    || { echo "PROOFS FAIL: tests/faults/$$fault.patch does not apply"; exit 1; }; \
+	  sed 's/^module khdr_receive$$/module khdr_receive_mutant/' $$work/rtl/khdr_receive.sv \
+	    > $(PROOF_BUILD)/receive_reset/$$fault.sv; \
 	done
 	@failed=0; \
-	for task in $(RECEIVE_TASKS); do \
-	  timeout $(PROOF_TIMEOUT) sby -f -d $(PROOF_BUILD)/$$task tests/proofs/receive_reset/receive_reset.sby $$task \
-	    > $(PROOF_BUILD)/$$task.log 2>&1; \
+	for proof in $(PROOF_TASKS); do \
+	  name=$${proof%%:*}; \
+	  task=$${proof#*:}; \
+	  log=$(PROOF_BUILD)/$$name/$$task.log; \
+	  mkdir -p $(PROOF_BUILD)/$$name; \
+	  timeout $(PROOF_TIMEOUT) sby -f -d $(PROOF_BUILD)/$$name/$$task tests/proofs/$$name/$$name.sby $$task > $$log 2>&1; \
 	  status=$$?; \
-	  result="$$(grep -o 'DONE ([A-Z]*' $(PROOF_BUILD)/$$task.log | cut -c 7-)"; \
+	  result="$$(grep -o 'DONE ([A-Z]*' $$log | cut -c 7-)"; \
 	  if [ $$status -eq 0 ] && [ -n "$$result" ]; then \
-	    echo "pass $$task ($$result as expected)"; \
+	    echo "pass $$name $$task ($$result as expected)"; \
 	  else \
 	    failed=1; \
-	    echo "FAIL $$task (exit $$status, $${result:-no result}), log in $(PROOF_BUILD)/$$task.log"; \
+	    echo "FAIL $$name $$task (exit $$status, $${result:-no result}), log in $$log"; \
 	  fi; \
 	done; \
-	if [ $$failed -ne 0 ]; then echo "RECEIVE PROOF FAIL"; exit 1; fi; \
-	echo "RECEIVE PROOF PASS"
+	if [ $$failed -ne 0 ]; then echo "PROOFS FAIL"; exit 1; fi; \
+	echo "PROOFS PASS"
 
 check-scan: check-scan-part check-scan-top
 
