@@ -195,11 +195,14 @@ The internal check (``make check-internal``) binds checkers into the RTL and run
    * - hand-out credit lost at a take
      - partition 103
      - a take in the four edges of the hand-out needs an operation that the registered credit link cannot deliver so soon
-     - none
+     - proved
 
-Each caught survivor is a fault of the sign-off configuration of its level, a patch that must fail the internal check while the unchanged design passes it. The runs are recorded in the run record Internal checks of the surviving mutants.
+Each survivor that the internal check catches is a fault of the sign-off configuration of its level, a patch that must fail the internal check while the unchanged design passes it. The runs are recorded in the run record Internal checks of the surviving mutants.
 
-The two lookup stage mutants are proved (``make prove-receive-reset``) to give the receive stage's outputs unchanged at every edge outside reset, each valid output always and each field with its valid, from any start state and for every reset of two edges or more. The proof is unbounded (abc pdr), and covers the stated minimum length of a core reset, so these two mutants are equivalent in use. It assumes the header bus protocol (beat 1 only at the edge after a beat 0 that is not discarded) and takes the lookup label and the allocated slot as free inputs. With resets of one edge the valid mutant fails it.
+Three survivors are proved equivalent in use by ``make prove-mutants``, each proof unbounded (abc pdr) and from any start state:
+
+* The two lookup stage mutants give the receive stage's outputs unchanged at every edge outside reset, each valid output always and each field with its valid, for every reset of two edges or more, which the stated minimum length of a core reset covers. The proof assumes the header bus protocol (beat 1 only at the edge after a beat 0 that is not discarded) and takes the lookup label and the allocated slot as free inputs. With resets of one edge the valid mutant fails it.
+* The count unit never takes an operation at an edge of its credit hand-out, where the hand-out mutant alone differs, while the top registers the ``co_`` link at its end as the interface states. The count table's read data and the grant and free credits are free inputs. A top that used a credit in the cycle in which it leaves would fail it.
 
 RTL freeze
 ----------
