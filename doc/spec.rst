@@ -140,7 +140,7 @@ The top's own logic came to 15,609 cells at its first synthesis, against the pla
 Verification
 ------------
 
-The self-checking testbench of the top checks every port against the reference model in twelve runs: the sustained workload, three random runs, the directed cases, ring accesses, each reset alone and together at its minimum length, a core reset across ring accesses, the grant FIFO and the count protocol's counterexamples. The project's own checks add the header latency, a four-state run after reset, an edge check on every reset synchronizer, checkers inside the design for the behaviour that no port shows, a proof of the receive stage under reset, scan shifts through every chain of both levels, idle power and the SLVT share. The testbench covers 100% of the RTL's lines and branches.
+The self-checking testbench of the top checks every port against the reference model in twelve runs: the sustained workload, three random runs, the directed cases, ring accesses, each reset alone and together at its minimum length, a core reset across ring accesses, the grant FIFO and the count protocol's counterexamples. The project's own checks add the header latency, a four-state run after reset, an edge check on every reset synchronizer, checkers inside the design for the behaviour that no port shows, proofs for three surviving mutants, scan shifts through every chain of both levels, idle power and the SLVT share. The testbench covers 100% of the RTL's lines and branches.
 
 Sign-off draws 30 mutants over all modules and 20 in control logic at each level, and runs the partition's in partition 0 of the same testbench. In the whole sign-off runs of part-8 and top-6 the testbench catches 27 and 18 at each level. The survivors change nothing that a port of the top shows, so they are answered by checks inside the design.
 
