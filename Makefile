@@ -48,9 +48,9 @@ readme-picture: $(TOP_FINAL)/khdr_top.def $(PART_FINAL)/khdr_part.def
 
 # every level from the checkout to GDS, the sign-off runs, and the project's own checks; -k reports every miss
 signoff:
-	$(MAKE) -k part-signoff top-route top-signoff flat-timing check-latency check-xstate check-resets check-scan check-vt-share check-idle-power
+	$(MAKE) -k part-signoff top-route top-signoff flat-timing check-latency check-xstate check-resets check-internal prove-mutants check-scan check-vt-share check-idle-power
 
-check: check-design ci-flow check-early check-latency check-xstate check-resets
+check: check-design ci-flow check-early check-latency check-xstate check-resets check-internal prove-mutants
 	@echo "check: sign-off function checks, partition flow, proof and early checks passed"
 
 # the routed top's cells by class: taps, clock tree, port buffers, repeaters, hold buffers, scan and logic

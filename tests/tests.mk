@@ -15,9 +15,9 @@ SCAN_PART_DATABASE = $(firstword $(shell ls -t $(wildcard build/part/9_resize.od
 SCAN_TOP_DATABASE = $(firstword $(shell ls -t $(wildcard build/top/8_resize.odb build/top/9_*.odb \
   build/top/1[0-9]_*.odb build/top/final/khdr_top.odb) 2>/dev/null))
 
-.PHONY: checks check-latency check-xstate check-resets check-scan check-scan-part check-scan-top
+.PHONY: checks check-latency check-xstate check-resets check-internal check-scan check-scan-part check-scan-top
 
-checks: check-latency check-xstate check-resets check-scan
+checks: check-latency check-xstate check-resets check-internal check-scan
 
 # a check passes only on the simulator's exit status 0 and a last line of NAME PASS
 define check_result
@@ -64,6 +64,78 @@ check-resets:
 	done; \
 	if [ $$failed -ne 0 ]; then echo "RESETS FAIL, logs in $(CHECKS_BUILD)/resets"; exit 1; fi; \
 	echo "RESETS PASS"
+
+# Checkers bound inside the design hold the registers and wrappers that no port shows to their stated
+# behaviour in every testbench run: memory enables while idle, the edges of each reset synchronizer, clock
+# gates and valid registers in reset, the read-bank register and the grant order.
+INTERNAL_CHECKS = $(sort $(wildcard tests/internal/*.sv))
+
+check-internal:
+	@test -n "$(INTERNAL_CHECKS)" || { echo "INTERNAL FAIL: no checkers in tests/internal"; exit 1; }
+	@test -n "$(TB_RUNS)" || { echo "INTERNAL FAIL: no testbench runs listed"; exit 1; }
+	@mkdir -p $(CHECKS_BUILD)/internal
+	@failed=0; \
+	for run in $(TB_RUNS); do \
+	  log=$(CHECKS_BUILD)/internal/$$run.log; \
+	  plusargs=$$(echo $$run | sed 's/,/ +/g'); \
+	  timeout $(CHECK_TIMEOUT) $(call simulate,khdr_tb,,$(CHECK_RTL) tb/khdr_model_pkg.sv $(INTERNAL_CHECKS) \
+	    tb/khdr_tb.sv,$$plusargs period_ns=$(TB_PERIOD_NS)) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] \
+	     && ! grep -q -e 'INTERNAL FAIL' -e 'BENCH FAIL' -e '^ERROR' $$log; then \
+	    echo "pass $$run"; \
+	  else \
+	    failed=1; \
+	    echo "FAIL $$run (exit $$status)"; \
+	    grep -m 3 'INTERNAL FAIL' $$log || grep -m 3 -e 'BENCH FAIL' -e '^ERROR' $$log || tail -n 3 $$log; \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "INTERNAL FAIL, logs in $(CHECKS_BUILD)/internal"; exit 1; fi; \
+	echo "INTERNAL PASS"
+
+# Proofs for the surviving mutants that no check can catch in use. The receive stage with each of its two
+# reset faults applied gives the RTL's outputs at every edge outside reset, from any start state, for
+# resets of two edges or more. The count unit never takes an operation at an edge of its credit hand-out
+# while the co_ link is registered. Each has a task that must fail (one-edge resets, a credit used in the
+# cycle it leaves) and the receive proof a cover task that reaches a push and a write after reset.
+PROOF_BUILD = build/proofs
+PROOF_TIMEOUT = 900
+RECEIVE_FAULTS = lookup_gate_without_reset lookup_valid_without_reset
+PROOF_TASKS = receive_reset:lookup_gate receive_reset:lookup_valid receive_reset:lookup_valid_short \
+  receive_reset:lookup_valid_reach count_handout:registered count_handout:credit_same_cycle
+
+.PHONY: prove-mutants
+
+prove-mutants:
+	@mkdir -p $(PROOF_BUILD)/receive_reset
+	@for fault in $(RECEIVE_FAULTS); do \
+	  work=$(PROOF_BUILD)/receive_reset/$$fault.d; \
+	  rm -rf $$work; \
+	  mkdir -p $$work/rtl; \
+	  cp rtl/khdr_receive.sv $$work/rtl/; \
+	  patch -s -p1 -d $$work < tests/faults/$$fault.patch \
+	    || { echo "PROOFS FAIL: tests/faults/$$fault.patch does not apply"; exit 1; }; \
+	  sed 's/^module khdr_receive$$/module khdr_receive_mutant/' $$work/rtl/khdr_receive.sv \
+	    > $(PROOF_BUILD)/receive_reset/$$fault.sv; \
+	done
+	@failed=0; \
+	for proof in $(PROOF_TASKS); do \
+	  name=$${proof%%:*}; \
+	  task=$${proof#*:}; \
+	  log=$(PROOF_BUILD)/$$name/$$task.log; \
+	  mkdir -p $(PROOF_BUILD)/$$name; \
+	  timeout $(PROOF_TIMEOUT) sby -f -d $(PROOF_BUILD)/$$name/$$task tests/proofs/$$name/$$name.sby $$task > $$log 2>&1; \
+	  status=$$?; \
+	  result="$$(grep -o 'DONE ([A-Z]*' $$log | cut -c 7-)"; \
+	  if [ $$status -eq 0 ] && [ -n "$$result" ]; then \
+	    echo "pass $$name $$task ($$result as expected)"; \
+	  else \
+	    failed=1; \
+	    echo "FAIL $$name $$task (exit $$status, $${result:-no result}), log in $$log"; \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "PROOFS FAIL"; exit 1; fi; \
+	echo "PROOFS PASS"
 
 check-scan: check-scan-part check-scan-top
 
