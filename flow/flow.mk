@@ -1,6 +1,6 @@
 include tools/tools.mk
 
-FLOW_THREADS ?= 8
+FLOW_THREADS ?= 6
 PART_BUILD = build/part
 PART_SYNTH = build/synth/khdr_part
 PART_RTL = rtl/khdr_pkg.sv $(filter-out rtl/khdr_pkg.sv rtl/khdr_top.sv,$(sort $(wildcard rtl/*.sv)))

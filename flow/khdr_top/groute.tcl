@@ -13,9 +13,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# the raw resets' paths to the ready outputs miss by far, and the repair would otherwise take the clock as out of reach
-# and stop early on every other path
-set_opt_config -close_reachable 1 -area_per_period $area_per_period
+top_reach_settings $area_per_period
 top_repair_settings
 
 # overflow in the spine and elsewhere, counted on the report of each routing
@@ -34,7 +32,7 @@ proc count_congestion {name {earlier ""}} {
   global build spine_bottom spine_top routing_derate
   set file $build/reports/$name.rpt
   if {![file exists $file] || ($earlier ne "" && [file exists $earlier] && [read_file $file] eq [read_file $earlier])} {
-    if {![check_routability -report_file $build/reports/${name}_check.rpt]} {
+    if {![top_routable $build/reports/${name}_check.rpt]} {
       error "$name.rpt holds no markers of its own route, and a copy of the routes overflows"
     }
     puts "$name: no congested gcells on a copy of the routes"
@@ -98,7 +96,7 @@ estimate_parasitics -global_routing
 report_checks -path_delay max -corner ss -group_path_count 20 -digits 1 -fields {slew cap fanout} > $build/reports/groute_setup_ss.txt
 report_checks -path_delay min -corner ff -group_path_count 20 -digits 1 > $build/reports/groute_hold_ff.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/groute_electrical.txt
-report_failing_paths -format tsv -scene ss -file $build/reports/groute_failing_ss.tsv
+top_failing_paths $build/reports/groute_failing_ss.tsv
 foreach corner {ss ff} {
   puts [format "%s setup: worst %.1f ps, total %.1f ps; hold: worst %.1f ps" $corner \
     [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]

@@ -17,9 +17,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# the raw resets' paths to the ready outputs miss by far, and the repair would otherwise take the clock as out of reach
-# and stop early on every other path
-set_opt_config -close_reachable 1 -area_per_period $area_per_period
+top_reach_settings $area_per_period
 top_repair_settings
 
 estimate_parasitics -placement
@@ -38,7 +36,7 @@ report_checks -path_delay max -corner ss -group_path_count 20 -digits 1 -fields 
 report_checks -path_delay min -corner ff -group_path_count 20 -digits 1 > $build/reports/repair_hold_ff.txt
 report_checks -path_delay min -corner ss -group_path_count 20 -digits 1 > $build/reports/repair_hold_ss.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/repair_electrical.txt
-report_failing_paths -format tsv -scene ss -file $build/reports/repair_failing_ss.tsv
+top_failing_paths $build/reports/repair_failing_ss.tsv
 foreach corner {ss ff} {
   puts [format "%s setup: worst %.1f ps, total %.1f ps; hold: worst %.1f ps" $corner \
     [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]

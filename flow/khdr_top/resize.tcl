@@ -21,12 +21,12 @@ foreach port {rst_n ring_rst_n} {
     lappend reset_nets {*}[get_nets -quiet -of_objects [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]]
   }
 }
-set_net_routing -layers $reset_layers $reset_nets
+top_net_layers $reset_layers $reset_nets
 
 repair_design -max_wire_length $max_wire_length
 estimate_parasitics -placement
 file mkdir $build/reports
-report_failing_paths -format tsv -scene ss -file $build/reports/failing_ss_repair_design.tsv
+top_failing_paths $build/reports/failing_ss_repair_design.tsv
 puts [format "ss setup after repair_design: worst %.1f ps, total %.1f ps" [worst_slack -max -corner ss] [total_negative_slack -max -corner ss]]
 
 # the raw and synchronized resets span the die, and slew repair alone leaves them as long chains of buffers
@@ -41,7 +41,7 @@ report_checks -path_delay max -corner ss -group_path_count 60 -digits 1 -fields 
 report_checks -path_delay max -corner ff -group_path_count 10 -digits 1 > $build/reports/setup_ff.txt
 report_checks -path_delay min -corner ff -group_path_count 20 -digits 1 > $build/reports/hold_ff.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/electrical.txt
-report_failing_paths -format tsv -scene ss -file $build/reports/failing_ss.tsv
+top_failing_paths $build/reports/failing_ss.tsv
 foreach corner {ss ff} {
   puts [format "%s setup: worst %.1f ps, total %.1f ps; hold: worst %.1f ps" $corner \
     [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
