@@ -212,3 +212,5 @@ RTL freeze
 ----------
 
 The RTL of both levels is frozen at commit ``56ac005``, after the changes that the first full pass called for: the two plain stages of each reset synchronizer and the ingress's registered ready. The outlines at the freeze are 147.6 x 123.0 um for the partition and 650.2 x 325.9 um for the die. After the freeze an RTL change needs a reason from a report, a review or a failing test, and coverage runs on every landing.
+
+One RTL change has been made since the freeze, at commit ``9e81a47``: the top has four scan chains in place of two (``TOP_SCAN_CHAINS``), so that no top chain is longer than a partition chain (design review R16). It widens ``scan_in`` and ``scan_out`` from 34 to 36 bits and changes no function. The die-area goals of the locked limits, 18,200 um2 for the partition and 212,000 um2 for the top, hold the outlines of the freeze.
