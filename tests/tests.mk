@@ -165,6 +165,20 @@ check-scan-top: check-scan-part
 	  $(CHECKS_BUILD)/scan/top/khdr_top.sim.v tests/scan/scan_tb.sv, \
 	  chains=$(CHECKS_BUILD)/scan/top/chains.txt) > $(CHECKS_BUILD)/scan/top/sim.log 2>&1; \
 	$(call check_result,$(CHECKS_BUILD)/scan/top/sim.log,SCAN,37)
+	@$(call scan_lengths,$(CHECKS_BUILD)/scan/part/chains.txt,$(CHECKS_BUILD)/scan/top/chains.txt)
+
+# The longest chain sets the shift time of every pattern, so no chain of the top's own (the first
+# SCAN_TOP_CHAINS) may be longer than the longest chain of a partition.
+SCAN_TOP_CHAINS = 4
+SCAN_PERIOD_NS = 10
+define scan_lengths
+part=$$(awk '{print $$2}' $(1) | sort -n | tail -1); \
+top=$$(awk '$$1 < $(SCAN_TOP_CHAINS) {print $$2}' $(2) | sort -n | tail -1); \
+all=$$(awk '{print $$2}' $(2) | sort -n | tail -1); \
+if [ -z "$$part" ] || [ -z "$$top" ] || [ -z "$$all" ]; then echo "SCAN FAIL: no chain lengths in $(1) or $(2)"; exit 1; fi; \
+echo "longest chain $$all flops, shift time $$((all * $(SCAN_PERIOD_NS))) ns a pattern; longest top chain $$top, longest partition chain $$part"; \
+if [ $$top -gt $$part ]; then echo "SCAN FAIL: a top chain of $$top flops is longer than the longest partition chain, $$part"; exit 1; fi
+endef
 
 POWER_BUILD = build/power
 POWER_PART = build/part/final/khdr_part
