@@ -134,7 +134,7 @@ Flat timing meets in both modes at both corners. The worst setup slack is +23.5 
 Flat slack in every context
 ---------------------------
 
-The tables above give the worst slack of each port group over all eight instances. To show that the one constraint set holds in every context, flat timing also reports each group's worst instance and the worst slack of the south row (``u_part0`` to ``u_part3``, placed R0) against the mirrored north row (``u_part4`` to ``u_part7``, placed MX). These figures are from flat timing of runs part-9 and top-12 under the revised budget, in mode ``func``, in ps.
+The tables above give the worst slack of each port group over all eight instances. To show that the one constraint set holds in every context, flat timing also reports each group's worst instance and the worst slack of the south row (``u_part0`` to ``u_part3``, placed R0) against the mirrored north row (``u_part4`` to ``u_part7``, placed MX). These figures are from flat timing of runs part-9 and top-13 under the revised budget, in mode ``func``, in ps.
 
 ========  =====  ===============  ===========  ===================  ==============  ===========  ===============
 Group     Pins   SS setup, worst  instance     south / north        FF hold, worst  instance     south / north

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan, each working concrete cases through it. Each row gives the failing case that was shown, its severity, the change made to the plan, the test or run that covers it, and where that cover stands.
+The plan was reviewed before design work by readers who had only the requirements and the plan, each working concrete cases through it. Rows R16 to R22 come from a reading of the signed-off design as it would be handed to chip integration. Each row gives the failing case that was shown, its severity, the change made to the plan, the test or run that covers it, and where that cover stands.
 
 .. list-table::
    :header-rows: 1
@@ -103,3 +103,45 @@ The plan was reviewed before design work by readers who had only the requirement
      - Port budgets count from the mean clock arrival at the registers of the level being timed, and integration balances the chip's tree to the top's insertion delay, which the integration notes give. The top's tree is balanced on the partitions' mean register arrival, taken from their final netlist and parasitics. The revised partition budget lets the payload inputs change 10 ps before the mean arrival, so the partition holds them itself, and those hold buffers are in its area.
      - Flat timing of both routed levels with every partition's parasitics, at SS and FF in both modes, with slack per port group and each partition's mean arrival against the top's; sign-off's check that port registers lie within 30 ps of the mean.
      - Flat timing meets: the payload inputs keep 21.2 ps of hold at FF (-4.9 ps under the first budget), the worst setup is +23.5 ps at SS, and the partitions' mean arrival lies 0.5 to 10.1 ps before the top's at SS.
+   * - R16
+     - The top's scan chain 0 held its 5,687 ``clk`` flops, about three times a partition chain (1,969), so it alone set the shift time of every pattern: 56.9 us at 100 MHz.
+     - moderate
+     - The top has four chains (``TOP_SCAN_CHAINS``, 36 chains in all): three for ``clk``, each a band of the spine by height walked east along its south half and back along its north half, and one for ``ring_clk``. Each chain holds one clock, so none needs a lockup latch. The constraints' chain lists, the interface specification and the integration notes follow.
+     - Scan shift simulation through all 36 chains of the top and the four of the partition at 10 ns (``make check-scan``), which now also fails when a top chain is longer than the longest partition chain.
+     - Passes on runs part-9 and top-13: top chains of 1,896, 1,896, 1,895 and 74 flops, longest chain 1,969 (a partition's), 19.7 us a pattern.
+   * - R17
+     - Five mutants of the top's draw (and five of the partition's) survived sign-off. Each changes only a register, a memory pin or a reset synchronizer edge that no port shows, such as a header SRAM enable held at 1 or a core reset released on the third edge, and the sign-off bench may not reach inside the design.
+     - minor
+     - None to the design. Checkers bound into the RTL hold each stated behaviour at its wrapper or register (memory enables low with no access, release on the fourth edge, read-bank load, lookup gate and valid under reset, grant order). Each catchable survivor is a fault of its level's sign-off configuration. Two lookup stage mutants are proved equal outside reset for resets of two edges or more, and one partition mutant unreachable, by unbounded proofs.
+     - ``make check-internal`` (twelve testbench runs with the checkers), the sign-off ``faults`` check (five faults at the top, four at the partition), ``make prove-mutants`` (six tasks).
+     - Sign-off's counts stay 27 of 30 and 18 of 20 at each level. The internal checks catch 0 of the ten survivors before and 9 after, and the tenth is proved unreachable. All pass on runs part-9 and top-13.
+   * - R18
+     - The top's global-route guard had been loosened to let two spine gcell edges go over the 30% routing reserve, because the ring hop and the free links leave a partition's corner side by side. With the repair buffers at the block pins gone (R20), nine gcells beside the partitions' corners went over the reserve at the first route and five after repair.
+     - moderate
+     - The partition's ring and free pins keep 10 um off the spine edge's corners and stand two slots apart, and the guard is back to no spine gcell over the reserve.
+     - The top's global route stage, which fails on any spine gcell over the reserve after repair, and on any gcell over the whole capacity.
+     - Run top-13: no gcell over the reserve at the first route or after repair (top-6: one after repair; the run before the pins moved: five).
+   * - R19
+     - The idle-power limit is the store's, but the check measured one partition (8.0%). The top's spine tree runs down to its 97 clock gates in idle, 1,011 of its 5,773 registers have no gate, and random data on idle input lines toggles the input and hold buffers of both levels.
+     - moderate
+     - Idle power is judged on the whole store: the top's netlist with the partition's under every instance, both levels' parasitics and every register's activity from the workload run. The interface specification and the integration notes require the lookup stage and the payload sources to hold their data lines while valid is low.
+     - ``make check-idle-power`` (whole store, held lines judged, random lines reported).
+     - Passes on runs part-9 and top-13: the store idles at 14.7% of full load with held lines (limit 15%) and at 28.7% with random lines (not judged); on part-8 and top-6 it was 12.9% and 29.4%. The 1.8 points went to the longer clock trees of part-9 and top-13, and 0.3 points are left (run record Idle power of the whole store).
+   * - R20
+     - The top grew from 16,123 synthesized cells to 41,712 routed: 12,548 repeaters (about 7,000 of them cures against switching neighbours on every net into or over a partition, which no limit asks for), 7,328 hold buffers (a 15 ps margin on every path, and padding of ends that already met it), 4,969 port buffers and 688 clock cells.
+     - moderate
+     - The layout tool's cures for nets into or over blocks and its hold padding are turned off. The hold margin is 5 ps, with the input ports' minimum delay lowered by 10 ps on ``clk`` and 40 ps on ``ring_clk`` during repair to stand for the earlier flat mean arrival at FF, and the routed repair gives setup slack beyond 15 ps back for area.
+     - Cells by class from the final netlist (``make report-cells``) and flat timing of both levels at SS and FF in both modes.
+     - Run top-13: 32,960 routed cells (hold buffers 4,438, repeaters 6,538, port buffers 4,988, clock 1,200). Flat timing meets: +23.5 ps setup at SS, +5.1 ps hold at FF.
+   * - R21
+     - The CI script named the four tools, and the top's layout stages called commands and options that only the layout tool has.
+     - minor
+     - The check that the tools are installed is ``tools/installed.sh``, and the layout tool's own commands of the top's stages are procedures in ``tools/layout_hooks.tcl``, which the top's settings source.
+     - A search of the checkout outside ``tools/`` for the four tools' names and for the layout tool's own commands.
+     - Neither finds anything outside ``tools/``. ``tools/installed.sh`` was seen to fail with a reduced ``PATH``.
+   * - R22
+     - The port budgets gave flat slack per port group over all eight instances together, so a context where the one constraint set fails could hide behind a better one.
+     - minor
+     - Flat timing also reports each group's worst instance and the worst of the south row against the mirrored north row.
+     - Flat timing of both levels (``make flat-timing``), which fails when a group is timed in fewer than all eight instances.
+     - Runs part-9 and top-13: every group meets in every instance, the rows within a few ps on most groups (Koyukuk-HDR port budgets, section Flat slack in every context).

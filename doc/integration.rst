@@ -81,24 +81,24 @@ The SRAM macros have a typical Liberty view only, which the partition's views de
 Partition
 ---------
 
-.. image:: figures/part_placed.png
+.. image:: figures/part_routed.png
    :width: 400
 
-The partition placed in its own frame (run part-8, drawn by ``make readme-picture``): the two banks' SRAM pairs facing across their channels, the label table and count table along the north edge, and the M6 supply straps that are its supply pins.
+The routed partition in its own frame (run part-9, drawn from its final DEF by ``make readme-picture``), with supply straps, taps and fill hidden: the four header SRAMs in two banks facing across their channels, the label table and count table along the north edge, and the spine pins on the north edge with the ring and free pins kept off its corners.
 
 The partition is a 147.6 x 123.0 um rectangle, routed on M1 to M6, with its supply pins on its M6 straps. In its own frame the spine pins (header bus, count, credit, grant and free links, ring, clocks, resets and scan) sit on the north edge and the payload and egress pins on the south edge. The north row of the top is the partition mirrored about the x axis, so one constraint set serves all eight instances.
 
-Its registers' mean ``clk`` arrival lies 234 ps behind its ``clk`` pin at SS and 130 ps at FF, and their mean ``ring_clk`` arrival 114 ps behind its ``ring_clk`` pin at SS (run part-8, timed alone from its final netlist and parasitics). The top's tree is balanced against the partition's mean register arrival, which it measures on the partition's final netlist and parasitics.
+Its registers' mean ``clk`` arrival lies 264 ps behind its ``clk`` pin at SS and 144 ps at FF, and their mean ``ring_clk`` arrival 102 ps behind its ``ring_clk`` pin at SS and 55 ps at FF (run part-9, timed alone from its final netlist and parasitics). The top's tree is balanced against the partition's mean register arrival, which it measures on the partition's final netlist and parasitics.
 
 Top
 ---
 
-The mean ``clk`` arrival at the top's registers, and within 13 ps at every partition's registers, is 487 ps after the ``clk`` port at SS and 302 ps at FF, and the mean ``ring_clk`` arrival 414 ps at SS and 255 ps at FF (flat timing of run top-6). The port budgets count from these mean arrivals, so the chip's tree must be balanced to them.
+The mean ``clk`` arrival at the top's registers is 546 ps after the ``clk`` port at SS and 342 ps at FF, and each partition's registers lie within 9 ps of it at SS and 18 ps at FF. The mean ``ring_clk`` arrival at the top's registers is 373 ps at SS and 230 ps at FF, and the partitions' lie up to 20 ps earlier (flat timing of runs part-9 and top-13). The port budgets count from these mean arrivals, so the chip's tree must be balanced to them: the chip delivers each clock's edge to the ``clk`` and ``ring_clk`` ports that much ahead of the edge that its own registers see. The insertion delay is 58 ps longer than in top-6 (487 ps at SS), because the partition's own tree is 29 ps longer and the top's tree is balanced on it.
 
 Clocks, resets and test
 -----------------------
 
-``clk`` (1.06 GHz) and ``ring_clk`` (100 MHz) are asynchronous, and every crossing passes a two-flop synchronizer or a held request and acknowledge. The resets may be asserted at any time. With both clocks running, ``rst_n`` must stay low for at least 40 ns and ``ring_rst_n`` for at least 20 ns. The payload sources and the buffer manager must be reset with the core reset, and the lookup stage need not be.
+``clk`` (1.06 GHz) and ``ring_clk`` (100 MHz) are asynchronous, and every crossing passes a two-flop synchronizer or a held request and acknowledge. The resets may be asserted at any time. With both clocks running, ``rst_n`` must stay low for at least 40 ns and ``ring_rst_n`` for at least 20 ns. The two resets may overlap in any way and be released in either order. After ``rst_n`` rises, each partition clears its 128 count entries before it hands out handles and credits, so ``ing_ready`` first rises about 140 ``clk`` cycles later. The payload sources and the buffer manager must be reset with the core reset, and the lookup stage need not be.
 
 Scan shift runs at 100 MHz with ``test_mode`` and ``scan_en`` at 1. The top has 36 chains: chains 0 to 3 are the top's own, and chains 4 + 4N to 7 + 4N are partition N's. Chain 3 and each partition's last chain hold the ``ring_clk`` flops and shift on ``ring_clk``. Every scan flop has an inverting output, so each chain inverts once per flop.
 
@@ -128,4 +128,4 @@ Valid               Lines held while valid is low
 ``payN_valid``      ``payN_data``, ``payN_sop``, ``payN_eop``, ``payN_empty``, ``payN_offset``, ``payN_tag``
 ==================  ==========================================================================================
 
-With the lines held, the store idles at 12.9% of its full-load standard-cell power, and with random data on them at 29.4%, against the specification's limit of 15% (``make check-idle-power`` on runs part-8 and top-6, typical corner). The ring's ``ring_i_data`` was left random in both runs, at 100 MHz.
+With the lines held, the store idles at 14.7% of its full-load standard-cell power, and with random data on them at 28.7%, against the specification's limit of 15% (``make check-idle-power`` on runs part-9 and top-13, typical corner). The ring's ``ring_i_data`` was left random in both runs, at 100 MHz.

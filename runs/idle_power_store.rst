@@ -66,3 +66,28 @@ Not checked
 * ``ring_i_data`` is random at 100 MHz in both runs, since the testbench's ring noise is not held.
 
 The check was seen to fail on a limit of 12% (``idle over full load: 12.9%, limit 12%``), on a missing top SPEF, on the partition's SPEF read under seven of the eight instances (25,091 drivers with loads and no parasitics), on activity files without ``u_part7``'s registers, and on the ports read under the scope of ``u_part3`` (2,682 input ports without activity).
+
+On runs part-9 and top-13
+-------------------------
+
+The check ran again on the final netlists of part-9 and top-13, with 36 scan ports at both the netlist and the RTL::
+
+   registers: top, 5773 in the netlist, 5773 with activity from the dump, 0.00% without
+   cells: 234424 standard cells and 48 macros
+   standard cells, full load: 63.595 mW (estimate)
+   standard cells, idle with lines held: 9.317 mW (estimate)
+   standard cells, idle with random data on lines whose valid is low: 18.237 mW, 28.7% of full load (not judged)
+   idle over full load: 14.7%, limit 15%
+   IDLE POWER PASS
+
+===========================  ==================  ==================
+Group, idle with lines held  part-8, top-6       part-9, top-13
+===========================  ==================  ==================
+clock tree, top              2,741 uW            3,665 uW
+clock tree, partitions       2,352 uW            2,784 uW
+flops, top                   1,314 uW            1,308 uW
+everything else              1,549 uW            1,560 uW
+store, idle over full load   12.9%               14.7%
+===========================  ==================  ==================
+
+The store still meets the limit, with 0.3 points to spare. The whole loss is in the clock trees. The partition's pins moved off its spine corners in part-9, and its tree came out with 695 buffers and nine levels (302 to 310 ps at SS) in place of 608 and seven (264 to 275 ps), so its registers' mean arrival moved from 235 to 264 ps behind the clock pin. The top's tree, which is balanced on that mean, grew from 688 to 1,200 cells to delay the top's own registers by as much. Both trees run in idle above the clock gates. The margin would come back with a partition tree like part-8's, or with the gates on the top's ungated register groups described above. Neither was made.
