@@ -73,77 +73,77 @@ name = "ring_o_*"
 modes = ["shift"]
 output_ns = [0.0, 4.0]
 
-# scan chains of the ring_clk flops: the top's chain 1 and each partition's last chain
+# scan chains of the ring_clk flops: the top's chain 3 and each partition's last chain
 [[timing.port]]
-name = "scan_in[1]"
+name = "scan_in[3]"
 input_ns = [0.0, 4.0]
 
 [[timing.port]]
-name = "scan_out[1]"
+name = "scan_out[3]"
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
-name = "scan_in[5]"
+name = "scan_in[7]"
 input_ns = [0.0, 4.0]
 
 [[timing.port]]
-name = "scan_out[5]"
+name = "scan_out[7]"
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
-name = "scan_in[9]"
+name = "scan_in[11]"
 input_ns = [0.0, 4.0]
 
 [[timing.port]]
-name = "scan_out[9]"
+name = "scan_out[11]"
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
-name = "scan_in[13]"
+name = "scan_in[15]"
 input_ns = [0.0, 4.0]
 
 [[timing.port]]
-name = "scan_out[13]"
+name = "scan_out[15]"
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
-name = "scan_in[17]"
+name = "scan_in[19]"
 input_ns = [0.0, 4.0]
 
 [[timing.port]]
-name = "scan_out[17]"
+name = "scan_out[19]"
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
-name = "scan_in[21]"
+name = "scan_in[23]"
 input_ns = [0.0, 4.0]
 
 [[timing.port]]
-name = "scan_out[21]"
+name = "scan_out[23]"
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
-name = "scan_in[25]"
+name = "scan_in[27]"
 input_ns = [0.0, 4.0]
 
 [[timing.port]]
-name = "scan_out[25]"
+name = "scan_out[27]"
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
-name = "scan_in[29]"
+name = "scan_in[31]"
 input_ns = [0.0, 4.0]
 
 [[timing.port]]
-name = "scan_out[29]"
+name = "scan_out[31]"
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
-name = "scan_in[33]"
+name = "scan_in[35]"
 input_ns = [0.0, 4.0]
 
 [[timing.port]]
-name = "scan_out[33]"
+name = "scan_out[35]"
 output_ns = [0.0, 4.0]
 
 # the other chains sit on the west edge with the ingress and take its budget
