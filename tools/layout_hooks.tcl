@@ -1,4 +1,4 @@
-# commands and options that only the layout tool has, sourced by the top's settings
+# commands and options that only the layout tool has, sourced by the settings of both levels
 
 # The repair buffers each net into or over a hardened block against switching neighbours, which no limit of the
 # specification or of sign-off asks for: about 7,000 buffers at the top. Those cures are turned off.
@@ -36,4 +36,10 @@ proc top_failing_paths {file} {
 # whether a copy of the global routes fits the routing layers' capacity, with its markers written to the file
 proc top_routable {file} {
   check_routability -report_file $file
+}
+
+# the partition's repair of hold on the extracted routes, which setup repair leaves alone while it meets
+proc part_routed_repair {hold_margin extract_args route_args} {
+  repair_routed_timing -hold_margin $hold_margin -hold_args {-hold_missed_only} -extract_args $extract_args \
+    -route_args $route_args
 }
