@@ -5,7 +5,7 @@ PART_BUILD = build/part
 PART_SYNTH = build/synth/khdr_part
 PART_RTL = rtl/khdr_pkg.sv $(filter-out rtl/khdr_pkg.sv rtl/khdr_top.sv,$(sort $(wildcard rtl/*.sv)))
 PART_SDC = $(wildcard constraints/khdr_part/*.sdc)
-PART_SETUP = flow/khdr_part/settings.tcl flow/khdr_part/load.tcl $(PART_SDC)
+PART_SETUP = flow/khdr_part/settings.tcl flow/khdr_part/load.tcl $(PART_SDC) $(LAYOUT_HOOKS)
 
 PART_FINAL = $(PART_BUILD)/final
 KEYS = $(PART_BUILD)/keys

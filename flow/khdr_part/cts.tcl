@@ -27,6 +27,29 @@ foreach item $macro_clock_pins {
 }
 puts "[llength $macro_clock_pins] macro clock pins taken off the clock nets"
 
+# A clock gate that drives other clock gates heads a large branch, and a weak one there took the whole tree two levels
+# deeper to balance it, so such gates take the strongest gate cell of their threshold.
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^ICGx\d+(DC)?_ASAP7_75t_(\w+)$} $master -> -> vt]} {
+    continue
+  }
+  set heads 0
+  set gclk [$inst findITerm GCLK]
+  if {[$gclk getNet] ne "NULL"} {
+    foreach load [[$gclk getNet] getITerms] {
+      if {[$load isInputSignal] && [string match ICG* [[[$load getInst] getMaster] getName]]} {
+        set heads 1
+      }
+    }
+  }
+  set strongest ICGx8DC_ASAP7_75t_$vt
+  if {$heads && $master ne $strongest} {
+    $inst swapMaster [[ord::get_db] findMaster $strongest]
+    puts "[$inst getName]: $master to $strongest, as it drives other clock gates"
+  }
+}
+
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
   -no_gate_clones -no_inverters
 

@@ -2,6 +2,7 @@ set build build/part
 set netlist build/synth/khdr_part/khdr_part.v
 set sdc constraints/khdr_part/func.sdc
 set platform $env(FLOW_HOME)/platforms/asap7
+source $env(LAYOUT_HOOKS)
 
 # libraries
 set corners {ss SS ff FF}
@@ -77,6 +78,9 @@ set clock_max_skew 30
 # repair after the tree
 set setup_margin 10
 set hold_margin 15
+# The SRAMs' clock pins hang on the register tree's leaves, and their hold moved by up to 13 ps from the global
+# routes to extraction, so hold is repaired again on the extracted routes.
+set routed_hold_margin 10
 
 # routing
 set routing_adjustment 0.25

@@ -39,6 +39,29 @@ foreach {port clock} {clk clk ring_clk ring_clk} {
   set_clock_latency -clock $clock $skew [get_pins [lmap partition $partitions {format %s/%s $partition $port}]]
 }
 
+# A clock gate that drives other clock gates heads a large branch, and a weak one there took the whole tree two levels
+# deeper to balance it, so such gates take the strongest gate cell of their threshold.
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^ICGx\d+(DC)?_ASAP7_75t_(\w+)$} $master -> -> vt]} {
+    continue
+  }
+  set heads 0
+  set gclk [$inst findITerm GCLK]
+  if {[$gclk getNet] ne "NULL"} {
+    foreach load [[$gclk getNet] getITerms] {
+      if {[$load isInputSignal] && [string match ICG* [[[$load getInst] getMaster] getName]]} {
+        set heads 1
+      }
+    }
+  }
+  set strongest ICGx8DC_ASAP7_75t_$vt
+  if {$heads && $master ne $strongest} {
+    $inst swapMaster [[ord::get_db] findMaster $strongest]
+    puts "[$inst getName]: $master to $strongest, as it drives other clock gates"
+  }
+}
+
 # ring_clk is asynchronous to clk and every crossing is bounded without a hold check, so neither tree waits for the other
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
