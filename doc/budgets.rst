@@ -134,26 +134,26 @@ Flat timing meets in both modes at both corners. The worst setup slack is +23.5 
 Flat slack in every context
 ---------------------------
 
-The tables above give the worst slack of each port group over all eight instances. To show that the one constraint set holds in every context, flat timing also reports each group's worst instance and the worst slack of the south row (``u_part0`` to ``u_part3``, placed R0) against the mirrored north row (``u_part4`` to ``u_part7``, placed MX). These figures are from flat timing of runs part-9 and top-13 under the revised budget, in mode ``func``, in ps.
+The tables above give the worst slack of each port group over all eight instances. To show that the one constraint set holds in every context, flat timing also reports each group's worst instance and the worst slack of the south row (``u_part0`` to ``u_part3``, placed R0) against the mirrored north row (``u_part4`` to ``u_part7``, placed MX). These figures are from flat timing of runs part-10 and top-14 under the revised budget, in mode ``func``, in ps.
 
 ========  =====  ===============  ===========  ===================  ==============  ===========  ===============
 Group     Pins   SS setup, worst  instance     south / north        FF hold, worst  instance     south / north
 ========  =====  ===============  ===========  ===================  ==============  ===========  ===============
-``hb_``   in     52.2             u_part3      52.2 / 54.9          64.7            u_part1      64.7 / 70.5
-``co_``   in     172.9            u_part7      195.1 / 172.9        64.0            u_part0      64.0 / 76.0
-``co_``   out    313.9            u_part7      325.9 / 313.9        40.3            u_part5      43.9 / 40.3
-``cd_``   in     196.9            u_part3      196.9 / 269.0        106.7           u_part1      106.7 / 111.5
-``cd_``   out    42.6             u_part3      42.6 / 114.0         23.2            u_part5      30.6 / 23.2
-``hg_``   in     320.4            u_part7      338.0 / 320.4        81.0            u_part1      81.0 / 87.5
-``hg_``   out    276.5            u_part3      276.5 / 318.3        9.1             u_part5      13.8 / 9.1
-``pf_``   in     48.4             u_part0      48.4 / 63.0          76.6            u_part7      81.9 / 76.6
-``pf_``   out    56.5             u_part0      56.5 / 62.2          6.0             u_part7      7.8 / 6.0
-``cr_``   out    126.7            u_part7      222.0 / 126.7        46.7            u_part1      46.7 / 63.0
-``pay_``  in     51.9             u_part5      53.5 / 51.9          20.8            u_part3      20.8 / 21.0
-``pay_``  out    62.2             u_part3      62.2 / 63.1          44.4            u_part7      44.6 / 44.4
-``egr_``  out    126.1            u_part0      126.1 / 127.2        41.0            u_part6      41.4 / 41.0
-ring      in     8,467.0          u_part4      8,677.7 / 8,467.0    118.0           u_part7      118.7 / 118.0
-ring      out    5,385.7          u_part7      8,467.0 / 5,385.7    110.6           u_part7      118.7 / 110.6
+``hb_``   in     45.9             u_part7      46.4 / 45.9          59.0            u_part4      62.2 / 59.0
+``co_``   in     164.4            u_part3      164.4 / 250.2        46.8            u_part5      47.6 / 46.8
+``co_``   out    290.0            u_part7      304.6 / 290.0        47.3            u_part1      47.3 / 52.1
+``cd_``   in     177.7            u_part3      177.7 / 274.0        69.6            u_part5      74.7 / 69.6
+``cd_``   out    83.2             u_part3      83.2 / 115.6         45.5            u_part5      49.8 / 45.5
+``hg_``   in     350.6            u_part4      434.1 / 350.6        58.1            u_part1      58.1 / 92.5
+``hg_``   out    295.7            u_part3      295.7 / 310.1        34.0            u_part1      34.0 / 35.1
+``pf_``   in     60.7             u_part4      62.0 / 60.7          82.0            u_part3      82.0 / 84.5
+``pf_``   out    51.9             u_part0      51.9 / 58.7          15.1            u_part7      15.6 / 15.1
+``cr_``   out    153.8            u_part3      153.8 / 163.1        73.6            u_part1      73.6 / 82.0
+``pay_``  in     51.0             u_part2      51.0 / 51.4          27.2            u_part4      27.2 / 27.2
+``pay_``  out    50.5             u_part3      50.5 / 51.1          37.8            u_part2      37.8 / 38.0
+``egr_``  out    139.0            u_part4      141.5 / 139.0        29.9            u_part2      29.9 / 30.1
+ring      in     8,548.7          u_part4      8,721.4 / 8,548.7    133.9           u_part2      133.9 / 134.2
+ring      out    5,422.9          u_part7      8,548.7 / 5,422.9    117.1           u_part7      133.9 / 117.1
 ========  =====  ===============  ===========  ===================  ==============  ===========  ===============
 
-Every group meets in every instance at both corners, and the two rows differ by a few ps on most groups. The largest gaps are in setup, where the longer spine routes of one row's far instances (``co_``, ``cd_`` and ``cr_`` to the mid-spine count router and sequencer, ``pf_`` to the east-end free merge) take 10 to 95 ps more than the other row's, with at least 42 ps left. The least hold slack at a partition pin is 6.0 ps, on the free links out of ``u_part7``, which sit beside the top's free merge. Over all paths the worst setup slack is +23.5 ps at SS and the worst hold slack +5.1 ps at FF, the latter on the top's own scan shift paths in the free merge, which the top's repair holds to a 5 ps margin. Mode ``shift`` gives the same hold and over 490 ps of setup slack.
+Every group meets in every instance at both corners, and the two rows differ by a few ps on most groups. The largest gaps are in setup, where one row's instances take 84 to 96 ps more on the count operations, decrements and grants into the partitions, with at least 164 ps left, and the least setup slack at a partition pin is 45.9 ps on the header bus. The least hold slack at a partition pin is 15.1 ps, on the free links out of ``u_part7``, which sit beside the top's free merge. Over all paths the worst setup slack is +18.2 ps at SS, on the recovery check of the raw ring reset into ``u_part0``'s synchronizer at the far end of the die, and the worst hold slack +5.2 ps at FF, on the top's own paths, which the top's repair holds to a 5 ps margin. Mode ``shift`` gives the same hold and over 500 ps of setup slack.

@@ -71,7 +71,7 @@ The committed constraints count every port budget from the registers' mean clock
 
 The files source nothing. Their header names the script, the committed SDC, the corner, the run and the commit. The numbers hold for the layout that they were written from, so the files are written again with every layout.
 
-``make handoff`` times each final database at each corner and mode with the committed constraints and with its standalone file, and fails when the setup or hold slack of any endpoint differs by more than 1 ps. On the sign-off layouts of part-8 and top-6 (the top with the constraints of its own commit), all ten comparisons passed, with a largest difference of 0.002 ps over 13,133 partition and 19,671 top endpoints. The check was seen to fail with the maximum output delay of ``egr_valid`` in ``khdr_part_func_ss.sdc`` raised by 5 ps. The SS functional file of the partition was also read by OpenSTA (``sta``) with the hand-off netlist and SPEF, without an error, and the slacks of ``egr_valid``, ``pay_ready`` and ``hb_valid`` came within 0.2 ps of the committed constraints'.
+``make handoff`` times each final database at each corner and mode with the committed constraints and with its standalone file, and fails when the setup or hold slack of any endpoint differs by more than 1 ps. On the sign-off layouts of part-10 and top-14 all ten comparisons passed, with a largest difference of 0.002 ps over 13,133 partition and 19,677 top endpoints (and likewise on part-8 and top-6). The check was seen to fail with the maximum output delay of ``egr_valid`` in ``khdr_part_func_ss.sdc`` raised by 5 ps. The SS functional file of the partition was also read by OpenSTA (``sta``) with the hand-off netlist and SPEF, without an error, and the slacks of ``egr_valid``, ``pay_ready`` and ``hb_valid`` came within 0.2 ps of the committed constraints'.
 
 Estimates
 ~~~~~~~~~
@@ -84,16 +84,16 @@ Partition
 .. image:: figures/part_routed.png
    :width: 400
 
-The routed partition in its own frame (run part-9, drawn from its final DEF by ``make readme-picture``), with supply straps, taps and fill hidden: the four header SRAMs in two banks facing across their channels, the label table and count table along the north edge, and the spine pins on the north edge with the ring and free pins kept off its corners.
+The routed partition in its own frame (run part-10, drawn from its final DEF by ``make readme-picture``), with supply straps, taps and fill hidden: the four header SRAMs in two banks facing across their channels, the label table and count table along the north edge, and the spine pins on the north edge with the ring and free pins kept off its corners.
 
 The partition is a 147.6 x 123.0 um rectangle, routed on M1 to M6, with its supply pins on its M6 straps. In its own frame the spine pins (header bus, count, credit, grant and free links, ring, clocks, resets and scan) sit on the north edge and the payload and egress pins on the south edge. The north row of the top is the partition mirrored about the x axis, so one constraint set serves all eight instances.
 
-Its registers' mean ``clk`` arrival lies 264 ps behind its ``clk`` pin at SS and 144 ps at FF, and their mean ``ring_clk`` arrival 102 ps behind its ``ring_clk`` pin at SS and 55 ps at FF (run part-9, timed alone from its final netlist and parasitics). The top's tree is balanced against the partition's mean register arrival, which it measures on the partition's final netlist and parasitics.
+Its registers' mean ``clk`` arrival lies 221 ps behind its ``clk`` pin at SS and 123 ps at FF, and their mean ``ring_clk`` arrival 101 ps behind its ``ring_clk`` pin at SS and 55 ps at FF (run part-10, timed alone from its final netlist and parasitics). The top's tree is balanced against the partition's mean register arrival, which it measures on the partition's final netlist and parasitics.
 
 Top
 ---
 
-The mean ``clk`` arrival at the top's registers is 546 ps after the ``clk`` port at SS and 342 ps at FF, and each partition's registers lie within 9 ps of it at SS and 18 ps at FF. The mean ``ring_clk`` arrival at the top's registers is 373 ps at SS and 230 ps at FF, and the partitions' lie up to 20 ps earlier (flat timing of runs part-9 and top-13). The port budgets count from these mean arrivals, so the chip's tree must be balanced to them: the chip delivers each clock's edge to the ``clk`` and ``ring_clk`` ports that much ahead of the edge that its own registers see. The insertion delay is 58 ps longer than in top-6 (487 ps at SS), because the partition's own tree is 29 ps longer and the top's tree is balanced on it.
+The mean ``clk`` arrival at the top's registers is 472 ps after the ``clk`` port at SS and 295 ps at FF, and each partition's registers lie within 9 ps of it at both corners. The mean ``ring_clk`` arrival at the top's registers is 379 ps at SS and 243 ps at FF, and the partitions' lie 12 to 18 ps earlier (flat timing of runs part-10 and top-14). The port budgets count from these mean arrivals, so the chip's tree must be balanced to them: the chip delivers each clock's edge to the ``clk`` and ``ring_clk`` ports that much ahead of the edge that its own registers see.
 
 Clocks, resets and test
 -----------------------
@@ -128,4 +128,4 @@ Valid               Lines held while valid is low
 ``payN_valid``      ``payN_data``, ``payN_sop``, ``payN_eop``, ``payN_empty``, ``payN_offset``, ``payN_tag``
 ==================  ==========================================================================================
 
-With the lines held, the store idles at 14.7% of its full-load standard-cell power, and with random data on them at 28.7%, against the specification's limit of 15% (``make check-idle-power`` on runs part-9 and top-13, typical corner). The ring's ``ring_i_data`` was left random in both runs, at 100 MHz.
+With the lines held, the store idles at 12.2% of its full-load standard-cell power, and with random data on them at 28.3%, against the specification's limit of 15% (``make check-idle-power`` on runs part-10 and top-14, typical corner). The ring's ``ring_i_data`` was left random in both runs, at 100 MHz.

@@ -70,13 +70,13 @@ Clock           Source                        ``func``         ``shift``
 
 ``ring_clk`` is asynchronous to ``clk``. Uncertainty is 30 ps for setup and 8 ps for hold in every mode, at the SS and FF corners, with 5% on-chip variation on cells and nets. In mode ``func`` both ``test_mode`` and ``scan_en`` are 0, and in ``shift`` both are 1.
 
-The top's ``clk`` tree runs along the spine and feeds each partition's ``clk`` pin and the top's own registers. Its latency to the partition pins is balanced against the partitions' internal insertion delay. SRAM clock pins hang on the register tree. Wide registers are clock-gated by their valid, and the SRAM enables are low when idle, because standard-cell power with no copies in flight must stay under 15% of full load. In each partition three coarse gates sit near the root of the tree: one stops the egress joiner and the copy queue while the queue is empty and its credit links are idle, one stops the receive stages after the pin register and the slot allocator between copies, and one stops the count unit and its handle list while no operation, free, credit or clear is under way. The finer gates hang below them. No gate enable is taken straight from a port: the pin registers stay on the main clock, and their outputs open the gates.
+The top's ``clk`` tree runs along the spine and feeds each partition's ``clk`` pin and the top's own registers. Its latency to the partition pins is balanced against the partitions' internal insertion delay. SRAM clock pins hang on the register tree. Wide registers are clock-gated by their valid, and the SRAM enables are low when idle, because standard-cell power with no copies in flight must stay under 15% of full load. In each partition three coarse gates sit near the root of the tree: one stops the egress joiner and the copy queue while the queue is empty and its credit links are idle, one stops the receive stages after the pin register and the slot allocator between copies, and one stops the count unit and its handle list while no operation, free, credit or clear is under way. The finer gates hang below them. Each gate that drives other gates takes the strongest gate cell before the tree is built, because a weak one at the head of a large branch makes the tree builder take the whole tree deeper to balance it. No gate enable is taken straight from a port: the pin registers stay on the main clock, and their outputs open the gates.
 
 Idle power is the standard-cell power of the whole store, the top's own cells and its eight partitions, over 800 cycles with no copy in flight, against its power over the sustained workload. Both are taken on the routed netlists of both levels with their parasitics at the typical corner, and every register takes the activity of its RTL register in the testbench's workload run. The macros are left out of the ratio and reported at the assumed power given under Power (148 mW for the store).
 
-The payload and ingress sources must hold their data lines steady while valid is low. The idle figure rests on this requirement on the chip, which the Koyukuk-HDR integration notes (section Power) list by port. With random values on those lines the input and hold buffers of both levels switch at every edge, and the store idles at 28.7% of full load against 14.7% with the lines held (``make check-idle-power`` on runs part-9 and top-13).
+The payload and ingress sources must hold their data lines steady while valid is low. The idle figure rests on this requirement on the chip, which the Koyukuk-HDR integration notes (section Power) list by port. With random values on those lines the input and hold buffers of both levels switch at every edge, and the store idles at 28.3% of full load against 12.2% with the lines held (``make check-idle-power`` on runs part-10 and top-14).
 
-In idle the top's own cells draw more than the eight partitions together (5.13 of 9.32 mW with the lines held), although they take only 26% of the full-load power. The spine's clock tree runs in idle down to the top's clock gates and the partitions' clock pins, and 1,011 of the top's 5,773 registers have no clock gate. A partition inside the store idles at about 9% of its own full load, and the top at 31%.
+In idle the top's own cells draw more than the eight partitions together (3.72 of 7.12 mW with the lines held), although they take only 26% of the full-load power. The spine's clock tree runs in idle down to the top's clock gates and the partitions' clock pins, and 1,011 of the top's 5,773 registers have no clock gate. A partition inside the store idles at about 8% of its own full load, and the top at 25%.
 
 Clock-domain crossings are the ring stations' request and acknowledge, each through a two-flop synchronizer, with the frame fields held stable as qualified data, and the reset synchronizers.
 

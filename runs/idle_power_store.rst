@@ -1,5 +1,5 @@
-Idle power of the whole store (part-8, top-6)
-=============================================
+Idle power of the whole store (part-8 to part-10, top-6 to top-14)
+=================================================================
 
 The idle-power check had judged one partition alone, with its ports taken from the testbench's dump. It now reads the top's routed netlist with the partition's routed netlist linked under each of ``u_part0`` to ``u_part7``, the top's SPEF and the partition's SPEF under each instance path, and gives every register of both levels the activity of its RTL register. Everything else is propagated from the registers and the top's ports. The limit of 15% is judged on the whole store with held idle lines.
 
@@ -67,27 +67,30 @@ Not checked
 
 The check was seen to fail on a limit of 12% (``idle over full load: 12.9%, limit 12%``), on a missing top SPEF, on the partition's SPEF read under seven of the eight instances (25,091 drivers with loads and no parasitics), on activity files without ``u_part7``'s registers, and on the ports read under the scope of ``u_part3`` (2,682 input ports without activity).
 
-On runs part-9 and top-13
--------------------------
+On the final netlists
+---------------------
 
-The check ran again on the final netlists of part-9 and top-13, with 36 scan ports at both the netlist and the RTL::
+The check ran again on part-9 and top-13, whose partition pins had moved off the spine corners, and on part-10 and top-14, whose coarse clock gates are sized before the tree is built. Both have 36 scan ports at the netlist and the RTL::
 
-   registers: top, 5773 in the netlist, 5773 with activity from the dump, 0.00% without
-   cells: 234424 standard cells and 48 macros
-   standard cells, full load: 63.595 mW (estimate)
-   standard cells, idle with lines held: 9.317 mW (estimate)
-   standard cells, idle with random data on lines whose valid is low: 18.237 mW, 28.7% of full load (not judged)
-   idle over full load: 14.7%, limit 15%
-   IDLE POWER PASS
+   part-9, top-13:   standard cells, full load: 63.595 mW (estimate)
+                     standard cells, idle with lines held: 9.317 mW (estimate)
+                     idle over full load: 14.7%, limit 15%
+   part-10, top-14:  standard cells, full load: 58.574 mW (estimate)
+                     standard cells, idle with lines held: 7.119 mW (estimate)
+                     standard cells, idle with random data on lines whose valid is low: 16.566 mW, 28.3% of full load (not judged)
+                     idle over full load: 12.2%, limit 15%
+                     IDLE POWER PASS
 
-===========================  ==================  ==================
-Group, idle with lines held  part-8, top-6       part-9, top-13
-===========================  ==================  ==================
-clock tree, top              2,741 uW            3,665 uW
-clock tree, partitions       2,352 uW            2,784 uW
-flops, top                   1,314 uW            1,308 uW
-everything else              1,549 uW            1,560 uW
-store, idle over full load   12.9%               14.7%
-===========================  ==================  ==================
+===========================  ==============  ==============  ===============
+Idle with lines held, uW     part-8, top-6   part-9, top-13  part-10, top-14
+===========================  ==============  ==============  ===============
+clock tree, top              2,741           3,665           2,292
+clock tree, partitions       2,352           2,784           2,073
+flops, top                   1,314           1,308           1,306
+everything else              1,549           1,560           1,448
+store, idle over full load   12.9%           14.7%           12.2%
+===========================  ==============  ==============  ===============
 
-The store still meets the limit, with 0.3 points to spare. The whole loss is in the clock trees. The partition's pins moved off its spine corners in part-9, and its tree came out with 695 buffers and nine levels (302 to 310 ps at SS) in place of 608 and seven (264 to 275 ps), so its registers' mean arrival moved from 235 to 264 ps behind the clock pin. The top's tree, which is balanced on that mean, grew from 688 to 1,200 cells to delay the top's own registers by as much. Both trees run in idle above the clock gates. The margin would come back with a partition tree like part-8's, or with the gates on the top's ungated register groups described above. Neither was made.
+In part-9 the partition's tree came out with 695 buffers and seven to nine levels (302 to 310 ps at SS) in place of part-8's 608 and seven (264 to 275 ps), and the top's tree, which is balanced on the partitions' mean register arrival, grew from 688 to 1,200 cells to delay the top's own registers by as much. The store kept 0.3 points below the limit. The cause was the partition's three coarse clock gates, which went into the tree builder as ICGx1 and headed branches of over a thousand registers: the builder made the branches below them deep and then took every other branch as deep to balance them. Sized to ICGx8DC before the tree is built, they give 374 buffers, six levels and 261 to 281 ps. The top's tree falls to 648 cells, its mean ``clk`` arrival from 546 to 472 ps at SS, and the store idles at 12.2%.
+
+The top's own cells still draw more in idle than the eight partitions together (3.72 of 7.12 mW), with 2.29 mW in its clock tree and 1.31 mW in its ungated registers. The gates on the top's ungated register groups described above were not made.

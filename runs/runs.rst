@@ -156,3 +156,103 @@ One row a run that reached placement or later, newest last. Slack is the worst s
      - 0 outside the stock rules (436 windows)
      - 41,712 top cells, 5,585 um2 with taps
      - Reset stages, revised budget and the combined top
+   * - top-7
+     - top-6's flow with four top scan chains, on part-8
+     - global route
+     - +45.3
+     - 0
+     - +15.0 after repair
+     - 0 over the reserve
+     - not run
+     - not counted
+     - Top cells, spine reserve and scan chains
+   * - top-8
+     - top-7 without the cures of nets into or over the partitions, hold margin 5 ps with input offsets
+     - global route, stopped by the spine guard
+     - not kept
+     - not kept
+     - not kept
+     - 9 gcells over the reserve, 5 after repair
+     - not run
+     - not counted
+     - Top cells, spine reserve and scan chains
+   * - part-9
+     - part-8 with the ring and free pins off the spine edge's corners, two slots apart
+     - whole sign-off: SIGNOFF PASS
+     - +26.1
+     - 0
+     - +12.3
+     - 0
+     - 0 outside the stock rules (39 windows)
+     - 57.5%, 25,183 cells, 4,046 um2 of cells
+     - Top cells, spine reserve and scan chains
+   * - top-9
+     - top-8 on part-9
+     - global route
+     - +55.8
+     - 0
+     - +9.4 after repair
+     - 0
+     - not run
+     - not counted
+     - Top cells, spine reserve and scan chains
+   * - top-10
+     - top-9 without hold padding of ends that meet the margin
+     - final
+     - +24.4
+     - 0
+     - -7.2 (``scan_in[23]``, offset on a ring chain)
+     - 0
+     - 0
+     - not counted
+     - Top cells, spine reserve and scan chains
+   * - top-11
+     - top-10 with each input offset on its own clock
+     - final
+     - +26.4; flat +20.8
+     - 0
+     - +5.1; flat -7.3 (``ring_i_data``)
+     - 0
+     - 0
+     - 32,820 top cells
+     - Top cells, spine reserve and scan chains
+   * - top-12
+     - top-11 with a 40 ps offset on the ``ring_clk`` inputs
+     - detailed route, stopped in the final stage
+     - +30.6 in the routed repair
+     - 0
+     - +5.1 in the routed repair
+     - 0
+     - 1 M2 short
+     - not counted
+     - Top cells, spine reserve and scan chains
+   * - top-13
+     - top-12 with the scripted mend of shorts at one cell's pins
+     - final; its whole sign-off run was stopped when the store's idle power came out at 14.7%
+     - +30.7 routed; flat +23.5
+     - 0
+     - +5.1; flat +5.1
+     - 0
+     - 0
+     - 32,960 top cells
+     - Top cells, spine reserve and scan chains
+   * - part-10
+     - part-9 with the coarse clock gates sized before the tree and hold repaired on the extracted routes
+     - whole sign-off: PARTVERDICT
+     - PARTSETUP
+     - 0
+     - PARTHOLD
+     - 0
+     - PARTDRC
+     - PARTAREA
+     - Closure of the hand-off review
+   * - top-14
+     - top-13 on part-10, its own coarse clock gates sized before the tree
+     - whole sign-off: TOPVERDICT
+     - TOPSETUP routed; flat +18.2
+     - 0
+     - TOPHOLD; flat +5.2
+     - 0
+     - TOPDRC
+     - 30,458 top cells, TOPAREA
+     - Closure of the hand-off review
