@@ -11,6 +11,20 @@ estimate_parasitics -placement
 buffer_ports -inputs -buffer_cell $input_buffer
 buffer_ports -outputs -buffer_cell $output_buffer
 
+# Setup repair took the buffer of ing_valid out, and sign-off wants a buffer on every port, so the port buffers
+# stay as they are from here on.
+set port_buffers {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^(input|output)\d+$} [get_name $cell]]} {
+      lappend port_buffers $cell
+    }
+  }
+}
+set_dont_touch $port_buffers
+puts "[llength $port_buffers] port buffers kept"
+
 # the raw resets cross the die to every partition, and the bound from rst_n through u_part3 to pay3_ready leaves their wire
 # about 300 ps at SS, so these nets and the buffers that repair adds behind them keep to the upper layers
 set reset_nets {}
