@@ -134,26 +134,26 @@ Flat timing meets in both modes at both corners. The worst setup slack is +23.5 
 Flat slack in every context
 ---------------------------
 
-The tables above give the worst slack of each port group over all eight instances. To show that the one constraint set holds in every context, flat timing also reports each group's worst instance and the worst slack of the south row (``u_part0`` to ``u_part3``, placed R0) against the mirrored north row (``u_part4`` to ``u_part7``, placed MX). These figures are from flat timing of runs part-10 and top-14 under the revised budget, in mode ``func``, in ps.
+The tables above give the worst slack of each port group over all eight instances. To show that the one constraint set holds in every context, flat timing also reports each group's worst instance and the worst slack of the south row (``u_part0`` to ``u_part3``, placed R0) against the mirrored north row (``u_part4`` to ``u_part7``, placed MX). These figures are from flat timing of runs part-10 and top-15 under the revised budget, in mode ``func``, in ps.
 
 ========  =====  ===============  ===========  ===================  ==============  ===========  ===============
 Group     Pins   SS setup, worst  instance     south / north        FF hold, worst  instance     south / north
 ========  =====  ===============  ===========  ===================  ==============  ===========  ===============
-``hb_``   in     45.9             u_part7      46.4 / 45.9          59.0            u_part4      62.2 / 59.0
-``co_``   in     164.4            u_part3      164.4 / 250.2        46.8            u_part5      47.6 / 46.8
-``co_``   out    290.0            u_part7      304.6 / 290.0        47.3            u_part1      47.3 / 52.1
-``cd_``   in     177.7            u_part3      177.7 / 274.0        69.6            u_part5      74.7 / 69.6
-``cd_``   out    83.2             u_part3      83.2 / 115.6         45.5            u_part5      49.8 / 45.5
-``hg_``   in     350.6            u_part4      434.1 / 350.6        58.1            u_part1      58.1 / 92.5
-``hg_``   out    295.7            u_part3      295.7 / 310.1        34.0            u_part1      34.0 / 35.1
-``pf_``   in     60.7             u_part4      62.0 / 60.7          82.0            u_part3      82.0 / 84.5
-``pf_``   out    51.9             u_part0      51.9 / 58.7          15.1            u_part7      15.6 / 15.1
-``cr_``   out    153.8            u_part3      153.8 / 163.1        73.6            u_part1      73.6 / 82.0
-``pay_``  in     51.0             u_part2      51.0 / 51.4          27.2            u_part4      27.2 / 27.2
-``pay_``  out    50.5             u_part3      50.5 / 51.1          37.8            u_part2      37.8 / 38.0
-``egr_``  out    139.0            u_part4      141.5 / 139.0        29.9            u_part2      29.9 / 30.1
-ring      in     8,548.7          u_part4      8,721.4 / 8,548.7    133.9           u_part2      133.9 / 134.2
-ring      out    5,422.9          u_part7      8,548.7 / 5,422.9    117.1           u_part7      133.9 / 117.1
+``hb_``   in     171.7            u_part1      171.7 / 173.0        66.4            u_part4      75.5 / 66.4
+``co_``   in     228.2            u_part3      228.2 / 283.1        51.5            u_part1      51.5 / 53.7
+``co_``   out    323.7            u_part3      323.7 / 334.1        39.1            u_part1      39.1 / 39.1
+``cd_``   in     194.2            u_part3      194.2 / 320.1        71.9            u_part1      71.9 / 80.4
+``cd_``   out    249.0            u_part3      249.0 / 266.1        34.8            u_part1      34.8 / 35.0
+``hg_``   in     352.2            u_part4      377.3 / 352.2        59.7            u_part1      59.7 / 86.9
+``hg_``   out    284.5            u_part3      284.5 / 342.4        21.2            u_part1      21.2 / 32.4
+``pf_``   in     215.4            u_part1      215.4 / 236.4        84.0            u_part3      84.0 / 85.9
+``pf_``   out    160.6            u_part4      174.7 / 160.6        16.1            u_part7      18.2 / 16.1
+``cr_``   out    227.0            u_part3      227.0 / 317.5        64.1            u_part1      64.1 / 79.9
+``pay_``  in     48.1             u_part0      48.1 / 56.4          21.3            u_part2      21.3 / 22.4
+``pay_``  out    118.5            u_part3      118.5 / 127.4        42.3            u_part0      42.3 / 48.2
+``egr_``  out    133.4            u_part3      133.4 / 135.1        30.7            u_part0      30.7 / 37.1
+ring      in     8,619.3          u_part4      8,769.1 / 8,619.3    130.2           u_part6      137.4 / 130.2
+ring      out    5,450.9          u_part7      8,619.3 / 5,450.9    105.1           u_part7      137.4 / 105.1
 ========  =====  ===============  ===========  ===================  ==============  ===========  ===============
 
-Every group meets in every instance at both corners, and the two rows differ by a few ps on most groups. The largest gaps are in setup, where one row's instances take 84 to 96 ps more on the count operations, decrements and grants into the partitions, with at least 164 ps left, and the least setup slack at a partition pin is 45.9 ps on the header bus. The least hold slack at a partition pin is 15.1 ps, on the free links out of ``u_part7``, which sit beside the top's free merge. Over all paths the worst setup slack is +18.2 ps at SS, on the recovery check of the raw ring reset into ``u_part0``'s synchronizer at the far end of the die, and the worst hold slack +5.2 ps at FF, on the top's own paths, which the top's repair holds to a 5 ps margin. Mode ``shift`` gives the same hold and over 500 ps of setup slack.
+Every group meets in every instance at both corners. The rows differ most in setup, where one row's instances take 55 to 126 ps more on the count operations and decrements into the partitions and the grants and copy credits out of them (``co_`` and ``cd_`` in, ``hg_`` and ``cr_`` out) than the other's, with at least 194 ps left, and the least setup slack at a partition pin is 48.1 ps on the payload inputs. The least hold slack at a partition pin is 16.1 ps, on the free links out of the partitions. Over all paths the worst setup slack is +20.6 ps at SS, on the recovery check of the raw ring reset into ``u_part0``'s synchronizer at the far end of the die, and the worst hold slack +5.2 ps at FF, on the top's own paths, which the top's repair holds to a 5 ps margin. Mode ``shift`` gives the same hold and over 550 ps of setup slack.

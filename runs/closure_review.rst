@@ -1,4 +1,4 @@
-Closure of the hand-off review (part-10, top-14)
+Closure of the hand-off review (part-10, top-15)
 ================================================
 
 A reading of the signed-off design of part-8 and top-6, as chip integration would take it, found seven points (Koyukuk-HDR design review, R16 to R22). Each was fixed at its cause, and both levels were signed off again on one commit, ``DESIGNCOMMIT``. The only RTL change is the top's scan chain count.
@@ -7,13 +7,13 @@ By finding
 ----------
 
 ============================================  ================================  ================================
-Finding                                       Before (part-8, top-6)            After (part-10, top-14)
+Finding                                       Before (part-8, top-6)            After (part-10, top-15)
 ============================================  ================================  ================================
 R16 top scan chains, longest ``clk`` chain    5,687 flops, 56.9 us a pattern    1,896 flops; a partition's 1,969 sets 19.7 us
 R17 survivors caught by a check or a proof    0 of 10                           9 caught, 2 of them also proved, 1 proved unreachable
 R18 spine gcells over the 30% reserve         1 after repair (guard at 2)       0 at both routes (guard at 0)
-R19 idle power, whole store, lines held       12.9% (measured after the fact)   12.2%, limit 15%
-R20 routed top cells                          41,712                            30,458
+R19 idle power, whole store, lines held       12.9% (measured after the fact)   12.3%, limit 15%
+R20 routed top cells                          41,712                            31,664
 R21 tool names outside ``tools/``             the CI script, the top's stages   none
 R22 flat slack shown by instance and row      not shown                         every group, worst instance, south and north
 ============================================  ================================  ================================
