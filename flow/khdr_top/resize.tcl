@@ -11,16 +11,35 @@ estimate_parasitics -placement
 buffer_ports -inputs -buffer_cell $input_buffer
 buffer_ports -outputs -buffer_cell $output_buffer
 
-# Setup repair took the buffer of ing_valid out, and sign-off wants a buffer on every port, so the port buffers
-# stay as they are from here on.
-set port_buffers {}
-foreach port [concat [all_inputs] [all_outputs]] {
+# buffer_ports left ing_valid without a buffer, and sign-off wants one on every port, so a port that has none
+# gets one here, and the port buffers stay as they are from here on
+proc port_buffer {port} {
+  set buffers {}
   foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {
     set cell [get_cells -of_objects $pin]
-    if {[regexp {^(input|output)\d+$} [get_name $cell]]} {
-      lappend port_buffers $cell
+    if {[regexp {^(input\d+|output\d+|port_buffer\d*)$} [get_name $cell]]} {
+      lappend buffers $cell
     }
   }
+  return $buffers
+}
+
+set port_buffers {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  if {[get_name $port] in {clk ring_clk}} {
+    continue
+  }
+  set name [get_name $port]
+  if {![llength [port_buffer $port]]} {
+    set cell [expr {[get_property $port direction] eq "input" ? $input_buffer : $output_buffer}]
+    insert_buffer -net [get_name [get_nets -of_objects $port]] -buffer_cell $cell -buffer_name port_buffer -net_name port_net
+    puts "$name: no buffer from buffer_ports, one inserted"
+  }
+  set buffer [port_buffer $port]
+  if {[llength $buffer] != 1} {
+    error "port $name has [llength $buffer] buffers on its net"
+  }
+  lappend port_buffers $buffer
 }
 set_dont_touch $port_buffers
 puts "[llength $port_buffers] port buffers kept"
