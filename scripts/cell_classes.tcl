@@ -13,7 +13,7 @@ set classes {
   blocks   {block {}}
   macros   {macro {}}
   clock    {name {clkbuf_* clkload* cts_*}}
-  ports    {name {input* output*}}
+  ports    {name {input* output* port_buffer*}}
   hold     {name {hold*}}
   repeaters {name {load_slew* max_length* rebuffer* split* wire*}}
   registers {master {DFF* SDF* ASYNC_DFF*}}

@@ -89,11 +89,12 @@ set hold_margin 5
 set routed_hold_margin 5
 # the routed repair gives setup slack beyond this back for area
 set routed_setup_margin 15
-# The partitions' trees scale less from SS to FF than the top's, so at FF their registers land 8 to 18 ps before
-# the top's on clk, and up to 15 ps before on ring_clk, whose top tree is not balanced on them. The flat mean
-# arrival then moves early, and repair takes that as an offset on the input ports (hold_offset.tcl), in place of
-# a margin on every path.
-set input_hold_offset 10
+# In flat timing the input ports count from a register chosen near the mean arrival of both levels' registers at
+# every corner, and at FF it lands up to 30 ps before the one that the top alone chooses, since the partitions'
+# trees scale less from SS to FF than the top's. Repair takes that as an offset on the input ports
+# (hold_offset.tcl), in place of a margin on every path. The ring_clk tree of the top is not balanced on the
+# partitions' ring registers, so its offset is larger.
+set input_hold_offset 30
 set ring_input_hold_offset 40
 set hold_buffer_percent 40
 set area_per_period 10
