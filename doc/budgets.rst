@@ -134,26 +134,26 @@ Flat timing meets in both modes at both corners. The worst setup slack is +23.5 
 Flat slack in every context
 ---------------------------
 
-The tables above give the worst slack of each port group over all eight instances. To show that the one constraint set holds in every context, flat timing also reports each group's worst instance and the worst slack of the south row (``u_part0`` to ``u_part3``, placed R0) against the mirrored north row (``u_part4`` to ``u_part7``, placed MX). These figures are from flat timing of runs part-10 and top-15 under the revised budget, in mode ``func``, in ps.
+The tables above give the worst slack of each port group over all eight instances. To show that the one constraint set holds in every context, flat timing also reports each group's worst instance and the worst slack of the south row (``u_part0`` to ``u_part3``, placed R0) against the mirrored north row (``u_part4`` to ``u_part7``, placed MX). These figures are from flat timing of runs part-10 and top-17 under the revised budget, in mode ``func``, in ps.
 
 ========  =====  ===============  ===========  ===================  ==============  ===========  ===============
 Group     Pins   SS setup, worst  instance     south / north        FF hold, worst  instance     south / north
 ========  =====  ===============  ===========  ===================  ==============  ===========  ===============
-``hb_``   in     171.7            u_part1      171.7 / 173.0        66.4            u_part4      75.5 / 66.4
-``co_``   in     228.2            u_part3      228.2 / 283.1        51.5            u_part1      51.5 / 53.7
-``co_``   out    323.7            u_part3      323.7 / 334.1        39.1            u_part1      39.1 / 39.1
-``cd_``   in     194.2            u_part3      194.2 / 320.1        71.9            u_part1      71.9 / 80.4
-``cd_``   out    249.0            u_part3      249.0 / 266.1        34.8            u_part1      34.8 / 35.0
-``hg_``   in     352.2            u_part4      377.3 / 352.2        59.7            u_part1      59.7 / 86.9
-``hg_``   out    284.5            u_part3      284.5 / 342.4        21.2            u_part1      21.2 / 32.4
-``pf_``   in     215.4            u_part1      215.4 / 236.4        84.0            u_part3      84.0 / 85.9
-``pf_``   out    160.6            u_part4      174.7 / 160.6        16.1            u_part7      18.2 / 16.1
-``cr_``   out    227.0            u_part3      227.0 / 317.5        64.1            u_part1      64.1 / 79.9
-``pay_``  in     48.1             u_part0      48.1 / 56.4          21.3            u_part2      21.3 / 22.4
-``pay_``  out    118.5            u_part3      118.5 / 127.4        42.3            u_part0      42.3 / 48.2
-``egr_``  out    133.4            u_part3      133.4 / 135.1        30.7            u_part0      30.7 / 37.1
-ring      in     8,619.3          u_part4      8,769.1 / 8,619.3    130.2           u_part6      137.4 / 130.2
-ring      out    5,450.9          u_part7      8,619.3 / 5,450.9    105.1           u_part7      137.4 / 105.1
+``hb_``   in     149.9            u_part7      152.5 / 149.9        64.4            u_part4      69.1 / 64.4
+``co_``   in     215.6            u_part3      215.6 / 263.8        43.6            u_part1      43.6 / 45.6
+``co_``   out    312.9            u_part3      312.9 / 334.5        43.2            u_part1      43.2 / 46.0
+``cd_``   in     192.3            u_part3      192.3 / 316.2        76.0            u_part1      76.0 / 79.5
+``cd_``   out    146.8            u_part3      146.8 / 171.3        42.1            u_part5      44.7 / 42.1
+``hg_``   in     333.4            u_part4      417.5 / 333.4        58.8            u_part1      58.8 / 88.0
+``hg_``   out    284.2            u_part3      284.2 / 342.8        29.2            u_part1      29.2 / 34.9
+``pf_``   in     223.2            u_part5      227.0 / 223.2        82.1            u_part3      82.1 / 85.7
+``pf_``   out    156.1            u_part0      156.1 / 157.3        12.1            u_part7      14.2 / 12.1
+``cr_``   out    259.8            u_part7      308.5 / 259.8        66.9            u_part1      66.9 / 82.2
+``pay_``  in     34.9             u_part3      34.9 / 42.4          28.0            u_part5      28.1 / 28.0
+``pay_``  out    113.9            u_part2      113.9 / 118.5        48.8            u_part7      49.0 / 48.8
+``egr_``  out    125.7            u_part2      125.7 / 133.2        37.8            u_part7      37.9 / 37.8
+ring      in     8,634.2          u_part4      8,807.2 / 8,634.2    130.8           u_part6      136.6 / 130.8
+ring      out    5,432.2          u_part7      8,634.2 / 5,432.2    113.9           u_part7      136.6 / 113.9
 ========  =====  ===============  ===========  ===================  ==============  ===========  ===============
 
-Every group meets in every instance at both corners. The rows differ most in setup, where one row's instances take 55 to 126 ps more on the count operations and decrements into the partitions and the grants and copy credits out of them (``co_`` and ``cd_`` in, ``hg_`` and ``cr_`` out) than the other's, with at least 194 ps left, and the least setup slack at a partition pin is 48.1 ps on the payload inputs. The least hold slack at a partition pin is 16.1 ps, on the free links out of the partitions. Over all paths the worst setup slack is +20.6 ps at SS, on the recovery check of the raw ring reset into ``u_part0``'s synchronizer at the far end of the die, and the worst hold slack +5.2 ps at FF, on the top's own paths, which the top's repair holds to a 5 ps margin. Mode ``shift`` gives the same hold and over 550 ps of setup slack.
+Every group meets in every instance at both corners. The rows differ most in setup, where one row's instances take 48 to 124 ps more on the count operations, decrements and grants into the partitions and the grants and copy credits out of them (``co_``, ``cd_`` and ``hg_`` in, ``hg_`` and ``cr_`` out) than the other's, with at least 192 ps left, and the least setup slack at a partition pin is 34.9 ps on the payload inputs. The least hold slack at a partition pin is 12.1 ps, on the free links out of the partitions. Over all paths the worst setup slack is +20.6 ps at SS, on the recovery check of the raw ring reset into ``u_part0``'s synchronizer at the far end of the die, and the worst hold slack +5.1 ps at FF, on the top's own paths, which the top's repair holds to a 5 ps margin. Mode ``shift`` gives the same hold and over 540 ps of setup slack.

@@ -71,7 +71,7 @@ The committed constraints count every port budget from the registers' mean clock
 
 The files source nothing. Their header names the script, the committed SDC, the corner, the run and the commit. The numbers hold for the layout that they were written from, so the files are written again with every layout.
 
-``make handoff`` times each final database at each corner and mode with the committed constraints and with its standalone file, and fails when the setup or hold slack of any endpoint differs by more than 1 ps. On the sign-off layouts of part-10 and top-15 all ten comparisons passed, with a largest difference of 0.002 ps over 13,133 partition and 19,676 top endpoints (and likewise on part-8 and top-6). The check was seen to fail with the maximum output delay of ``egr_valid`` in ``khdr_part_func_ss.sdc`` raised by 5 ps. The SS functional file of the partition was also read by OpenSTA (``sta``) with the hand-off netlist and SPEF, without an error, and the slacks of ``egr_valid``, ``pay_ready`` and ``hb_valid`` came within 0.2 ps of the committed constraints'.
+``make handoff`` times each final database at each corner and mode with the committed constraints and with its standalone file, and fails when the setup or hold slack of any endpoint differs by more than 1 ps. On the sign-off layouts of part-10 and top-17 all ten comparisons passed, with a largest difference of 0.002 ps over 13,133 partition and 19,677 top endpoints (and likewise on part-8 and top-6). The check was seen to fail with the maximum output delay of ``egr_valid`` in ``khdr_part_func_ss.sdc`` raised by 5 ps. The SS functional file of the partition was also read by OpenSTA (``sta``) with the hand-off netlist and SPEF, without an error, and the slacks of ``egr_valid``, ``pay_ready`` and ``hb_valid`` came within 0.2 ps of the committed constraints'.
 
 Estimates
 ~~~~~~~~~
@@ -93,7 +93,7 @@ Its registers' mean ``clk`` arrival lies 221 ps behind its ``clk`` pin at SS and
 Top
 ---
 
-The mean ``clk`` arrival at the top's registers is 501 ps after the ``clk`` port at SS and 303 ps at FF, and each partition's registers lie within 15 ps of it at both corners. The mean ``ring_clk`` arrival at the top's registers is 370 ps at SS and 240 ps at FF, and the partitions' lie 5 to 15 ps earlier (flat timing of runs part-10 and top-15). The port budgets count from these mean arrivals, so the chip's tree must be balanced to them: the chip delivers each clock's edge to the ``clk`` and ``ring_clk`` ports that much ahead of the edge that its own registers see.
+The mean ``clk`` arrival at the top's registers is 470 ps after the ``clk`` port at SS and 291 ps at FF, and each partition's registers lie within 8 ps of it at both corners. The mean ``ring_clk`` arrival at the top's registers is 383 ps at SS and 247 ps at FF, and the partitions' lie 11 to 18 ps earlier (flat timing of runs part-10 and top-17). The port budgets count from these mean arrivals, so the chip's tree must be balanced to them: the chip delivers each clock's edge to the ``clk`` and ``ring_clk`` ports that much ahead of the edge that its own registers see.
 
 Clocks, resets and test
 -----------------------
@@ -128,4 +128,4 @@ Valid               Lines held while valid is low
 ``payN_valid``      ``payN_data``, ``payN_sop``, ``payN_eop``, ``payN_empty``, ``payN_offset``, ``payN_tag``
 ==================  ==========================================================================================
 
-With the lines held, the store idles at 12.3% of its full-load standard-cell power, and with random data on them at 28.0%, against the specification's limit of 15% (``make check-idle-power`` on runs part-10 and top-15, typical corner). The ring's ``ring_i_data`` was left random in both runs, at 100 MHz.
+With the lines held, the store idles at 12.7% of its full-load standard-cell power, and with random data on them at 29.4%, against the specification's limit of 15% (``make check-idle-power`` on runs part-10 and top-17, typical corner). The ring's ``ring_i_data`` was left random in both runs, at 100 MHz.

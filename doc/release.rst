@@ -13,12 +13,12 @@ partition, whole sign-off run with ``--record``        PARTVERDICT
 top, whole sign-off run with ``--record``              TOPVERDICT
 partition, release bars (``--release``)                PARTRELEASE
 top, release bars (``--release``)                      TOPRELEASE
-flat timing, SS and FF, modes ``func`` and ``shift``   FLAT TIMING PASS in all four, worst setup +20.6 ps at SS, worst hold +5.2 ps at FF
+flat timing, SS and FF, modes ``func`` and ``shift``   FLAT TIMING PASS in all four, worst setup +20.6 ps at SS, worst hold +5.1 ps at FF
 project checks                                         pass: header latency, four-state after reset, reset synchronizer edges, internal checks, mutant proofs, scan shift on 36 and 4 chains, SLVT share, idle power
 ``make signoff`` and ``make handoff`` from a clone     CLONELINE
 =====================================================  ============================================
 
-The runs are part-10 and top-15 (runs table). Their records are Top cells, spine reserve and scan chains, Idle power of the whole store, Internal checks of the surviving mutants, and Closure of the hand-off review.
+The runs are part-10 and top-17 (runs table). Their records are Top cells, spine reserve and scan chains, Idle power of the whole store, Internal checks of the surviving mutants, and Closure of the hand-off review.
 
 Views
 -----
@@ -42,8 +42,8 @@ Known weaknesses and listed misses
 
 ``signoff/pending`` is empty. Nothing is waived. These are written down where they are measured:
 
-* Idle power is 12.3% of full load for the whole store, against a limit of 15%, and only while the lookup stage and the payload sources hold their data lines while valid is low, which the integration notes require of the chip. With random data on those lines it is 28.0%. In idle the top's own cells draw more than the eight partitions together, and 1,011 of its registers have no clock gate.
-* The top keeps a 5 ps hold margin on its own paths, and flat timing's worst hold slack is +5.2 ps there. Of the top's 3,450 hold buffers, 731 serve scan shift paths, between flops of different clock branches; ordering the chains by clock branch was not tried.
+* Idle power is 12.7% of full load for the whole store, against a limit of 15%, and only while the lookup stage and the payload sources hold their data lines while valid is low, which the integration notes require of the chip. With random data on those lines it is 29.4%. In idle the top's own cells draw more than the eight partitions together, and 1,011 of its registers have no clock gate.
+* The top keeps a 5 ps hold margin on its own paths, and flat timing's worst hold slack is +5.1 ps there. Of the top's 4,533 hold buffers, 688 serve scan shift paths, between flops of different clock branches; ordering the chains by clock branch was not tried.
 * The top's ``ring_clk`` tree is not balanced on the partitions' ring registers. Its input ports are held for hold by an offset of 40 ps in repair.
 * Sign-off's mutant counts are 27 of 30 and 18 of 20 at each level, and its bench does not catch the ten survivors, which change nothing that a port shows. Nine of them fail the internal checks, two of these (the lookup stage's gate and valid without reset) are also proved equal outside reset, and the tenth (a hand-out credit lost at a take) is proved unreachable. The other seven are answered by a check only.
 * The standalone SDC restates the reset bounds only for paths that start at a port. The top has no standalone SDC at TT.

@@ -1,4 +1,4 @@
-Idle power of the whole store (part-8 to part-10, top-6 to top-15)
+Idle power of the whole store (part-8 to part-10, top-6 to top-17)
 =================================================================
 
 The idle-power check had judged one partition alone, with its ports taken from the testbench's dump. It now reads the top's routed netlist with the partition's routed netlist linked under each of ``u_part0`` to ``u_part7``, the top's SPEF and the partition's SPEF under each instance path, and gives every register of both levels the activity of its RTL register. Everything else is propagated from the registers and the top's ports. The limit of 15% is judged on the whole store with held idle lines.
@@ -70,27 +70,27 @@ The check was seen to fail on a limit of 12% (``idle over full load: 12.9%, limi
 On the final netlists
 ---------------------
 
-The check ran again on part-9 and top-13, whose partition pins had moved off the spine corners, and on part-10 and top-15, whose coarse clock gates are sized before the tree is built. Both have 36 scan ports at the netlist and the RTL::
+The check ran again on part-9 and top-13, whose partition pins had moved off the spine corners, and on part-10 and top-17, whose coarse clock gates are sized before the tree is built and whose ports all have buffers. Both have 36 scan ports at the netlist and the RTL::
 
    part-9, top-13:   standard cells, full load: 63.595 mW (estimate)
                      standard cells, idle with lines held: 9.317 mW (estimate)
                      idle over full load: 14.7%, limit 15%
-   part-10, top-15:  standard cells, full load: 59.200 mW (estimate)
-                     standard cells, idle with lines held: 7.267 mW (estimate)
-                     standard cells, idle with random data on lines whose valid is low: 16.605 mW, 28.0% of full load (not judged)
-                     idle over full load: 12.3%, limit 15%
+   part-10, top-17:  standard cells, full load: 59.783 mW (estimate)
+                     standard cells, idle with lines held: 7.567 mW (estimate)
+                     standard cells, idle with random data on lines whose valid is low: 17.592 mW, 29.4% of full load (not judged)
+                     idle over full load: 12.7%, limit 15%
                      IDLE POWER PASS
 
 ===========================  ==============  ==============  ===============
-Idle with lines held, uW     part-8, top-6   part-9, top-13  part-10, top-15
+Idle with lines held, uW     part-8, top-6   part-9, top-13  part-10, top-17
 ===========================  ==============  ==============  ===============
-clock tree, top              2,741           3,665           2,332
+clock tree, top              2,741           3,665           2,699
 clock tree, partitions       2,352           2,784           2,073
-flops, top                   1,314           1,308           1,383
-everything else              1,549           1,560           1,479
-store, idle over full load   12.9%           14.7%           12.3%
+flops, top                   1,314           1,308           1,323
+everything else              1,549           1,560           1,472
+store, idle over full load   12.9%           14.7%           12.7%
 ===========================  ==============  ==============  ===============
 
-In part-9 the partition's tree came out with 695 buffers and seven to nine levels (302 to 310 ps at SS) in place of part-8's 608 and seven (264 to 275 ps), and the top's tree, which is balanced on the partitions' mean register arrival, grew from 688 to 1,200 cells to delay the top's own registers by as much. The store kept 0.3 points below the limit. The cause was the partition's three coarse clock gates, which went into the tree builder as ICGx1 and headed branches of over a thousand registers: the builder made the branches below them deep and then took every other branch as deep to balance them. Sized to ICGx8DC before the tree is built, they give 374 buffers, six levels and 261 to 281 ps. The top's tree falls to 648 cells in top-14 and 589 in top-15, its mean ``clk`` arrival from 546 to 501 ps at SS, and the store idles at 12.3%.
+In part-9 the partition's tree came out with 695 buffers and seven to nine levels (302 to 310 ps at SS) in place of part-8's 608 and seven (264 to 275 ps), and the top's tree, which is balanced on the partitions' mean register arrival, grew from 688 to 1,200 cells to delay the top's own registers by as much. The store kept 0.3 points below the limit. The cause was the partition's three coarse clock gates, which went into the tree builder as ICGx1 and headed branches of over a thousand registers: the builder made the branches below them deep and then took every other branch as deep to balance them. Sized to ICGx8DC before the tree is built, they give 374 buffers, six levels and 261 to 281 ps. The top's tree falls to 648 cells in top-14 and 656 in top-17, its mean ``clk`` arrival from 546 to 470 ps at SS, and the store idles at 12.2% in top-14 and 12.7% in top-17.
 
-The top's own cells still draw more in idle than the eight partitions together (3.87 of 7.27 mW), with 2.33 mW in its clock tree and 1.38 mW in its ungated registers. The gates on the top's ungated register groups described above were not made.
+The top's own cells still draw more in idle than the eight partitions together (4.17 of 7.57 mW), with 2.70 mW in its clock tree and 1.32 mW in its ungated registers. The gates on the top's ungated register groups described above were not made.

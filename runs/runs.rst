@@ -238,21 +238,51 @@ One row a run that reached placement or later, newest last. Slack is the worst s
      - Top cells, spine reserve and scan chains
    * - part-10
      - part-9 with the coarse clock gates sized before the tree and hold repaired on the extracted routes
-     - whole sign-off: PARTVERDICT
-     - PARTSETUP
+     - whole sign-off: SIGNOFF PASS
+     - +24.0
      - 0
-     - PARTHOLD
+     - +10.1
      - 0
-     - PARTDRC
-     - PARTAREA
+     - 0 outside the stock rules (39 windows)
+     - 57.0%, 24,534 cells, 3,963 um2 of cells
      - Closure of the hand-off review
    * - top-14
      - top-13 on part-10, its own coarse clock gates sized before the tree
-     - whole sign-off: TOPVERDICT
-     - TOPSETUP routed; flat +18.2
+     - whole sign-off: stopped after ``electrical`` failed on ``port_buffers`` (``ing_valid`` without a buffer)
+     - +27.3 routed; flat +18.2
      - 0
-     - TOPHOLD; flat +5.2
+     - +5.2; flat +5.2
+     - 0
+     - 0 in the router
+     - 30,458 top cells
+     - Top cells, spine reserve and scan chains
+   * - top-15
+     - top-14 with the port buffers kept from ``buffer_ports`` on
+     - whole sign-off: stopped after ``electrical`` failed again on ``port_buffers`` (``ing_valid`` never had a buffer)
+     - +58.8 routed; flat +20.6
+     - 0
+     - +5.2; flat +5.2
+     - 0
+     - 0 in the router
+     - 31,664 top cells
+     - Top cells, spine reserve and scan chains
+   * - top-16
+     - top-15 with a buffer on every port that ``buffer_ports`` left bare
+     - final; flat hold +0.4 ps at FF on an ingress input
+     - +27.2 routed; flat +20.6
+     - 0
+     - +5.1; flat +0.4
+     - 0
+     - 0 in the router
+     - 30,911 top cells
+     - Top cells, spine reserve and scan chains
+   * - top-17
+     - top-16 with a 30 ps hold offset on the ``clk`` inputs
+     - whole sign-off: TOPVERDICT
+     - TOPSETUP; flat +20.6
+     - 0
+     - TOPHOLD; flat +5.1
      - 0
      - TOPDRC
-     - 30,458 top cells, TOPAREA
+     - 32,550 top cells, TOPAREA
      - Closure of the hand-off review
