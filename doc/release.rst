@@ -1,7 +1,7 @@
 Koyukuk-HDR release 1.0
 =======================
 
-Release 1.0 is the store as signed off at commit ``DESIGNCOMMIT``: the top ``khdr_top`` with eight instances of the hardened partition ``khdr_part``, in ASAP7 at 1.06 GHz. The release commit is the commit that adds this note. It changes only documents and run records against ``DESIGNCOMMIT``, and the record of the release build gives its hash.
+Release 1.0 is the store at commit ``f5aa2fb``: the top ``khdr_top`` with eight instances of the hardened partition ``khdr_part``, in ASAP7 at 1.06 GHz. The partition is signed off. The top is not: it passes every sign-off check but the static IR drop on VSS, 2.051% against the top grid's share of 2.0%, which stands open in ``signoff/pending``, and the release is made from its routed database with that item open. The release commit is the commit that adds this note. It changes only documents and run records against ``f5aa2fb``. The run record Closure of the hand-off review gives its hash, and the results of ``make signoff`` and ``make handoff`` from a fresh clone of it and of the top's release bars, which ran on it after it was made.
 
 Sign-off
 --------
@@ -9,13 +9,13 @@ Sign-off
 =====================================================  ============================================
 Run                                                    Verdict
 =====================================================  ============================================
-partition, whole sign-off run with ``--record``        PARTVERDICT
-top, whole sign-off run with ``--record``              TOPVERDICT
-partition, release bars (``--release``)                PARTRELEASE
-top, release bars (``--release``)                      TOPRELEASE
+partition, whole sign-off run with ``--record``        SIGNOFF PASS khdr_part: 29 passed (part-10)
+top, whole sign-off run with ``--record``              SIGNOFF FAIL khdr_top: 29 passed; failed: ir (top-17), OPEN with the pending row
+partition, release bars (``--release``)                SIGNOFF PASS khdr_part: 30 passed, the record compared (part-10)
+top, release bars (``--release``)                      on the release commit, in the run record
 flat timing, SS and FF, modes ``func`` and ``shift``   FLAT TIMING PASS in all four, worst setup +20.6 ps at SS, worst hold +5.1 ps at FF
 project checks                                         pass: header latency, four-state after reset, reset synchronizer edges, internal checks, mutant proofs, scan shift on 36 and 4 chains, SLVT share, idle power
-``make signoff`` and ``make handoff`` from a clone     CLONELINE
+``make signoff`` and ``make handoff`` from a clone     on the release commit, in the run record
 =====================================================  ============================================
 
 The runs are part-10 and top-17 (runs table). Their records are Top cells, spine reserve and scan chains, Idle power of the whole store, Internal checks of the surviving mutants, and Closure of the hand-off review.
@@ -40,7 +40,9 @@ The SRAM macros have a typical Liberty view only, derated by 10% at SS and FF, a
 Known weaknesses and listed misses
 ----------------------------------
 
-``signoff/pending`` is empty. Nothing is waived. These are written down where they are measured:
+Nothing is waived. ``signoff/pending`` holds one row, and the other weaknesses are written down where they are measured:
+
+* The top's static IR drop on VSS is 2.051% (14.4 mV) against its share of 2.0%, at the copy sequencer's clock gate in the spine's west end, about 20 um from the nearest VSS bump column. VDD is 1.94%. With the partition's 0.59% the drop stays within the specification's 3% per rail, but the top's share is missed. It was 1.89% in top-6, before the ingress's inputs got their port buffers and a larger hold offset. The top's release bars cannot pass while it is open.
 
 * Idle power is 12.7% of full load for the whole store, against a limit of 15%, and only while the lookup stage and the payload sources hold their data lines while valid is low, which the integration notes require of the chip. With random data on those lines it is 29.4%. In idle the top's own cells draw more than the eight partitions together, and 1,011 of its registers have no clock gate.
 * The top keeps a 5 ps hold margin on its own paths, and flat timing's worst hold slack is +5.1 ps there. Of the top's 4,533 hold buffers, 688 serve scan shift paths, between flops of different clock branches; ordering the chains by clock branch was not tried.

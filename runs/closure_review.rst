@@ -1,7 +1,7 @@
 Closure of the hand-off review (part-10, top-17)
 ================================================
 
-A reading of the signed-off design of part-8 and top-6, as chip integration would take it, found seven points (Koyukuk-HDR design review, R16 to R22). Each was fixed at its cause, and both levels were signed off again on one commit, ``DESIGNCOMMIT``. The only RTL change is the top's scan chain count.
+A reading of the signed-off design of part-8 and top-6, as chip integration would take it, found seven points (Koyukuk-HDR design review, R16 to R22). Each was fixed at its cause. The partition was signed off again at commit ``f5aa2fb``; the top passed every check there but the static IR drop on VSS, which stands open. The only RTL change is the top's scan chain count.
 
 By finding
 ----------
@@ -35,7 +35,23 @@ The partition's whole run with ``--record`` on part-10 took 26 minutes with 3 th
 
 Its figures: setup +24.0 ps at SS, hold +10.1 ps at FF, IR drop 0.59%, 24,534 cells at 57.0% of the core, 44.7 mW on the workload, die 18,170 um2 against the goal of 18,200, no DRC marker outside the 14 rules that stock blocks break too (39 of 195 windows), mutants 27 of 30 and 18 of 20, and the four faults of the internal checks caught.
 
-TOPRUN
+The top's whole run with ``--record`` on top-17 took 78 minutes with 7 threads::
+
+   PASS  mutants      2 of 2 items passed, 678 s
+   PASS  electrical   13 of 13 items passed, 1284 s
+   PASS  slack        42 of 42 items passed, 1284 s
+   PASS  drc          3 of 3 items passed, 4246 s
+   PASS  clocks       16 of 16 items passed, 4306 s
+   FAIL  ir           1 of 2 items passed, 4656 s
+           fail drop/VSS: 2.051 % (at most 2), 14.4 mV at u_copy_sequencer.u_remaining_gate.u_cell (63.558, 161.46)
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 48 s
+   SIGNOFF FAIL khdr_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, record
+
+Its figures: setup +33.5 ps at SS, hold +2.4 ps at FF, 32,550 cells at 71.6% of the core with the partitions counted, die 211,906 um2 against the goal of 212,000, 371.9 mW on the workload, mean ``clk`` latency 490 ps at SS, IR drop 1.94% on VDD and 2.051% on VSS, no DRC marker outside the 17 rules that stock blocks break too (436 of 2,178 windows).
+
+The VSS drop peaks at 14.4 mV over a patch about 40 um wide at the spine's west end (x 60 to 80 um), under the ingress and the copy sequencer, about 20 um from the nearest VSS bump column, where top-6 read 13.2 mV. Since top-6 the ingress's inputs gained port buffers and the larger hold offset put more hold buffers there (1,721 on ``ing_data`` against 1,571, and 1,085 inside the ingress against 832). The row ``khdr_top:ir:drop/VSS`` stands in ``signoff/pending``. No fix was tried in this pass: the grid's stacks under the spine were already as dense as its routing allows (run record of the top grid), and the remaining levers (a VSS bump nearer the west end, or fewer hold buffers on the ingress inputs) change the package's bump map or the flat hold margin.
 
 Release bars
 ------------

@@ -278,11 +278,11 @@ One row a run that reached placement or later, newest last. Slack is the worst s
      - Top cells, spine reserve and scan chains
    * - top-17
      - top-16 with a 30 ps hold offset on the ``clk`` inputs
-     - whole sign-off: TOPVERDICT
-     - TOPSETUP; flat +20.6
+     - whole sign-off: SIGNOFF FAIL on ``ir`` alone (VSS 2.051% against 2.0%), 29 checks passed
+     - +33.5; flat +20.6
      - 0
-     - TOPHOLD; flat +5.1
+     - +2.4; flat +5.1
      - 0
-     - TOPDRC
-     - 32,550 top cells, TOPAREA
+     - 0 outside the stock rules (436 windows)
+     - 32,550 top cells, 71.6%, 4,494 um2 of cells
      - Closure of the hand-off review

@@ -6,19 +6,19 @@ khdr_part,bench_idle_end_ns,6757
 khdr_part,bench_idle_start_ns,6001
 khdr_part,bench_workload_end_ns,5954
 khdr_part,bench_workload_start_ns,181
-khdr_part,cell_area_um2,3993.18
+khdr_part,cell_area_um2,3963.35
 khdr_part,core_area_um2,17590.2
 khdr_part,die_area_um2,18170.3
 khdr_part,excepted_endpoints,1588
 khdr_part,exceptions,10
-khdr_part,hold_slack_ns,0.0124
+khdr_part,hold_slack_ns,0.010053
 khdr_part,max_delays_ns,10.943
 khdr_part,period_ns,0.943
-khdr_part,power_mw,44.8397
-khdr_part,setup_slack_ns,0.028111
+khdr_part,power_mw,44.722
+khdr_part,setup_slack_ns,0.023972
 khdr_part,synth_cells,16096
 khdr_part,timed_endpoints,26209
-khdr_part,wire_length_um,214063
+khdr_part,wire_length_um,212309
 khdr_top,bench_copy_interval_cycles,2
 khdr_top,bench_cycles,7157
 khdr_top,bench_egress_idle_cycles,0
@@ -26,16 +26,16 @@ khdr_top,bench_idle_end_ns,6757
 khdr_top,bench_idle_start_ns,6001
 khdr_top,bench_workload_end_ns,5954
 khdr_top,bench_workload_start_ns,181
-khdr_top,cell_area_um2,5197.48
+khdr_top,cell_area_um2,4494.27
 khdr_top,core_area_um2,209795
 khdr_top,die_area_um2,211906
-khdr_top,excepted_endpoints,1970
+khdr_top,excepted_endpoints,1974
 khdr_top,exceptions,12
-khdr_top,hold_slack_ns,0.016531
+khdr_top,hold_slack_ns,0.002443
 khdr_top,max_delays_ns,10.943
 khdr_top,period_ns,0.943
-khdr_top,power_mw,373.27
-khdr_top,setup_slack_ns,0.057398
-khdr_top,synth_cells,16123
+khdr_top,power_mw,371.911
+khdr_top,setup_slack_ns,0.033475
+khdr_top,synth_cells,15743
 khdr_top,timed_endpoints,39217
-khdr_top,wire_length_um,737128
+khdr_top,wire_length_um,721525
