@@ -1,5 +1,5 @@
 Idle power of the whole store (part-8 to part-10, top-6 to top-17)
-=================================================================
+==================================================================
 
 The idle-power check had judged one partition alone, with its ports taken from the testbench's dump. It now reads the top's routed netlist with the partition's routed netlist linked under each of ``u_part0`` to ``u_part7``, the top's SPEF and the partition's SPEF under each instance path, and gives every register of both levels the activity of its RTL register. Everything else is propagated from the registers and the top's ports. The limit of 15% is judged on the whole store with held idle lines.
 
