@@ -150,7 +150,8 @@ SCAN_DATABASE=$(2) SCAN_OUT=$(CHECKS_BUILD)/scan/$(1) $(3) $(LAYOUT) $(CHECK_THR
 sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $(CHECKS_BUILD)/scan/$(1)/khdr_$(1).v > $(CHECKS_BUILD)/scan/$(1)/khdr_$(1).sim.v
 endef
 
-check-scan-part:
+# the checks on the routed databases wait for the layout, so that make -j runs them after it
+check-scan-part: $(PART_FINAL)/khdr_part.def
 	$(call scan_netlist,part,$(SCAN_PART_DATABASE))
 	@timeout $(CHECK_TIMEOUT) $(call simulate_netlist,scan_tb,SCAN_CHAINS=4 SCAN_DESIGN=khdr_part, \
 	  $(KIT_CELL_MODELS) $(MACRO_MODELS) $(CHECKS_BUILD)/scan/part/khdr_part.sim.v tests/scan/scan_tb.sv, \
@@ -158,7 +159,7 @@ check-scan-part:
 	$(call check_result,$(CHECKS_BUILD)/scan/part/sim.log,SCAN,5)
 
 # the top's netlist holds each partition as a block, so the partition's own netlist goes under it
-check-scan-top: check-scan-part
+check-scan-top: check-scan-part $(TOP_FINAL)/khdr_top.def
 	$(call scan_netlist,top,$(SCAN_TOP_DATABASE),SCAN_BLOCK_CHAINS=$(CHECKS_BUILD)/scan/part/chains.txt)
 	@timeout $(CHECK_TIMEOUT) $(call simulate_netlist,scan_tb,SCAN_CHAINS=36 SCAN_DESIGN=khdr_top, \
 	  $(KIT_CELL_MODELS) $(MACRO_MODELS) $(CHECKS_BUILD)/scan/part/khdr_part.sim.v \
@@ -205,7 +206,7 @@ POWER_NETLISTS = $(POWER_PART).v $(POWER_TOP).v
 # largest share of a level's registers, in percent, that may lack activity from the dump
 POWER_UNPAIRED_LIMIT = 1
 
-power-activity: $(POWER_BENCH)
+power-activity: $(POWER_BENCH) $(PART_FINAL)/khdr_part.def $(TOP_FINAL)/khdr_top.def
 	@for file in $(POWER_TOP).v $(POWER_TOP).spef $(POWER_PART).v $(POWER_PART).spef; do \
 	  test -s $$file || { echo "IDLE POWER FAIL: $$file is missing"; exit 1; }; \
 	done
@@ -271,8 +272,8 @@ if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(POWER_BUILD)/vt_$(1).log | cut -d ' '
 fi
 endef
 
-check-vt-share-part:
+check-vt-share-part: $(PART_FINAL)/khdr_part.def
 	$(call vt_share,part,$(POWER_PART).odb)
 
-check-vt-share-top:
+check-vt-share-top: $(TOP_FINAL)/khdr_top.def
 	$(call vt_share,top,$(POWER_TOP).odb)
