@@ -1,7 +1,7 @@
 Koyukuk-HDR release 1.0
 =======================
 
-Release 1.0 is the store at commit ``f5aa2fb``: the top ``khdr_top`` with eight instances of the hardened partition ``khdr_part``, in ASAP7 at 1.06 GHz. The partition is signed off. The top is not: it passes every sign-off check but the static IR drop on VSS, 2.051% against the top grid's share of 2.0%, which stands open in ``signoff/pending``, and the release is made from its routed database with that item open. The release commit is the commit that adds this note. It changes only documents and run records against ``f5aa2fb``. The run record Closure of the hand-off review gives its hash, and the results of ``make signoff`` and ``make handoff`` from a fresh clone of it and of the top's release bars, which ran on it after it was made.
+Release 1.0 is the store at commit ``f5aa2fb``: the top ``khdr_top`` with eight instances of the hardened partition ``khdr_part``, in ASAP7 at 1.06 GHz. The partition is signed off. The top is not: it passes every sign-off check but the static IR drop on VSS, 2.051% against the top grid's share of 2.0%, which stands open in ``signoff/pending``, and the release is made from its routed database with that item open. The release commit is ``4fc9837``. Against ``f5aa2fb`` it changes only documents, run records, the pending list and the make prerequisites of the checks on the routed databases. ``make signoff`` and ``make handoff`` ran from a fresh clone of it, and the top's release bars on it (run record Closure of the hand-off review). This note and the records of those runs were added after it.
 
 Sign-off
 --------
@@ -12,10 +12,10 @@ Run                                                    Verdict
 partition, whole sign-off run with ``--record``        SIGNOFF PASS khdr_part: 29 passed (part-10)
 top, whole sign-off run with ``--record``              SIGNOFF FAIL khdr_top: 29 passed; failed: ir (top-17), OPEN with the pending row
 partition, release bars (``--release``)                SIGNOFF PASS khdr_part: 30 passed, the record compared (part-10)
-top, release bars (``--release``)                      on the release commit, in the run record
+top, release bars (``--release``)                      SIGNOFF FAIL khdr_top: 30 passed; failed: ir (the open item), record compared
 flat timing, SS and FF, modes ``func`` and ``shift``   FLAT TIMING PASS in all four, worst setup +20.6 ps at SS, worst hold +5.1 ps at FF
 project checks                                         pass: header latency, four-state after reset, reset synchronizer edges, internal checks, mutant proofs, scan shift on 36 and 4 chains, SLVT share, idle power
-``make signoff`` and ``make handoff`` from a clone     on the release commit, in the run record
+``make signoff`` and ``make handoff`` from a clone     exit 0: SIGNOFF PASS khdr_part, SIGNOFF OPEN khdr_top (ir), every project check passed, ten SDC comparisons passed
 =====================================================  ============================================
 
 The runs are part-10 and top-17 (runs table). Their records are Top cells, spine reserve and scan chains, Idle power of the whole store, Internal checks of the surviving mutants, and Closure of the hand-off review.

@@ -56,12 +56,36 @@ The VSS drop peaks at 14.4 mV over a patch about 40 um wide at the spine's west 
 Release bars
 ------------
 
-RELEASERUN
+``signoff run --release`` of the partition on part-10, after its record was written (24 minutes with 3 threads)::
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS khdr_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+``signoff run --release`` of the top on top-17, at the release commit ``4fc9837`` (94 minutes with 4 threads, beside the build from the fresh clone). At a release an open item fails, so the VSS drop fails it::
+
+   FAIL  ir           1 of 2 items passed, 4871 s
+           fail drop/VSS: 2.051 % (at most 2), 14.4 mV at u_copy_sequencer.u_remaining_gate.u_cell (63.558, 161.46) [open: ...]
+   PASS  drc          3 of 3 items passed, 5380 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 60 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL khdr_top (not signed off): 30 passed; failed: ir; not applicable: frozen, antenna, rebuilt
+
+Every other bar passed, and the figures matched the record.
 
 Fresh clone
 -----------
 
-CLONERUN
+A fresh clone of the release commit ``4fc9837`` ran ``make -j2 signoff`` with an empty HOME, 6 threads a step, in 83 minutes, then ``make handoff HANDOFF_RUN=top-17``. It rebuilt both levels to GDS with netlists identical to those of part-10 and top-17, and gave::
+
+   SIGNOFF PASS khdr_part: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   SIGNOFF OPEN khdr_top (not signed off): 29 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt
+   FLAT TIMING PASS in all four runs: worst setup +20.6 ps at SS, worst hold +5.1 ps at FF
+   LATENCY, XCHECK, RESETS, INTERNAL, PROOFS, SCAN (4 and 36 chains), VT SHARE (0.8% and 5.3%) PASS
+   idle over full load: 12.7%, limit 15%; IDLE POWER PASS
+
+``make`` exited 0. The record matched in both runs (22 of 22 items each). ``make handoff`` passed its ten comparisons (largest difference 0.002 ps) and wrote a manifest of 60 files at ``4fc9837``, tree clean. The Liberty views and SPEF equal those of the working build byte for byte; the GDS files do not, and were not compared further. Every figure agrees with the README. An earlier try of ``make -j2 signoff`` on ``45287c5`` ran the scan, SLVT and idle power checks before the layouts existed and failed on missing files; ``4fc9837`` gives those checks the layouts as prerequisites.
 
 Not run
 -------
