@@ -36,7 +36,11 @@ set rail_width 0.018
 set rail_pitch 0.54
 set m3_strap_width 0.234
 set m3_strap_spacing 0.072
-set m3_strap_pitch 10.8
+# The cells' M1 rails carry their current sideways to the nearest M3 strap, and their drop grows with the square of the
+# strap pitch. At 10.8 um the rails held 6.7 mV and the one-row M3 to M8 stacks 4.9 mV of the 14.4 mV VSS drop under
+# the dense logic at the spine's west end. At 7.2 um the rails are two thirds as long and there are half as many stacks
+# again. At 5.4 um three spine gcells went over the routing reserve at global route.
+set m3_strap_pitch 7.2
 set m3_strap_offset 2.7
 set m8_strap_width 1.6
 set m8_strap_spacing 1.0
