@@ -134,26 +134,26 @@ Flat timing meets in both modes at both corners. The worst setup slack is +23.5 
 Flat slack in every context
 ---------------------------
 
-The tables above give the worst slack of each port group over all eight instances. To show that the one constraint set holds in every context, flat timing also reports each group's worst instance and the worst slack of the south row (``u_part0`` to ``u_part3``, placed R0) against the mirrored north row (``u_part4`` to ``u_part7``, placed MX). These figures are from flat timing of runs part-10 and top-17 under the revised budget, in mode ``func``, in ps.
+The tables above give the worst slack of each port group over all eight instances. To show that the one constraint set holds in every context, flat timing also reports each group's worst instance and the worst slack of the south row (``u_part0`` to ``u_part3``, placed R0) against the mirrored north row (``u_part4`` to ``u_part7``, placed MX). These figures are from flat timing of runs part-10 and top-18 under the revised budget, in mode ``func``, in ps.
 
 ========  =====  ===============  ===========  ===================  ==============  ===========  ===============
 Group     Pins   SS setup, worst  instance     south / north        FF hold, worst  instance     south / north
 ========  =====  ===============  ===========  ===================  ==============  ===========  ===============
-``hb_``   in     149.9            u_part7      152.5 / 149.9        64.4            u_part4      69.1 / 64.4
-``co_``   in     215.6            u_part3      215.6 / 263.8        43.6            u_part1      43.6 / 45.6
-``co_``   out    312.9            u_part3      312.9 / 334.5        43.2            u_part1      43.2 / 46.0
-``cd_``   in     192.3            u_part3      192.3 / 316.2        76.0            u_part1      76.0 / 79.5
-``cd_``   out    146.8            u_part3      146.8 / 171.3        42.1            u_part5      44.7 / 42.1
-``hg_``   in     333.4            u_part4      417.5 / 333.4        58.8            u_part1      58.8 / 88.0
-``hg_``   out    284.2            u_part3      284.2 / 342.8        29.2            u_part1      29.2 / 34.9
-``pf_``   in     223.2            u_part5      227.0 / 223.2        82.1            u_part3      82.1 / 85.7
-``pf_``   out    156.1            u_part0      156.1 / 157.3        12.1            u_part7      14.2 / 12.1
-``cr_``   out    259.8            u_part7      308.5 / 259.8        66.9            u_part1      66.9 / 82.2
-``pay_``  in     34.9             u_part3      34.9 / 42.4          28.0            u_part5      28.1 / 28.0
-``pay_``  out    113.9            u_part2      113.9 / 118.5        48.8            u_part7      49.0 / 48.8
-``egr_``  out    125.7            u_part2      125.7 / 133.2        37.8            u_part7      37.9 / 37.8
-ring      in     8,634.2          u_part4      8,807.2 / 8,634.2    130.8           u_part6      136.6 / 130.8
-ring      out    5,432.2          u_part7      8,634.2 / 5,432.2    113.9           u_part7      136.6 / 113.9
+``hb_``   in     180.1            u_part5      194.2 / 180.1        60.5            u_part4      66.7 / 60.5
+``co_``   in     196.5            u_part3      196.5 / 253.0        44.0            u_part6      45.3 / 44.0
+``co_``   out    283.0            u_part7      302.2 / 283.0        48.2            u_part1      48.2 / 50.0
+``cd_``   in     229.8            u_part3      229.8 / 297.9        66.4            u_part5      68.8 / 66.4
+``cd_``   out    216.7            u_part7      225.1 / 216.7        41.3            u_part1      41.3 / 43.4
+``hg_``   in     319.2            u_part4      468.3 / 319.2        55.2            u_part1      55.2 / 86.0
+``hg_``   out    252.4            u_part3      252.4 / 335.4        34.4            u_part1      34.4 / 37.0
+``pf_``   in     221.5            u_part4      240.5 / 221.5        81.9            u_part3      81.9 / 84.2
+``pf_``   out    190.9            u_part5      218.0 / 190.9        8.8             u_part7      10.1 / 8.8
+``cr_``   out    224.8            u_part3      224.8 / 277.0        70.1            u_part1      70.1 / 86.4
+``pay_``  in     26.4             u_part6      30.8 / 26.4          29.1            u_part4      29.2 / 29.1
+``pay_``  out    106.5            u_part0      106.5 / 112.9        50.9            u_part3      50.9 / 52.3
+``egr_``  out    146.7            u_part0      146.7 / 147.1        39.7            u_part3      39.7 / 41.1
+ring      in     8,555.1          u_part4      8,705.3 / 8,555.1    129.3           u_part2      129.3 / 132.6
+ring      out    5,444.4          u_part7      8,555.1 / 5,444.4    109.3           u_part7      129.3 / 109.3
 ========  =====  ===============  ===========  ===================  ==============  ===========  ===============
 
-Every group meets in every instance at both corners. The rows differ most in setup, where one row's instances take 48 to 124 ps more on the count operations, decrements and grants into the partitions and the grants and copy credits out of them (``co_``, ``cd_`` and ``hg_`` in, ``hg_`` and ``cr_`` out) than the other's, with at least 192 ps left, and the least setup slack at a partition pin is 34.9 ps on the payload inputs. The least hold slack at a partition pin is 12.1 ps, on the free links out of the partitions. Over all paths the worst setup slack is +20.6 ps at SS, on the recovery check of the raw ring reset into ``u_part0``'s synchronizer at the far end of the die, and the worst hold slack +5.1 ps at FF, on the top's own paths, which the top's repair holds to a 5 ps margin. Mode ``shift`` gives the same hold and over 540 ps of setup slack.
+Every group meets in every instance at both corners. The rows differ most in setup, where one row's instances take 52 to 149 ps more on the count operations, decrements and grants into the partitions and the grants and copy credits out of them (``co_``, ``cd_`` and ``hg_`` in, ``hg_`` and ``cr_`` out) than the other's, with at least 196 ps left, and the least setup slack at a partition pin is 26.4 ps on the payload inputs. The least hold slack at a partition pin is 8.8 ps, on the free links out of the partitions. Over all paths the worst setup slack is +20.6 ps at SS, inside every partition on the count table's read into the count unit, and the worst hold slack +2.9 ps at FF, on the top's own paths (a scan input of the copy sequencer), which the top's repair holds to a 5 ps margin before extraction. Mode ``shift`` gives the same hold and over 520 ps of setup slack.

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan, each working concrete cases through it. Rows R16 to R22 come from a reading of the signed-off design as it would be handed to chip integration. Each row gives the failing case that was shown, its severity, the change made to the plan, the test or run that covers it, and where that cover stands.
+The plan was reviewed before design work by readers who had only the requirements and the plan, each working concrete cases through it. Rows R16 to R22 come from a reading of the signed-off design as it would be handed to chip integration, and row R23 from the top's whole sign-off run after their closure. Each row gives the failing case that was shown, its severity, the change made to the plan, the test or run that covers it, and where that cover stands.
 
 .. list-table::
    :header-rows: 1
@@ -108,31 +108,31 @@ The plan was reviewed before design work by readers who had only the requirement
      - moderate
      - The top has four chains (``TOP_SCAN_CHAINS``, 36 chains in all): three for ``clk``, each a band of the spine by height walked east along its south half and back along its north half, and one for ``ring_clk``. Each chain holds one clock, so none needs a lockup latch. The constraints' chain lists, the interface specification and the integration notes follow.
      - Scan shift simulation through all 36 chains of the top and the four of the partition at 10 ns (``make check-scan``), which now also fails when a top chain is longer than the longest partition chain.
-     - Passes on runs part-10 and top-17: top chains of 1,896, 1,896, 1,895 and 74 flops, longest chain 1,969 (a partition's), 19.7 us a pattern.
+     - Passes on runs part-10, top-17 and top-18: top chains of 1,896, 1,896, 1,895 and 74 flops, longest chain 1,969 (a partition's), 19.7 us a pattern.
    * - R17
      - Five mutants of the top's draw (and five of the partition's) survived sign-off. Each changes only a register, a memory pin or a reset synchronizer edge that no port shows, such as a header SRAM enable held at 1 or a core reset released on the third edge, and the sign-off bench may not reach inside the design.
      - minor
      - None to the design. Checkers bound into the RTL hold each stated behaviour at its wrapper or register (memory enables low with no access, release on the fourth edge, read-bank load, lookup gate and valid under reset, grant order). Each catchable survivor is a fault of its level's sign-off configuration. Two lookup stage mutants are proved equal outside reset for resets of two edges or more, and one partition mutant unreachable, by unbounded proofs.
      - ``make check-internal`` (twelve testbench runs with the checkers), the sign-off ``faults`` check (five faults at the top, four at the partition), ``make prove-mutants`` (six tasks).
-     - Sign-off's counts stay 27 of 30 and 18 of 20 at each level. The internal checks catch 0 of the ten survivors before and 9 after, and the tenth is proved unreachable. All pass on runs part-10 and top-17.
+     - Sign-off's counts stay 27 of 30 and 18 of 20 at each level. The internal checks catch 0 of the ten survivors before and 9 after, and the tenth is proved unreachable. All pass on runs part-10, top-17 and top-18.
    * - R18
      - The top's global-route guard had been loosened to let two spine gcell edges go over the 30% routing reserve, because the ring hop and the free links leave a partition's corner side by side. With the repair buffers at the block pins gone (R20), nine gcells beside the partitions' corners went over the reserve at the first route and five after repair.
      - moderate
      - The partition's ring and free pins keep 10 um off the spine edge's corners and stand two slots apart, and the guard is back to no spine gcell over the reserve.
      - The top's global route stage, which fails on any spine gcell over the reserve after repair, and on any gcell over the whole capacity.
-     - Runs top-13 to top-17: no gcell over the reserve at the first route or after repair (top-6: one after repair; the run before the pins moved: five).
+     - Runs top-13 to top-17: no gcell over the reserve at the first route or after repair (top-6: one after repair; the run before the pins moved: five). Run top-18, with denser M3 straps (R23): one at the first route and none after repair.
    * - R19
      - The idle-power limit is the store's, but the check measured one partition (8.0%). The top's spine tree runs down to its 97 clock gates in idle, 1,011 of its 5,773 registers have no gate, and random data on idle input lines toggles the input and hold buffers of both levels.
      - moderate
      - Idle power is judged on the whole store: the top's netlist with the partition's under every instance, both levels' parasitics and every register's activity from the workload run. The interface specification and the integration notes require the lookup stage and the payload sources to hold their data lines while valid is low. The coarse clock gates of both levels take the strongest gate cell before the tree is built.
      - ``make check-idle-power`` (whole store, held lines judged, random lines reported).
-     - Passes on runs part-10 and top-17: the store idles at 12.7% of full load with held lines (limit 15%) and at 29.4% with random lines (not judged). On part-8 and top-6 it was 12.9%. On part-9 and top-13 it rose to 14.7%, because the partition's coarse clock gates went into the tree builder as its weakest gate cell and both levels' trees grew deep; those gates now take the strongest gate cell before the tree is built (run record Idle power of the whole store).
+     - Passes on runs part-10 and top-18: the store idles at 12.1% of full load with held lines (limit 15%) and at 29.3% with random lines (not judged); on top-17 at 12.7% and 29.4%. On part-8 and top-6 it was 12.9%. On part-9 and top-13 it rose to 14.7%, because the partition's coarse clock gates went into the tree builder as its weakest gate cell and both levels' trees grew deep; those gates now take the strongest gate cell before the tree is built (run record Idle power of the whole store).
    * - R20
      - The top grew from 16,123 synthesized cells to 41,712 routed: 12,548 repeaters (about 7,000 of them cures against switching neighbours on every net into or over a partition, which no limit asks for), 7,328 hold buffers (a 15 ps margin on every path, and padding of ends that already met it), 4,969 port buffers and 688 clock cells.
      - moderate
      - The layout tool's cures for nets into or over blocks and its hold padding are turned off. The hold margin is 5 ps, with the input ports' minimum delay lowered by 30 ps on ``clk`` and 40 ps on ``ring_clk`` during repair to stand for the earlier reference of flat timing at FF, and the routed repair gives setup slack beyond 15 ps back for area.
      - Cells by class from the final netlist (``make report-cells``) and flat timing of both levels at SS and FF in both modes.
-     - Run top-17: 32,550 routed cells (hold buffers 4,533, repeaters 6,502, port buffers 5,018, clock 656). Flat timing meets: +20.6 ps setup at SS, +5.1 ps hold at FF.
+     - Run top-17: 32,550 routed cells (hold buffers 4,533, repeaters 6,502, port buffers 5,018, clock 656); flat timing met at +20.6 ps setup at SS and +5.1 ps hold at FF. Run top-18: 32,716 (hold buffers 4,847, repeaters 6,468, port buffers 5,018, clock 605); flat timing meets at +20.6 ps and +2.9 ps.
    * - R21
      - The CI script named the four tools, and the top's layout stages called commands and options that only the layout tool has.
      - minor
@@ -144,4 +144,10 @@ The plan was reviewed before design work by readers who had only the requirement
      - minor
      - Flat timing also reports each group's worst instance and the worst of the south row against the mirrored north row.
      - Flat timing of both levels (``make flat-timing``), which fails when a group is timed in fewer than all eight instances.
-     - Runs part-10 and top-17: every group meets in every instance, the rows within a few ps on most groups (Koyukuk-HDR port budgets, section Flat slack in every context).
+     - Runs part-10 with top-17 and with top-18: every group meets in every instance, the rows within a few ps on most groups (Koyukuk-HDR port budgets, section Flat slack in every context).
+   * - R23
+     - After the closure of R16 to R22 the top's whole sign-off run (top-17) read a static IR drop of 2.051% on VSS against the top grid's 2.0% share, 14.4 mV over the dense logic of the ingress and the copy sequencer at the spine's west end (VDD 1.94%). Of the 14.4 mV the cells' M1 rails held 6.7 mV, on their way to M3 straps 10.8 um apart, and the one-row stacks from M3 to M8 about 5 mV.
+     - moderate
+     - The top's M3 straps stand 7.2 um apart for each supply, so that the rails are two thirds as long and the stacks half as many again.
+     - The ``ir`` check of the top's whole sign-off run, on both supplies against the 2.0% share, and the global route stage's guard on the spine's routing reserve.
+     - Run top-18: VDD 1.20%, VSS 1.23%, and no spine gcell over the reserve after repair (one at the first route). A build with the straps 5.4 um apart put two spine gcells over the reserve after repair and stopped (run record Top rails and the VSS drop at the spine's west end).

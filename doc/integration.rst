@@ -71,7 +71,7 @@ The committed constraints count every port budget from the registers' mean clock
 
 The files source nothing. Their header names the script, the committed SDC, the corner, the run and the commit. The numbers hold for the layout that they were written from, so the files are written again with every layout.
 
-``make handoff`` times each final database at each corner and mode with the committed constraints and with its standalone file, and fails when the setup or hold slack of any endpoint differs by more than 1 ps. On the sign-off layouts of part-10 and top-17 all ten comparisons passed, with a largest difference of 0.002 ps over 13,133 partition and 19,677 top endpoints (and likewise on part-8 and top-6). The check was seen to fail with the maximum output delay of ``egr_valid`` in ``khdr_part_func_ss.sdc`` raised by 5 ps. The SS functional file of the partition was also read by OpenSTA (``sta``) with the hand-off netlist and SPEF, without an error, and the slacks of ``egr_valid``, ``pay_ready`` and ``hb_valid`` came within 0.2 ps of the committed constraints'.
+``make handoff`` times each final database at each corner and mode with the committed constraints and with its standalone file, and fails when the setup or hold slack of any endpoint differs by more than 1 ps. On the sign-off layouts of part-10 and top-18 all ten comparisons passed, with a largest difference of 0.002 ps over 13,133 partition and 19,677 top endpoints (and likewise on part-8 with top-6 and on part-10 with top-17). The check was seen to fail with the maximum output delay of ``egr_valid`` in ``khdr_part_func_ss.sdc`` raised by 5 ps. The SS functional file of the partition was also read by OpenSTA (``sta``) with the hand-off netlist and SPEF, without an error, and the slacks of ``egr_valid``, ``pay_ready`` and ``hb_valid`` came within 0.2 ps of the committed constraints'.
 
 Estimates
 ~~~~~~~~~
@@ -93,7 +93,7 @@ Its registers' mean ``clk`` arrival lies 221 ps behind its ``clk`` pin at SS and
 Top
 ---
 
-The mean ``clk`` arrival at the top's registers is 470 ps after the ``clk`` port at SS and 291 ps at FF, and each partition's registers lie within 8 ps of it at both corners. The mean ``ring_clk`` arrival at the top's registers is 383 ps at SS and 247 ps at FF, and the partitions' lie 11 to 18 ps earlier (flat timing of runs part-10 and top-17). The port budgets count from these mean arrivals, so the chip's tree must be balanced to them: the chip delivers each clock's edge to the ``clk`` and ``ring_clk`` ports that much ahead of the edge that its own registers see.
+The mean ``clk`` arrival at the top's registers is 469 ps after the ``clk`` port at SS and 295 ps at FF, and each partition's registers lie within 5 ps of it at both corners. The mean ``ring_clk`` arrival at the top's registers is 412 ps at SS and 267 ps at FF, and the partitions' lie 5 to 8 ps earlier at SS and 8 to 13 ps earlier at FF (flat timing of runs part-10 and top-18). The port budgets count from these mean arrivals, so the chip's tree must be balanced to them: the chip delivers each clock's edge to the ``clk`` and ``ring_clk`` ports that much ahead of the edge that its own registers see.
 
 Clocks, resets and test
 -----------------------
@@ -116,7 +116,7 @@ A pattern shifts for the longest chain, a partition's 1,969 flops, which is 19.7
 Power
 -----
 
-Each partition's static IR drop is held to 1.0% of the supply and the top's grid to 2.0%, so that the two add up to at most 3%. A partition draws its current on the centre column of its M6 supply pins, 73.791 um from its west edge. Over each partition the top's grid has a band of M7 straps on that column, tied to every M6 pin, and dense M8 straps, and its M9 straps are aligned so that both rails pass next to every column. It is fed from bumps on M9 in columns 12 um either side of each partition's centre column. The partition IR runs draw the assumed macro power (4 mW per 256x128, 2 mW per 128x64 and 0.5 mW per 64x28) plus the Liberty's own clock-pin energy, which is carried as margin.
+Each partition's static IR drop is held to 1.0% of the supply and the top's grid to 2.0%, so that the two add up to at most 3%. A partition draws its current on the centre column of its M6 supply pins, 73.791 um from its west edge. Over each partition the top's grid has a band of M7 straps on that column, tied to every M6 pin, and dense M8 straps, and its M9 straps are aligned so that both rails pass next to every column. It is fed from bumps on M9 in columns 12 um either side of each partition's centre column. Under the spine's own cells the M1 rails of each supply reach an M3 strap every 7.2 um, and each M3 strap reaches the M8 straps through one-row stacks. The top's drop is 1.42% on VDD and 1.344% on VSS (run top-18), worst at a clock buffer of the header bus at the spine's west end, and a partition's is 0.59% (run part-10). The partition IR runs draw the assumed macro power (4 mW per 256x128, 2 mW per 128x64 and 0.5 mW per 64x28) plus the Liberty's own clock-pin energy, which is carried as margin.
 
 The idle-power limit holds only if the lookup stage and the eight payload sources hold their data lines steady while their valid is low. The lines below must keep any steady value from the cycle after the last transfer until the next transfer, because the input and hold buffers behind them, in the top and in every partition, switch with every change of a line whether or not it is valid.
 
@@ -128,4 +128,4 @@ Valid               Lines held while valid is low
 ``payN_valid``      ``payN_data``, ``payN_sop``, ``payN_eop``, ``payN_empty``, ``payN_offset``, ``payN_tag``
 ==================  ==========================================================================================
 
-With the lines held, the store idles at 12.7% of its full-load standard-cell power, and with random data on them at 29.4%, against the specification's limit of 15% (``make check-idle-power`` on runs part-10 and top-17, typical corner). The ring's ``ring_i_data`` was left random in both runs, at 100 MHz.
+With the lines held, the store idles at 12.1% of its full-load standard-cell power, and with random data on them at 29.3%, against the specification's limit of 15% (``make check-idle-power`` on runs part-10 and top-18, typical corner; 12.7% and 29.4% on top-17). The ring's ``ring_i_data`` was left random in both runs, at 100 MHz.

@@ -74,7 +74,7 @@ The top's ``clk`` tree runs along the spine and feeds each partition's ``clk`` p
 
 Idle power is the standard-cell power of the whole store, the top's own cells and its eight partitions, over 800 cycles with no copy in flight, against its power over the sustained workload. Both are taken on the routed netlists of both levels with their parasitics at the typical corner, and every register takes the activity of its RTL register in the testbench's workload run. The macros are left out of the ratio and reported at the assumed power given under Power (148 mW for the store).
 
-The payload and ingress sources must hold their data lines steady while valid is low. The idle figure rests on this requirement on the chip, which the Koyukuk-HDR integration notes (section Power) list by port. With random values on those lines the input and hold buffers of both levels switch at every edge, and the store idles at 29.4% of full load against 12.7% with the lines held (``make check-idle-power`` on runs part-10 and top-17).
+The payload and ingress sources must hold their data lines steady while valid is low. The idle figure rests on this requirement on the chip, which the Koyukuk-HDR integration notes (section Power) list by port. With random values on those lines the input and hold buffers of both levels switch at every edge, and the store idles at 29.3% of full load against 12.1% with the lines held (``make check-idle-power`` on runs part-10 and top-18).
 
 In idle the top's own cells draw more than the eight partitions together (4.17 of 7.57 mW with the lines held), although they take only 27% of the full-load power. The spine's clock tree runs in idle down to the top's clock gates and the partitions' clock pins, and 1,011 of the top's 5,773 registers have no clock gate. A partition inside the store idles at about 8% of its own full load, and the top at 26%.
 

@@ -91,3 +91,8 @@ Not run
 -------
 
 The partition's and the top's runs were made once each; no other seed of the mutant draw or of the DRC windows was tried.
+
+Afterwards
+----------
+
+The VSS drop was closed at its cause in run top-18, with the top's M3 straps 7.2 um apart in place of 10.8 (Koyukuk-HDR design review, R23; run record Top rails and the VSS drop at the spine's west end). Both levels then passed sign-off on one commit.

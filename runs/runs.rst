@@ -286,3 +286,23 @@ One row a run that reached placement or later, newest last. Slack is the worst s
      - 0 outside the stock rules (436 windows)
      - 32,550 top cells, 71.6%, 4,494 um2 of cells
      - Closure of the hand-off review
+   * - top-18a
+     - top-17 with the M3 straps 5.4 um apart for each supply
+     - global route: stopped, two spine gcells over the routing reserve after repair (three at the first route)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not run
+     - not routed
+     - Top rails and the VSS drop at the spine's west end
+   * - top-18
+     - top-17 with the M3 straps 7.2 um apart for each supply
+     - whole sign-off: SIGNOFF PASS, 30 checks passed (IR drop 1.42% on VDD, 1.344% on VSS)
+     - +24.6; flat +20.6
+     - 0
+     - +3.2; flat +2.9
+     - 0 (one spine gcell over the reserve at the first route, none after repair)
+     - 0 outside the stock rules (436 windows)
+     - 32,716 top cells, 71.6%, 4,496 um2 of cells
+     - Top rails and the VSS drop at the spine's west end
