@@ -1,7 +1,9 @@
-Koyukuk-HDR release 1.0
+Koyukuk-HDR release 1.1
 =======================
 
-Release 1.0 is the store at commit ``f5aa2fb``: the top ``khdr_top`` with eight instances of the hardened partition ``khdr_part``, in ASAP7 at 1.06 GHz. The partition is signed off. The top is not: it passes every sign-off check but the static IR drop on VSS, 2.051% against the top grid's share of 2.0%, which stands open in ``signoff/pending``, and the release is made from its routed database with that item open. The release commit is ``4fc9837``. Against ``f5aa2fb`` it changes only documents, run records, the pending list and the make prerequisites of the checks on the routed databases. ``make signoff`` and ``make handoff`` ran from a fresh clone of it, and the top's release bars on it (run record Closure of the hand-off review). This note and the records of those runs were added after it.
+Release 1.1 is the store at commit ``410b01b``: the top ``khdr_top`` with eight instances of the hardened partition ``khdr_part``, in ASAP7 at 1.06 GHz. Both levels are signed off. Against release 1.0 it changes one thing in the design, the pitch of the top grid's M3 straps (10.8 to 7.2 um for each supply), which closes the top's static IR drop on VSS (Koyukuk-HDR design review, R23), and it records the top's new sign-off run. The partition's sources are those of release 1.0. ``make signoff`` and ``make handoff`` ran from a fresh clone of ``f12f6d6``, which differs from the release commit only in the top's sign-off record and a run record, and both levels' release bars ran on the release commit (run record Top rails and the VSS drop at the spine's west end). This note was added after it.
+
+Release 1.0 (commit ``4fc9837``) had the same partition and a top that passed every check but the static IR drop on VSS, 2.051% against the top grid's share of 2.0%, which stood open in ``signoff/pending``.
 
 Sign-off
 --------
@@ -10,15 +12,15 @@ Sign-off
 Run                                                    Verdict
 =====================================================  ============================================
 partition, whole sign-off run with ``--record``        SIGNOFF PASS khdr_part: 29 passed (part-10)
-top, whole sign-off run with ``--record``              SIGNOFF FAIL khdr_top: 29 passed; failed: ir (top-17), OPEN with the pending row
+top, whole sign-off run with ``--record``              SIGNOFF PASS khdr_top: 30 passed (top-18)
 partition, release bars (``--release``)                SIGNOFF PASS khdr_part: 30 passed, the record compared (part-10)
-top, release bars (``--release``)                      SIGNOFF FAIL khdr_top: 30 passed; failed: ir (the open item), record compared
-flat timing, SS and FF, modes ``func`` and ``shift``   FLAT TIMING PASS in all four, worst setup +20.6 ps at SS, worst hold +5.1 ps at FF
+top, release bars (``--release``)                      SIGNOFF PASS khdr_top: 31 passed, the record compared (top-18)
+flat timing, SS and FF, modes ``func`` and ``shift``   FLAT TIMING PASS in all four, worst setup +20.6 ps at SS, worst hold +2.9 ps at FF
 project checks                                         pass: header latency, four-state after reset, reset synchronizer edges, internal checks, mutant proofs, scan shift on 36 and 4 chains, SLVT share, idle power
-``make signoff`` and ``make handoff`` from a clone     exit 0: SIGNOFF PASS khdr_part, SIGNOFF OPEN khdr_top (ir), every project check passed, ten SDC comparisons passed
+``make signoff`` and ``make handoff`` from a clone     exit 0 (a clone of ``f12f6d6``): SIGNOFF PASS khdr_part and khdr_top, every project check passed, ten SDC comparisons passed
 =====================================================  ============================================
 
-The runs are part-10 and top-17 (runs table). Their records are Top cells, spine reserve and scan chains, Idle power of the whole store, Internal checks of the surviving mutants, and Closure of the hand-off review.
+The runs are part-10 and top-18 (runs table). Their records are Top rails and the VSS drop at the spine's west end, Top cells, spine reserve and scan chains, Idle power of the whole store, Internal checks of the surviving mutants, and Closure of the hand-off review.
 
 Views
 -----
@@ -40,13 +42,13 @@ The SRAM macros have a typical Liberty view only, derated by 10% at SS and FF, a
 Known weaknesses and listed misses
 ----------------------------------
 
-Nothing is waived. ``signoff/pending`` holds one row, and the other weaknesses are written down where they are measured:
+Nothing is waived, and ``signoff/pending`` is empty. The weaknesses are written down where they are measured:
 
-* The top's static IR drop on VSS is 2.051% (14.4 mV) against its share of 2.0%, at the copy sequencer's clock gate in the spine's west end, about 20 um from the nearest VSS bump column. VDD is 1.94%. With the partition's 0.59% the drop stays within the specification's 3% per rail, but the top's share is missed. It was 1.89% in top-6, before the ingress's inputs got their port buffers and a larger hold offset. The top's release bars cannot pass while it is open.
-
-* Idle power is 12.7% of full load for the whole store, against a limit of 15%, and only while the lookup stage and the payload sources hold their data lines while valid is low, which the integration notes require of the chip. With random data on those lines it is 29.4%. In idle the top's own cells draw more than the eight partitions together, and 1,011 of its registers have no clock gate.
-* The top keeps a 5 ps hold margin on its own paths, and flat timing's worst hold slack is +5.1 ps there. Of the top's 4,533 hold buffers, 688 serve scan shift paths, between flops of different clock branches; ordering the chains by clock branch was not tried.
+* The top's static IR drop is 1.42% on VDD and 1.344% on VSS against its share of 2.0%, worst at a clock buffer of the header bus at the spine's west end. It rests on the assumed bump map: 72 bumps a supply on M9, in columns 12 um either side of each partition's centre column (Koyukuk-HDR integration notes, section Power).
+* Idle power is 12.1% of full load for the whole store, against a limit of 15%, and only while the lookup stage and the payload sources hold their data lines while valid is low, which the integration notes require of the chip. With random data on those lines it is 29.3%. In idle the top's own cells draw more than the eight partitions together, and 1,011 of its registers have no clock gate.
+* The top keeps a 5 ps hold margin on its own paths before extraction; sign-off's hold slack on the top is +3.2 ps and flat timing's worst hold slack +2.9 ps, both there. The top has 4,847 hold buffers. In top-17, 688 of its 4,533 served scan shift paths between flops of different clock branches; they were not counted again in top-18, and ordering the chains by clock branch was not tried.
 * The top's ``ring_clk`` tree is not balanced on the partitions' ring registers. Its input ports are held for hold by an offset of 40 ps in repair.
 * Sign-off's mutant counts are 27 of 30 and 18 of 20 at each level, and its bench does not catch the ten survivors, which change nothing that a port shows. Nine of them fail the internal checks, two of these (the lookup stage's gate and valid without reset) are also proved equal outside reset, and the tenth (a hand-out credit lost at a take) is proved unreachable. The other seven are answered by a check only.
 * The standalone SDC restates the reset bounds only for paths that start at a port. The top has no standalone SDC at TT.
 * Sign-off's DRC judges no marker in the 14 to 17 rules that stock blocks break too, and runs on a sample of windows (39 of 195 in the partition, 436 of 2,178 at the top).
+* The top's first detailed route leaves three M2 shorts in the count router beside an M3 strap's stacks and gives up after 21 rounds (about 15 minutes); the route stage's scripted mend, which moves the cell that carries both nets of a short by two sites, closes them.

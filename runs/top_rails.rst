@@ -78,3 +78,42 @@ idle power of the store, lines held    12.7%           12.1%
 =====================================  ==============  ==============
 
 The partition is part-10 in both. Flat timing's worst hold at FF fell to +2.9 ps, on a scan input of the copy sequencer from the header bus, a path of the top alone; the top's repair holds such paths to a 5 ps margin before extraction, and sign-off's hold on the top is +3.2 ps. The flat table by instance and row is in the port budgets (section Flat slack in every context). ``make handoff`` on top-18 passed its ten comparisons of the standalone constraints, with a largest difference of 0.002 ps. The scan check shifted all 36 chains of the top at 10 ns, with the same chain lengths as top-17.
+
+Release bars
+------------
+
+``signoff run --release`` of the partition on part-10, at commit ``410b01b`` with its record (23 minutes with 3 threads)::
+
+   PASS  ir           2 of 2 items passed, 909 s
+   PASS  drc          3 of 3 items passed, 1144 s
+   PASS  mutants      2 of 2 items passed, 1295 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 50 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS khdr_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+``signoff run --release`` of the top on top-18, at commit ``410b01b`` with its record (63 minutes with 12 threads)::
+
+   PASS  drc          3 of 3 items passed, 1632 s
+   PASS  ir           2 of 2 items passed, 1723 s
+   PASS  clocks       16 of 16 items passed, 3674 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 48 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS khdr_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Nothing was open, and every figure matched the record.
+
+Fresh clone
+-----------
+
+A fresh clone of ``f12f6d6``, the commit of the grid change, ran ``make -j2 signoff`` with an empty HOME, 6 threads a step, in 93 minutes, then ``make handoff HANDOFF_RUN=top-18``. It rebuilt both levels to GDS, and its netlists, SPEF, the partition's SS Liberty view and the final DEFs equal those of the working build byte for byte. It gave::
+
+   SIGNOFF PASS khdr_part: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   SIGNOFF PASS khdr_top: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+   FLAT TIMING PASS in all four runs: worst setup +20.6 ps at SS, worst hold +2.9 ps at FF
+   LATENCY, XCHECK, RESETS, INTERNAL, PROOFS, SCAN (4 and 36 chains), VT SHARE (0.8% and 4.5%) PASS
+   idle over full load: 12.1%, limit 15%; IDLE POWER PASS
+
+``make`` exited 0. That commit still held top-17's record, and the top's record check compared top-18's figures with it within sign-off's tolerances (setup +24.6 ps against +33.5, within 18.9 ps); commit ``410b01b`` records top-18's own. ``make handoff`` passed its ten comparisons (largest difference 0.002 ps) and wrote a manifest of 60 files at ``f12f6d6``, tree clean.
