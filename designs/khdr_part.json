@@ -59,6 +59,7 @@
       "rtl/khdr_count_router.sv",
       "rtl/khdr_free_merge.sv",
       "rtl/khdr_top_registers.sv",
+      "rtl/khdr_payload_gate.sv",
       "rtl/khdr_top.sv",
       "tb/khdr_model_pkg.sv",
       "tb/khdr_tb.sv"

@@ -29,6 +29,7 @@
     "rtl/khdr_count_router.sv",
     "rtl/khdr_free_merge.sv",
     "rtl/khdr_top_registers.sv",
+    "rtl/khdr_payload_gate.sv",
     "rtl/khdr_top.sv"
   ],
   "inc": [],

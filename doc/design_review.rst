@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan, each working concrete cases through it. Rows R16 to R22 come from a reading of the signed-off design as it would be handed to chip integration, and row R23 from the top's whole sign-off run after their closure. Each row gives the failing case that was shown, its severity, the change made to the plan, the test or run that covers it, and where that cover stands.
+The plan was reviewed before design work by readers who had only the requirements and the plan, each working concrete cases through it. Rows R16 to R22 come from a reading of the signed-off design as it would be handed to chip integration, row R23 from the top's whole sign-off run after their closure, and row R24 from the idle power of the released design with random data on its idle lines. Each row gives the failing case that was shown, its severity, the change made to the plan, the test or run that covers it, and where that cover stands.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +151,9 @@ The plan was reviewed before design work by readers who had only the requirement
      - The top's M3 straps stand 7.2 um apart for each supply, so that the rails are two thirds as long and the stacks half as many again.
      - The ``ir`` check of the top's whole sign-off run, on both supplies against the 2.0% share, and the global route stage's guard on the spine's routing reserve.
      - Run top-18: VDD 1.20%, VSS 1.23%, and no spine gcell over the reserve after repair (one at the first route). A build with the straps 5.4 um apart put two spine gcells over the reserve after repair and stopped (run record Top rails and the VSS drop at the spine's west end).
+   * - R24
+     - With random data on the ingress and payload lines while their valid is low, the store idled at 29.3% of full load (17.41 of 59.48 mW, runs part-10 and top-18) against 15%, and met the limit only if every upstream source held its lines. 8.86 mW of it was in the port buffers and the hold buffers behind them: 6.19 mW on the partitions' payload inputs and 2.67 mW at the top, on the payload and ingress lines.
+     - serious
+     - The top passes each pipe's payload lines to its partition through a gate on the partition's registered ready, and the ingress holds its lines at zero while ``ing_valid`` is low. The nets from the port buffers to these gates are kept, so that the hold buffers that repair adds sit behind the gates. The payload inputs take no hold offset at the top. The top's event counters, its ring read register and the handle grants' index registers and FIFO entries are clock-gated on their events, writes and accesses.
+     - The idle-power check, which judges the random-line figure against 15% and reports the held-line figure beside it. The testbench's runs, header latency, four-state, reset, internal, scan and proof checks and the mutant counts for function.
+     - Open.

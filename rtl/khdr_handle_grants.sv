@@ -3,6 +3,7 @@ module khdr_handle_grants
 (
   input  logic                                  clk,
   input  logic                                  rst_n_sync,
+  input  logic                                  test_mode,
 
   // grants from each home
   input  logic [NUM_PIPES-1:0]                  hg_valid,
@@ -42,8 +43,23 @@ module khdr_handle_grants
     end
   end
 
-  always_ff @(posedge clk) begin
-    grant_index_q <= hg_index;
+  // each home's index register and FIFO entries are clocked only when written (Koyukuk-HDR design review, R24)
+  for (genvar home = 0; home < NUM_PIPES; home++) begin : g_index
+    logic                   index_clk;
+    logic [INDEX_WIDTH-1:0] index_q;
+
+    khdr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (hg_valid[home]),
+      .test_enable (test_mode),
+      .gated_clk   (index_clk)
+    );
+
+    always_ff @(posedge index_clk) begin
+      index_q <= hg_index[home];
+    end
+
+    assign grant_index_q[home] = index_q;
   end
 
   // one FIFO a home
@@ -75,11 +91,23 @@ module khdr_handle_grants
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int home = 0; home < NUM_PIPES; home++) begin
-      if (grant_valid_q[home]) begin
-        fifo_q[home][write_position_q[home]] <= grant_index_q[home];
+  for (genvar home = 0; home < NUM_PIPES; home++) begin : g_fifo
+    for (genvar entry = 0; entry < GRANT_FIFO_DEPTH; entry++) begin : g_entry
+      logic                   entry_clk;
+      logic [INDEX_WIDTH-1:0] entry_q;
+
+      khdr_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (grant_valid_q[home] & (write_position_q[home] == position_t'(entry))),
+        .test_enable (test_mode),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_q <= grant_index_q[home];
       end
+
+      assign fifo_q[home][entry] = entry_q;
     end
   end
 

@@ -53,6 +53,24 @@ module khdr_ingress
   entry_t     head_entry_q;
   entry_t     skid_entry_q;
 
+  // The lines are held at zero while valid is low, so that random data on an idle
+  // ingress moves nothing past the port buffers (Koyukuk-HDR design review, R24).
+  logic [1:0]                kind;
+  logic [PIPE_WIDTH-1:0]     pipe;
+  logic [NEIGHBOR_WIDTH-1:0] neighbor;
+  logic                      last;
+  logic [POINTER_WIDTH-1:0]  pointer;
+  logic [LENGTH_WIDTH-1:0]   length;
+  logic [DATA_WIDTH-1:0]     data;
+
+  assign kind = ing_kind & {2{ing_valid}};
+  assign pipe = ing_pipe & {PIPE_WIDTH{ing_valid}};
+  assign neighbor = ing_neighbor & {NEIGHBOR_WIDTH{ing_valid}};
+  assign last = ing_last & ing_valid;
+  assign pointer = ing_pointer & {POINTER_WIDTH{ing_valid}};
+  assign length = ing_length & {LENGTH_WIDTH{ing_valid}};
+  assign data = ing_data & {DATA_WIDTH{ing_valid}};
+
   // packet state
   logic accept;
   logic store;
@@ -60,16 +78,16 @@ module khdr_ingress
   // the registered ready, not the port's, which the raw reset forces low at
   // any moment; a transfer taken as the reset asserts is cleared with the domain
   assign accept = ing_valid & ready_q;
-  assign store = accept & (ing_kind == expected_kind_q);
+  assign store = accept & (kind == expected_kind_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       expected_kind_q <= KIND_BEAT0;
     end else if (store) begin
-      case (ing_kind)
+      case (kind)
         KIND_BEAT0: expected_kind_q <= KIND_BEAT1;
         KIND_BEAT1: expected_kind_q <= KIND_COPY;
-        default:    expected_kind_q <= ing_last ? KIND_BEAT0 : KIND_COPY;
+        default:    expected_kind_q <= last ? KIND_BEAT0 : KIND_COPY;
       endcase
     end
   end
@@ -122,13 +140,13 @@ module khdr_ingress
   logic head_clk;
   logic skid_clk;
 
-  assign input_entry.kind = ing_kind;
-  assign input_entry.pipe = ing_pipe;
-  assign input_entry.neighbor = ing_neighbor;
-  assign input_entry.last = ing_last;
-  assign input_entry.pointer = ing_pointer;
-  assign input_entry.length = ing_length;
-  assign input_entry.data = ing_data;
+  assign input_entry.kind = kind;
+  assign input_entry.pipe = pipe;
+  assign input_entry.neighbor = neighbor;
+  assign input_entry.last = last;
+  assign input_entry.pointer = pointer;
+  assign input_entry.length = length;
+  assign input_entry.data = data;
 
   khdr_clock_gate u_head_gate (
     .clk         (clk),

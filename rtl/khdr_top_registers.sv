@@ -3,6 +3,7 @@ module khdr_top_registers
 (
   input  logic        clk,
   input  logic        rst_n_sync,
+  input  logic        test_mode,
 
   // events
   input  logic        packet_event,
@@ -44,36 +45,63 @@ module khdr_top_registers
     end
   end
 
-  // counters
+  // counters, each clocked only on its event (Koyukuk-HDR design review, R24)
   logic [31:0] packets_q;
   logic [31:0] copies_q;
   logic [31:0] discards_q;
   logic [31:0] frees_q;
   logic [31:0] ingress_errors_q;
+  logic [4:0]  count_events;
+  logic [4:0]  count_clk;
 
-  always_ff @(posedge clk) begin
+  assign count_events = {ingress_error_event_q, free_event_q, discard_event_q, copy_event_q, packet_event_q};
+
+  for (genvar counter = 0; counter < 5; counter++) begin : g_count_gate
+    khdr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (count_events[counter] | !rst_n_sync),
+      .test_enable (test_mode),
+      .gated_clk   (count_clk[counter])
+    );
+  end
+
+  always_ff @(posedge count_clk[0]) begin
     if (!rst_n_sync) begin
       packets_q <= '0;
+    end else begin
+      packets_q <= packets_q + 32'd1;
+    end
+  end
+
+  always_ff @(posedge count_clk[1]) begin
+    if (!rst_n_sync) begin
       copies_q <= '0;
+    end else begin
+      copies_q <= copies_q + 32'd1;
+    end
+  end
+
+  always_ff @(posedge count_clk[2]) begin
+    if (!rst_n_sync) begin
       discards_q <= '0;
+    end else begin
+      discards_q <= discards_q + 32'd1;
+    end
+  end
+
+  always_ff @(posedge count_clk[3]) begin
+    if (!rst_n_sync) begin
       frees_q <= '0;
+    end else begin
+      frees_q <= frees_q + 32'd1;
+    end
+  end
+
+  always_ff @(posedge count_clk[4]) begin
+    if (!rst_n_sync) begin
       ingress_errors_q <= '0;
     end else begin
-      if (packet_event_q) begin
-        packets_q <= packets_q + 32'd1;
-      end
-      if (copy_event_q) begin
-        copies_q <= copies_q + 32'd1;
-      end
-      if (discard_event_q) begin
-        discards_q <= discards_q + 32'd1;
-      end
-      if (free_event_q) begin
-        frees_q <= frees_q + 32'd1;
-      end
-      if (ingress_error_event_q) begin
-        ingress_errors_q <= ingress_errors_q + 32'd1;
-      end
+      ingress_errors_q <= ingress_errors_q + 32'd1;
     end
   end
 
@@ -106,10 +134,17 @@ module khdr_top_registers
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access_valid) begin
-      access_read_data <= read_value;
-    end
+  logic read_clk;
+
+  khdr_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (access_valid),
+    .test_enable (test_mode),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    access_read_data <= read_value;
   end
 
 endmodule
