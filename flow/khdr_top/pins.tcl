@@ -16,15 +16,30 @@ proc bit_of {name} {
   return -1
 }
 
-# partition pin on a port's net
+# partition pin on a port's net, or behind the gate that a payload input passes
 proc block_pin {bterm} {
   set net [$bterm getNet]
   if {$net eq "NULL"} {
     return ""
   }
+  set gates {}
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
       return $iterm
+    }
+    lappend gates [$iterm getInst]
+  }
+  if {[llength $gates] != 1} {
+    return ""
+  }
+  foreach output [[lindex $gates 0] getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$output getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        return $iterm
+      }
     }
   }
   return ""

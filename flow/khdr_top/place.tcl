@@ -23,6 +23,27 @@ foreach inst [$block getInsts] {
 }
 puts "[llength [$group getInsts]] cells in the east end of the spine"
 
+# The ingress is held at the west end, beside its pins and short of the first partitions' header bus pins, whose wires
+# cross the spine there. Left free, the placer spread it over those wires once its lines passed their gates, and the
+# spine went over its routing reserve.
+proc pin_west_end {inst pattern} {
+  tcl::mathfunc::min {*}[lmap iterm [$inst getITerms] {
+    if {![string match $pattern [[$iterm getMTerm] getName]]} continue
+    [$iterm getBBox] xMin
+  }]
+}
+set west_end [expr {min([pin_west_end [$block findInst u_part0] hb_*], [pin_west_end [$block findInst u_part4] hb_*])}]
+set west_region [odb::dbRegion_create $block west_end]
+$west_region setRegionType INCLUSIVE
+odb::dbBox_create $west_region [[$block getCoreArea] xMin] $spine_bottom $west_end $spine_top
+set west_group [odb::dbGroup_create $west_region west_end]
+foreach inst [$block getInsts] {
+  if {[lsearch -glob $west_end_units [lindex [split [$inst getName] .] 0]] >= 0} {
+    $west_group addInst $inst
+  }
+}
+puts "[llength [$west_group getInsts]] cells in the west end of the spine, up to [ord::dbu_to_microns $west_end] um"
+
 # the ring hops between neighbouring partitions run along the spine's edge, from one partition's ring_o pins to the next
 # one's ring_i pins, and the placer keeps cells from beside them, since their own wires overflowed the rows there
 # the blockages are soft, because taps stand in those rows
@@ -45,14 +66,25 @@ foreach {west east} {0 1 1 2 2 3 4 5 5 6 6 7} {
   $blockage setSoft
 }
 
+# The count router is the densest logic in the spine, and the congested gcells of the first route lay in and beside it.
+# Its cells are placed a site apart, so that its own wires and the header bus trunk beside it keep within the reserve.
+set router_cells [lmap inst [$block getInsts] {
+  if {![string match u_count_router.* [$inst getName]]} continue
+  $inst getName
+}]
+set_placement_padding -instances $router_cells -left 1 -right 1
+
 # congestion is judged against the same reserve as in global routing
 set_global_routing_layer_adjustment $signal_layers [expr {1.0 - $routing_derate}]
 global_placement -timing_driven -routability_driven -routability_target_rc_metric $place_routing_target -density $place_density
 
 # the region is dropped once the cells are spread, because it kept the buffers of later steps out of the east end and
 # packed them into the channels beside it
+set_placement_padding -instances $router_cells -left 0 -right 0
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
+odb::dbGroup_destroy $west_group
+odb::dbRegion_destroy $west_region
 
 write_db $build/6_place.odb
 write_def $build/6_place.def

@@ -61,6 +61,7 @@ set m3_stack_rows 1
 # the spine is about a tenth full, and cells packed any denser around the count router overflowed the routes beside the
 # partitions' pins in the middle of the spine
 set east_end_units {u_free_merge u_ring_station u_ring_reset_sync}
+set west_end_units {u_ingress}
 set place_density 0.30
 set place_routing_target 0.8
 set ring_keepout 6.0
