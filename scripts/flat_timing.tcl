@@ -39,6 +39,18 @@ read_verilog $part_netlist
 read_verilog $top_netlist
 link_design -hier khdr_top
 
+# The constraints pick the registers that the port delays count from by the tree's arrivals, which need the wires, and
+# the loads that they set reach the timer only when the wires are read again, so the parasitics are read on both sides
+# of them, as in sign-off.
+proc read_parasitics {} {
+  global top_spef part_spef partitions
+  read_spef $top_spef
+  foreach partition $partitions {
+    read_spef -path $partition $part_spef
+  }
+}
+read_parasitics
+
 # the top's constraints, with the tree built
 set ::clock_tree_built 1
 read_sdc $mode_sdc
@@ -49,11 +61,7 @@ set macros [get_lib_cells [lmap macro $macro_masters {format */%s $macro}]]
 set_timing_derate -early -cell_delay 0.90 $macros
 set_timing_derate -late -cell_delay 1.10 $macros
 
-# parasitics of both levels
-read_spef $top_spef
-foreach partition $partitions {
-  read_spef -path $partition $part_spef
-}
+read_parasitics
 
 # an output that drives nothing has no wire to extract, so only drivers with loads must be annotated
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
