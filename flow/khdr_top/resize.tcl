@@ -44,9 +44,9 @@ foreach port [concat [all_inputs] [all_outputs]] {
 set_dont_touch $port_buffers
 puts "[llength $port_buffers] port buffers kept"
 
-# The ingress and payload data lines pass a gate that holds them at zero while their valid or ready is low. The net from
-# each port buffer to its gate is kept as it is, so that repair puts the lines' hold buffers behind the gate, where
-# they stay still while the store is idle.
+# The ingress and payload data lines pass a gate that holds them at zero while their valid or ready is low. The nets
+# from each port to its buffer and from the buffer to its gate are kept as they are, so that repair puts the lines' hold
+# buffers behind the gate, where they stay still while the store is idle.
 set gated_ports [get_ports -filter "direction == input" {ing_* pay*}]
 set gated_nets {}
 foreach port $gated_ports {
@@ -54,10 +54,11 @@ foreach port $gated_ports {
     continue
   }
   set buffer [port_buffer $port]
+  lappend gated_nets [get_nets -of_objects $port]
   lappend gated_nets [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
 }
 set_dont_touch $gated_nets
-puts "[llength $gated_nets] nets from port buffers to their gates kept"
+puts "[llength $gated_nets] nets of the gated lines' port buffers kept"
 
 # the raw resets cross the die to every partition, and the bound from rst_n through u_part3 to pay3_ready leaves their wire
 # about 300 ps at SS, so these nets and the buffers that repair adds behind them keep to the upper layers
