@@ -231,6 +231,12 @@ patch = "tests/faults/lookup_valid_without_reset.patch"
 command = "make check-internal"
 says = "u_lookup_stage_valid_check: valid is"
 
+# a counter's high bits change only after 2^26 events, which the proof shows from any start state
+[[fault]]
+patch = "tests/faults/packet_count_bit_26_stuck.patch"
+command = "make prove-mutants COUNTER_FAULTS= PROOF_TASKS=top_counters:counting"
+says = "FAIL top_counters counting"
+
 
 # supply bumps on M9, 72 for each rail, in columns 53.184 um apart (three to a partition column) and rows 54 um apart
 # each partition draws its current on its centre column, which lies midway between a VDD column 12 um to its west and a VSS

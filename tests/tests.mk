@@ -96,13 +96,17 @@ check-internal:
 # Proofs for the surviving mutants that no check can catch in use. The receive stage with each of its two
 # reset faults applied gives the RTL's outputs at every edge outside reset, from any start state, for
 # resets of two edges or more. The count unit never takes an operation at an edge of its credit hand-out
-# while the co_ link is registered. Each has a task that must fail (one-edge resets, a credit used in the
-# cycle it leaves) and the receive proof a cover task that reaches a push and a write after reset.
+# while the co_ link is registered. Each of the top's event counters adds exactly its event at every edge
+# outside reset, from any start state, which no run of the testbench is long enough to show for the high
+# bits. Each has a task that must fail (one-edge resets, a credit used in the cycle it leaves, a counter
+# bit stuck) and the receive proof a cover task that reaches a push and a write after reset.
 PROOF_BUILD = build/proofs
 PROOF_TIMEOUT = 900
 RECEIVE_FAULTS = lookup_gate_without_reset lookup_valid_without_reset
+COUNTER_FAULTS = packet_count_bit_26_stuck
 PROOF_TASKS = receive_reset:lookup_gate receive_reset:lookup_valid receive_reset:lookup_valid_short \
-  receive_reset:lookup_valid_reach count_handout:registered count_handout:credit_same_cycle
+  receive_reset:lookup_valid_reach count_handout:registered count_handout:credit_same_cycle \
+  top_counters:counting top_counters:packet_bit_26
 
 .PHONY: prove-mutants
 
@@ -117,6 +121,16 @@ prove-mutants:
 	    || { echo "PROOFS FAIL: tests/faults/$$fault.patch does not apply"; exit 1; }; \
 	  sed 's/^module khdr_receive$$/module khdr_receive_mutant/' $$work/rtl/khdr_receive.sv \
 	    > $(PROOF_BUILD)/receive_reset/$$fault.sv; \
+	done
+	@mkdir -p $(PROOF_BUILD)/top_counters
+	@for fault in $(COUNTER_FAULTS); do \
+	  work=$(PROOF_BUILD)/top_counters/$$fault.d; \
+	  rm -rf $$work; \
+	  mkdir -p $$work/rtl; \
+	  cp rtl/khdr_top_registers.sv $$work/rtl/; \
+	  patch -s -p1 -d $$work < tests/faults/$$fault.patch \
+	    || { echo "PROOFS FAIL: tests/faults/$$fault.patch does not apply"; exit 1; }; \
+	  cp $$work/rtl/khdr_top_registers.sv $(PROOF_BUILD)/top_counters/$$fault.sv; \
 	done
 	@failed=0; \
 	for proof in $(PROOF_TASKS); do \
@@ -240,7 +254,7 @@ define idle_power
   timeout $(CHECK_TIMEOUT) $(LAYOUT) $(CHECK_THREADS) scripts/idle_power.tcl > $(POWER_BUILD)/$(1).log 2>&1; \
 status=$$?; \
 grep -e '^registers:' -e '^cells:' -e '^parasitics:' -e 'annotated pins' $(POWER_BUILD)/$(1).log; \
-sed -n '/^group /,/^idle over/p' $(POWER_BUILD)/$(1).log; \
+sed -n '/^group /,/^idle with random lines over/p' $(POWER_BUILD)/$(1).log; \
 if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(POWER_BUILD)/$(1).log)" != "$(9)" ]; then \
   grep -m 5 -e '^Error' -e 'ERROR' -e '^idle power:' $(POWER_BUILD)/$(1).log; \
   echo "IDLE POWER FAIL (exit $$status), log in $(POWER_BUILD)/$(1).log"; exit 1; \
