@@ -170,7 +170,7 @@ proc output_net {cell} {
   return [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
 }
 
-proc find_groups {clock_nets input_nets} {
+proc find_groups {clock_nets input_lines} {
   global groups macro_masters
   set nets $clock_nets
   set found {}
@@ -205,29 +205,59 @@ proc find_groups {clock_nets input_nets} {
     }
   }
 
-  # input and hold buffers between a data port and its first gate or register
-  set nets $input_nets
-  while {[llength $nets] > 0} {
-    set next {}
-    foreach cell [fanout_cells $nets] {
-      set name [get_full_name $cell]
-      if {[dict exists $groups $name] || ![regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
-        continue
+  # input and hold buffers between a data port and its first gate or register, each with its port group
+  global port_group_of
+  foreach {name nets} $input_lines {
+    set port_group [port_group $name]
+    while {[llength $nets] > 0} {
+      set next {}
+      foreach cell [fanout_cells $nets] {
+        set name [get_full_name $cell]
+        if {[dict exists $groups $name] || ![regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
+          continue
+        }
+        dict set groups $name "input and hold buffers"
+        dict set port_group_of $name $port_group
+        lappend next [output_net $cell]
       }
-      dict set groups $name "input and hold buffers"
-      lappend next [output_net $cell]
+      set nets $next
     }
-    set nets $next
   }
 }
 
+# a port's group is its name without pipe number and bit index: pay3_data[7] is pay_data
+proc port_group {name} {
+  regsub {\[\d+\]$} $name {} name
+  regsub {^([a-z]+)\d+_} $name {\1_} name
+  return $name
+}
+
+# the cells of an input line by the layout flow's names: the port buffer, hold buffers and the rest
+proc buffer_class {name} {
+  set leaf [lindex [split $name /] end]
+  if {[string match input* $leaf]} {
+    return "port buffer"
+  } elseif {[string match hold* $leaf]} {
+    return "hold buffers"
+  }
+  return "repeaters"
+}
+set port_group_of {}
+
 # The traversal stops at a block instance, which is no buffer. Inside a block, the net of each port
 # has the port's own name.
-find_groups [get_nets -of_objects [get_ports {clk ring_clk}]] \
-  [get_nets -of_objects [get_ports -filter "direction == input"]]
+set lines {}
+foreach port [get_ports -filter "direction == input"] {
+  lappend lines [get_name $port] [get_nets -of_objects $port]
+}
+find_groups [get_nets -of_objects [get_ports {clk ring_clk}]] $lines
 foreach block $blocks {
-  set inputs [lmap pin [get_pins -filter "direction == input" $block/*] {get_full_name $pin}]
-  find_groups [get_nets [list $block/clk $block/ring_clk]] [get_nets -quiet $inputs]
+  set lines {}
+  foreach pin [get_pins -filter "direction == input" $block/*] {
+    set name [lindex [split [get_full_name $pin] /] end]
+    lappend lines $name [get_nets -quiet $block/$name]
+  }
+  find_groups [get_nets [list $block/clk $block/ring_clk]] $lines
 }
 
 foreach cell [all_registers -cells] {
@@ -250,13 +280,17 @@ foreach cell [get_cells -hierarchical *] {
   if {![dict exists $groups $name]} {
     dict set groups $name logic
   }
-  lappend cells [list $cell [level_of $name] [dict get $groups $name]]
+  set line {}
+  if {[dict exists $port_group_of $name]} {
+    set line [list [dict get $port_group_of $name] [buffer_class $name]]
+  }
+  lappend cells [list $cell [level_of $name] [dict get $groups $name] $line]
 }
 puts "cells: [llength $cells] standard cells and [tcl::mathop::+ 0 {*}[dict values $macro_count]] macros"
 set group_names {"clock tree" "clock gates" "SRAM clock buffers" flops "input and hold buffers" logic}
 
 proc window_power {run index} {
-  global runs activity outputs cells scope levels group_names
+  global runs activity outputs cells scope levels group_names blocks
   set dump [lindex [dict get $runs $run] 0]
   lassign [dict get $activity $run] run_windows flops
   lassign [lindex $run_windows $index] name start end
@@ -313,10 +347,18 @@ proc window_power {run index} {
     }
   }
   set corner [sta::cmd_corner]
+  set line_sums {}
   foreach entry $cells {
-    lassign $entry cell level group
+    lassign $entry cell level group line
     set power [lindex [sta::instance_power $cell $corner] 3]
     dict set sums $level $group [expr {[dict get $sums $level $group] + $power}]
+    if {[llength $line]} {
+      set key [list [expr {$level in $blocks ? "partitions" : $level}] {*}$line]
+      if {![dict exists $line_sums $key]} {
+        dict set line_sums $key 0.0
+      }
+      dict set line_sums $key [expr {[dict get $line_sums $key] + $power}]
+    }
   }
   set standard [expr {[dict get $totals Sequential] + [dict get $totals Combinational] + [dict get $totals Clock]}]
   set grouped 0.0
@@ -331,7 +373,7 @@ proc window_power {run index} {
   puts $report
   puts [format "%s, %s run: annotated pins %d of %d (%.1f%%), the rest propagated" $name $run $annotated \
     [expr {$annotated + $unannotated}] [expr {100.0 * $annotated / ($annotated + $unannotated)}]]
-  return [list cells $standard macros [dict get $totals Macro] sums $sums]
+  return [list cells $standard macros [dict get $totals Macro] sums $sums lines $line_sums]
 }
 
 set full [window_power random 0]
@@ -367,6 +409,29 @@ foreach group $group_names {
   }
 }
 
+# input lines by level and port group: the port buffer, the hold buffers and the repeaters up to the
+# first gate or register, with cell counts and their power in each window
+set line_counts {}
+foreach entry $cells {
+  lassign $entry cell level group line
+  if {[llength $line]} {
+    dict incr line_counts [list [expr {$level in $blocks ? "partitions" : $level}] {*}$line]
+  }
+}
+puts ""
+puts [format "%-12s%-16s%-14s%7s%15s%18s%20s" level "port group" "cells" count "full load" "idle, lines held" "idle, random lines"]
+foreach key [lsort [dict keys $line_counts]] {
+  set row [format "%-12s%-16s%-14s%7d" {*}$key [dict get $line_counts $key]]
+  foreach result $results width {15 18 20} {
+    set power 0.0
+    if {[dict exists $result lines $key]} {
+      set power [dict get $result lines $key]
+    }
+    append row [format "%[expr {$width - 3}].1f uW" [expr {1e6 * $power}]]
+  }
+  puts $row
+}
+
 # by level, each with its own idle ratio
 puts ""
 puts [format "%-14s%22s%22s%22s%17s%17s" level "full load" "idle, lines held" "idle, random lines" \
@@ -391,21 +456,23 @@ dict for {master count} $macro_count {
   set assumed [expr {$assumed + $count * [dict get $assumed_macro_power $master]}]
 }
 
-set ratio [expr {100.0 * [dict get $idle_held cells] / [dict get $full cells]}]
-set random_ratio [expr {100.0 * [dict get $idle_random cells] / [dict get $full cells]}]
-puts "idle assumption: the ingress and payload sources hold their data lines steady while valid is low"
+# The limit is judged with random data on the idle lines, as an upstream source may drive them; the held
+# run is reported beside it.
+set held_ratio [expr {100.0 * [dict get $idle_held cells] / [dict get $full cells]}]
+set ratio [expr {100.0 * [dict get $idle_random cells] / [dict get $full cells]}]
 puts [format "standard cells, full load: %.3f mW (estimate)" [expr {1000 * [dict get $full cells]}]]
-puts [format "standard cells, idle with lines held: %.3f mW (estimate)" [expr {1000 * [dict get $idle_held cells]}]]
-puts [format "standard cells, idle with random data on lines whose valid is low: %.3f mW, %.1f%% of full load (not judged)" \
-  [expr {1000 * [dict get $idle_random cells]}] $random_ratio]
+puts [format "standard cells, idle with lines held: %.3f mW, %.1f%% of full load (not judged)" \
+  [expr {1000 * [dict get $idle_held cells]}] $held_ratio]
+puts [format "standard cells, idle with random data on lines whose valid is low: %.3f mW (estimate)" \
+  [expr {1000 * [dict get $idle_random cells]}]]
 puts [format "macros, assumed: %.1f mW; typical view, full load %.3f mW, idle %.3f mW (not counted)" $assumed \
-  [expr {1000 * [dict get $full macros]}] [expr {1000 * [dict get $idle_held macros]}]]
+  [expr {1000 * [dict get $full macros]}] [expr {1000 * [dict get $idle_random macros]}]]
 if {$limit eq ""} {
-  puts [format "idle over full load: %.1f%% (not judged)" $ratio]
+  puts [format "idle with random lines over full load: %.1f%% (not judged)" $ratio]
   puts "IDLE POWER REPORTED"
   exit 0
 }
-puts [format "idle over full load: %.1f%%, limit %s%%" $ratio $limit]
+puts [format "idle with random lines over full load: %.1f%%, limit %s%%" $ratio $limit]
 if {$ratio > $limit} {
   puts "IDLE POWER FAIL"
   exit 1
