@@ -10,7 +10,7 @@ include tests/tests.mk
 
 SIGNOFF_OUT = build/signoff
 
-.PHONY: help check lint check-design check-early clean signoff readme-picture report-cells
+.PHONY: help check lint check-design check-early clean signoff readme-picture report-cells report-hold-causes
 
 help:
 	@echo "make check        tests run on every landing (the README's test command)"
@@ -20,6 +20,7 @@ help:
 	@echo "make part-flow    partition from RTL to global placement"
 	@echo "make top-flow     top level from RTL to global placement, partitions as abstracts"
 	@echo "make report-cells the routed top's cells by class"
+	@echo "make report-hold-causes what asks for the hold delay on each input line"
 	@echo "make handoff      hand-off views, standalone SDC and manifest in build/handoff (HANDOFF_RUN=name)"
 
 lint:
@@ -58,6 +59,16 @@ report-cells: $(TOP_FINAL)/khdr_top.def
 	CELLS_DATABASE=$(TOP_FINAL)/khdr_top.odb $(LAYOUT) 1 scripts/cell_classes.tcl > $(TOP_BUILD)/cells.log 2>&1 \
 	  || { tail -5 $(TOP_BUILD)/cells.log; false; }
 	@sed -n '/^class/,$$p' $(TOP_BUILD)/cells.log
+
+# what asks for the hold delay on each input line at FF, for the routed partition alone and the routed top
+report-hold-causes: $(TOP_FINAL)/khdr_top.def $(PART_FINAL)/khdr_part.def $(PART_VIEWS)
+	HOLD_DESIGN=khdr_part HOLD_DATABASE=$(PART_FINAL)/khdr_part.odb HOLD_SPEF=$(PART_FINAL)/khdr_part.spef \
+	  $(LAYOUT) $(CHECK_THREADS) scripts/hold_causes.tcl > $(PART_BUILD)/hold_causes.log 2>&1 \
+	  || { tail -5 $(PART_BUILD)/hold_causes.log; false; }
+	HOLD_DESIGN=khdr_top HOLD_DATABASE=$(TOP_FINAL)/khdr_top.odb HOLD_SPEF=$(TOP_FINAL)/khdr_top.spef \
+	  HOLD_VIEW=$(PART_FINAL)/khdr_part_ff.lib $(LAYOUT) $(CHECK_THREADS) scripts/hold_causes.tcl > $(TOP_BUILD)/hold_causes.log 2>&1 \
+	  || { tail -5 $(TOP_BUILD)/hold_causes.log; false; }
+	@grep -A 40 '^group ' $(PART_BUILD)/hold_causes.log $(TOP_BUILD)/hold_causes.log
 
 clean:
 	rm -rf build/*
