@@ -200,6 +200,13 @@ reason = "each partition releases rst_n and ring_rst_n through its own reset syn
 
 [[crossing]]
 scheme = "other"
+from = ["rst_n"]
+to = ["u_part*.pay_data", "u_part*.pay_empty", "u_part*.pay_eop", "u_part*.pay_offset", "u_part*.pay_tag"]
+modes = ["func"]
+reason = "the top's payload gates open on each partition's pay_ready, which rst_n forces low at any moment, so the gated lines fall to zero as the core reset asserts; a beat that the partition takes at that edge on its registered ready may hold zeros or unsettled bits and is cleared with the domain, and as the reset is released the registered ready is still low, so the lines stay at zero"
+
+[[crossing]]
+scheme = "other"
 from = ["scan_in*"]
 to = ["u_part*.scan_in*"]
 modes = ["func"]
