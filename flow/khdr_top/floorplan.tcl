@@ -30,10 +30,22 @@ foreach layer $spine_layers {
   set tracks_per_micron [expr {$tracks_per_micron + 1.0 / [microns [[$tech findLayer $layer] getPitch]]}]
 }
 set wiring_height [expr {$spine_wires / ($tracks_per_micron * $routing_derate)}]
+# The payload inputs' gates are placed beside their partition pins on the outer edges, not in the spine.
+set edge_cells {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^pay\d_} [$bterm getName]] || [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      dict set edge_cells [[$iterm getInst] getName] 1
+    }
+  }
+}
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set cell [$inst getMaster]
-  if {![$cell isBlock]} {
+  if {![$cell isBlock] && ![dict exists $edge_cells [$inst getName]]} {
     set cell_area [expr {$cell_area + [microns [$cell getWidth]] * [microns [$cell getHeight]]}]
   }
 }
@@ -51,6 +63,7 @@ set width [expr {2 * $edge_x + 3 * $column_pitch + $block_width}]
 set height [expr {2 * $edge_y + 2 * ceil($block_height / $row_height) * $row_height + $spine_height}]
 puts [format "partition %.3f x %.3f um, spine %.2f um (wires %.2f, cells %.1f um2 in %.2f), die %.3f x %.3f um" \
   $block_width $block_height $spine_height $wiring_height $cell_area $logic_height $width $height]
+puts "[dict size $edge_cells] payload gates left out of the spine's cells"
 
 set margin [expr {round($core_margin / $row_height) * $row_height}]
 initialize_floorplan -site asap7sc7p5t \
