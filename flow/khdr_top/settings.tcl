@@ -95,12 +95,13 @@ set routed_hold_margin 5
 # the routed repair gives setup slack beyond this back for area
 set routed_setup_margin 15
 # In flat timing the input ports count from a register chosen near the mean arrival of both levels' registers at
-# every corner, and at FF it lands up to 30 ps before the one that the top alone chooses, since the partitions'
-# trees scale less from SS to FF than the top's. Repair takes that as an offset on the input ports
-# (hold_offset.tcl), in place of a margin on every path. The ring_clk tree of the top is not balanced on the
-# partitions' ring registers, so its offset is larger.
-set input_hold_offset 30
-set ring_input_hold_offset 40
+# every corner, which at FF can land before the one that the top alone chooses, since the partitions' trees scale
+# less from SS to FF than the top's. Repair takes that as an offset on the input ports (hold_offset.tcl), in place
+# of a margin on every path. Offsets of 30 ps on clk and 40 ps on ring_clk left the ingress, free, ring and scan
+# inputs 29 to 37 ps of hold in flat timing of part-10 with top-19, read with the parasitics before and after the
+# constraints as in sign-off, so both are 10 ps.
+set input_hold_offset 10
+set ring_input_hold_offset 10
 set hold_buffer_percent 40
 set area_per_period 10
 
