@@ -134,26 +134,26 @@ Flat timing meets in both modes at both corners. The worst setup slack is +23.5 
 Flat slack in every context
 ---------------------------
 
-The tables above give the worst slack of each port group over all eight instances. To show that the one constraint set holds in every context, flat timing also reports each group's worst instance and the worst slack of the south row (``u_part0`` to ``u_part3``, placed R0) against the mirrored north row (``u_part4`` to ``u_part7``, placed MX). These figures are from flat timing of runs part-10 and top-18 under the revised budget, in mode ``func``, in ps.
+The tables above give the worst slack of each port group over all eight instances. To show that the one constraint set holds in every context, flat timing also reports each group's worst instance and the worst slack of the south row (``u_part0`` to ``u_part3``, placed R0) against the mirrored north row (``u_part4`` to ``u_part7``, placed MX). These figures are from flat timing of runs part-10 and top-19 under the revised budget, in mode ``func``, in ps.
 
 ========  =====  ===============  ===========  ===================  ==============  ===========  ===============
 Group     Pins   SS setup, worst  instance     south / north        FF hold, worst  instance     south / north
 ========  =====  ===============  ===========  ===================  ==============  ===========  ===============
-``hb_``   in     180.1            u_part5      194.2 / 180.1        60.5            u_part4      66.7 / 60.5
-``co_``   in     196.5            u_part3      196.5 / 253.0        44.0            u_part6      45.3 / 44.0
-``co_``   out    283.0            u_part7      302.2 / 283.0        48.2            u_part1      48.2 / 50.0
-``cd_``   in     229.8            u_part3      229.8 / 297.9        66.4            u_part5      68.8 / 66.4
-``cd_``   out    216.7            u_part7      225.1 / 216.7        41.3            u_part1      41.3 / 43.4
-``hg_``   in     319.2            u_part4      468.3 / 319.2        55.2            u_part1      55.2 / 86.0
-``hg_``   out    252.4            u_part3      252.4 / 335.4        34.4            u_part1      34.4 / 37.0
-``pf_``   in     221.5            u_part4      240.5 / 221.5        81.9            u_part3      81.9 / 84.2
-``pf_``   out    190.9            u_part5      218.0 / 190.9        8.8             u_part7      10.1 / 8.8
-``cr_``   out    224.8            u_part3      224.8 / 277.0        70.1            u_part1      70.1 / 86.4
-``pay_``  in     26.4             u_part6      30.8 / 26.4          29.1            u_part4      29.2 / 29.1
-``pay_``  out    106.5            u_part0      106.5 / 112.9        50.9            u_part3      50.9 / 52.3
-``egr_``  out    146.7            u_part0      146.7 / 147.1        39.7            u_part3      39.7 / 41.1
-ring      in     8,555.1          u_part4      8,705.3 / 8,555.1    129.3           u_part2      129.3 / 132.6
-ring      out    5,444.4          u_part7      8,555.1 / 5,444.4    109.3           u_part7      129.3 / 109.3
+``hb_``   in     44.7             u_part3      44.7 / 48.8          61.1            u_part5      73.0 / 61.1
+``co_``   in     159.1            u_part3      159.1 / 213.8        48.7            u_part5      58.5 / 48.7
+``co_``   out    256.6            u_part3      256.6 / 323.1        36.5            u_part5      38.9 / 36.5
+``cd_``   in     210.4            u_part3      210.4 / 300.2        74.7            u_part5      82.1 / 74.7
+``cd_``   out    99.0             u_part3      99.0 / 119.4         28.5            u_part1      28.5 / 32.8
+``hg_``   in     412.0            u_part0      412.0 / 450.4        69.7            u_part2      69.7 / 84.8
+``hg_``   out    291.4            u_part4      296.1 / 291.4        22.1            u_part2      22.1 / 27.0
+``pf_``   in     67.5             u_part0      67.5 / 70.9          76.2            u_part3      76.2 / 85.3
+``pf_``   out    46.1             u_part4      53.4 / 46.1          10.3            u_part3      10.3 / 11.3
+``cr_``   out    69.7             u_part3      69.7 / 159.2         78.0            u_part1      78.0 / 83.0
+``pay_``  in     45.8             u_part1      45.8 / 50.0          30.3            u_part3      30.3 / 30.4
+``pay_``  out    35.0             u_part3      35.0 / 45.0          54.9            u_part2      54.9 / 55.3
+``egr_``  out    135.6            u_part3      135.6 / 135.7        32.4            u_part2      32.4 / 32.8
+ring      in     8,552.0          u_part4      8,649.9 / 8,552.0    133.3           u_part3      133.3 / 136.1
+ring      out    5,430.0          u_part7      8,552.0 / 5,430.0    113.4           u_part7      133.3 / 113.4
 ========  =====  ===============  ===========  ===================  ==============  ===========  ===============
 
-Every group meets in every instance at both corners. The rows differ most in setup, where one row's instances take 52 to 149 ps more on the count operations, decrements and grants into the partitions and the grants and copy credits out of them (``co_``, ``cd_`` and ``hg_`` in, ``hg_`` and ``cr_`` out) than the other's, with at least 196 ps left, and the least setup slack at a partition pin is 26.4 ps on the payload inputs. The least hold slack at a partition pin is 8.8 ps, on the free links out of the partitions. Over all paths the worst setup slack is +20.6 ps at SS, inside every partition on the count table's read into the count unit, and the worst hold slack +2.9 ps at FF, on the top's own paths (a scan input of the copy sequencer), which the top's repair holds to a 5 ps margin before extraction. Mode ``shift`` gives the same hold and over 520 ps of setup slack.
+Every group meets in every instance at both corners. The rows differ most in setup on the count operations and decrements into the partitions and the copy credits out of them (``co_`` and ``cd_`` in, ``cr_`` out), where the south row's instances take 55 to 90 ps more than the north row's, with at least 69 ps left. The least setup slack at a partition pin is 35.0 ps, on the reset's bound to ``pay_ready``, then 44.7 ps on the header bus and 45.8 ps on the payload inputs. The least hold slack at a partition pin is 10.3 ps, on the free links out of the partitions, and 22.1 ps on the grants out of them, which now also open the handle grants' clock gates. Over all paths the worst setup slack is +20.6 ps at SS, inside every partition on the count table's read into the count unit, and the worst hold slack +5.3 ps at FF. Mode ``shift`` gives the same hold and over 550 ps of setup slack. In top-18 these groups kept 26.4 to 468.3 ps of setup and 8.8 to 129.3 ps of hold; the top's placement has moved since, with its new gates and its spine sized from the cells that stand in it.

@@ -120,13 +120,13 @@ The plan was reviewed before design work by readers who had only the requirement
      - moderate
      - The partition's ring and free pins keep 10 um off the spine edge's corners and stand two slots apart, and the guard is back to no spine gcell over the reserve.
      - The top's global route stage, which fails on any spine gcell over the reserve after repair, and on any gcell over the whole capacity.
-     - Runs top-13 to top-17: no gcell over the reserve at the first route or after repair (top-6: one after repair; the run before the pins moved: five). Run top-18, with denser M3 straps (R23): one at the first route and none after repair.
+     - Runs top-13 to top-17: no gcell over the reserve at the first route or after repair (top-6: one after repair; the run before the pins moved: five). Run top-18, with denser M3 straps (R23): one at the first route and none after repair. Run top-19: none at the first route or after repair.
    * - R19
      - The idle-power limit is the store's, but the check measured one partition (8.0%). The top's spine tree runs down to its 97 clock gates in idle, 1,011 of its 5,773 registers have no gate, and random data on idle input lines toggles the input and hold buffers of both levels.
      - moderate
      - Idle power is judged on the whole store: the top's netlist with the partition's under every instance, both levels' parasitics and every register's activity from the workload run. The interface specification and the integration notes require the lookup stage and the payload sources to hold their data lines while valid is low. The coarse clock gates of both levels take the strongest gate cell before the tree is built.
      - ``make check-idle-power`` (whole store, held lines judged, random lines reported).
-     - Passes on runs part-10 and top-18: the store idles at 12.1% of full load with held lines (limit 15%) and at 29.3% with random lines (not judged); on top-17 at 12.7% and 29.4%. On part-8 and top-6 it was 12.9%. On part-9 and top-13 it rose to 14.7%, because the partition's coarse clock gates went into the tree builder as its weakest gate cell and both levels' trees grew deep; those gates now take the strongest gate cell before the tree is built (run record Idle power of the whole store).
+     - Passes on runs part-10 and top-18: the store idles at 12.1% of full load with held lines (limit 15%) and at 29.3% with random lines (not judged); on top-17 at 12.7% and 29.4%. On part-8 and top-6 it was 12.9%. On part-9 and top-13 it rose to 14.7%, because the partition's coarse clock gates went into the tree builder as its weakest gate cell and both levels' trees grew deep; those gates now take the strongest gate cell before the tree is built (run record Idle power of the whole store). The held-line requirement was replaced by R24, which gates the lines inside the store and judges the random-line figure.
    * - R20
      - The top grew from 16,123 synthesized cells to 41,712 routed: 12,548 repeaters (about 7,000 of them cures against switching neighbours on every net into or over a partition, which no limit asks for), 7,328 hold buffers (a 15 ps margin on every path, and padding of ends that already met it), 4,969 port buffers and 688 clock cells.
      - moderate
@@ -154,6 +154,6 @@ The plan was reviewed before design work by readers who had only the requirement
    * - R24
      - With random data on the ingress and payload lines while their valid is low, the store idled at 29.3% of full load (17.41 of 59.48 mW, runs part-10 and top-18) against 15%, and met the limit only if every upstream source held its lines. 8.86 mW of it was in the port buffers and the hold buffers behind them: 6.19 mW on the partitions' payload inputs and 2.67 mW at the top, on the payload and ingress lines.
      - serious
-     - The top passes each pipe's payload lines to its partition through a gate on the partition's registered ready, and the ingress holds its lines at zero while ``ing_valid`` is low. The nets from the port buffers to these gates are kept, so that the hold buffers that repair adds sit behind the gates. The payload inputs take no hold offset at the top. The top's event counters, its ring read register and the handle grants' index registers and FIFO entries are clock-gated on their events, writes and accesses.
+     - The top passes each pipe's payload lines to its partition through a gate on the partition's registered ready, and the ingress holds its lines at zero while ``ing_valid`` is low. The nets from the port buffers to these gates are kept, so that the hold buffers that repair adds sit behind the gates. The payload inputs take no hold offset at the top, and the other inputs 10 ps in place of 30 and 40, as flat timing showed them 29 to 37 ps of surplus hold. The top's event counters, its ring read register and the handle grants' index registers and FIFO entries are clock-gated on their events, writes and accesses.
      - The idle-power check, which judges the random-line figure against 15% and reports the held-line figure beside it. The testbench's runs, header latency, four-state, reset, internal, scan and proof checks and the mutant counts for function.
-     - Open.
+     - Runs part-10 and top-19: the store idles at 13.4% of full load with random lines (7.90 of 58.90 mW) and 11.7% with held lines, against 29.3% and 12.1% in release 1.1, and full load fell from 59.48 to 58.90 mW. The testbench's runs, latency, four-state, reset, internal, scan and proof checks pass. Sign-off's mutant counts are 27 of 30 and 18 of 20 in the partition and 26 of 30 and 18 of 20 at the top, where the rewritten counters moved one draw onto a counter bit that changes only after 2^26 packets; a proof answers it (run record Idle power with random data on the idle lines).

@@ -93,7 +93,7 @@ Its registers' mean ``clk`` arrival lies 221 ps behind its ``clk`` pin at SS and
 Top
 ---
 
-The mean ``clk`` arrival at the top's registers is 469 ps after the ``clk`` port at SS and 295 ps at FF, and each partition's registers lie within 5 ps of it at both corners. The mean ``ring_clk`` arrival at the top's registers is 412 ps at SS and 267 ps at FF, and the partitions' lie 5 to 8 ps earlier at SS and 8 to 13 ps earlier at FF (flat timing of runs part-10 and top-18). The port budgets count from these mean arrivals, so the chip's tree must be balanced to them: the chip delivers each clock's edge to the ``clk`` and ``ring_clk`` ports that much ahead of the edge that its own registers see.
+The mean ``clk`` arrival at the top's registers is 471 ps after the ``clk`` port at SS and 295 ps at FF, and each partition's registers lie between 12 ps earlier and 2 ps later at SS and 3 to 13 ps earlier at FF. The mean ``ring_clk`` arrival at the top's registers is 466 ps at SS and 292 ps at FF, and the partitions' lie 4 to 12 ps earlier at SS and 8 to 13 ps earlier at FF (flat timing of runs part-10 and top-19). The port budgets count from these mean arrivals, so the chip's tree must be balanced to them: the chip delivers each clock's edge to the ``clk`` and ``ring_clk`` ports that much ahead of the edge that its own registers see.
 
 Clocks, resets and test
 -----------------------
@@ -118,14 +118,6 @@ Power
 
 Each partition's static IR drop is held to 1.0% of the supply and the top's grid to 2.0%, so that the two add up to at most 3%. A partition draws its current on the centre column of its M6 supply pins, 73.791 um from its west edge. Over each partition the top's grid has a band of M7 straps on that column, tied to every M6 pin, and dense M8 straps, and its M9 straps are aligned so that both rails pass next to every column. It is fed from bumps on M9 in columns 12 um either side of each partition's centre column. Under the spine's own cells the M1 rails of each supply reach an M3 strap every 7.2 um, and each M3 strap reaches the M8 straps through one-row stacks. The top's drop is 1.42% on VDD and 1.344% on VSS (run top-18), worst at a clock buffer of the header bus at the spine's west end, and a partition's is 0.59% (run part-10). The partition IR runs draw the assumed macro power (4 mW per 256x128, 2 mW per 128x64 and 0.5 mW per 64x28) plus the Liberty's own clock-pin energy, which is carried as margin.
 
-The idle-power limit holds only if the lookup stage and the eight payload sources hold their data lines steady while their valid is low. The lines below must keep any steady value from the cycle after the last transfer until the next transfer, because the input and hold buffers behind them, in the top and in every partition, switch with every change of a line whether or not it is valid.
+The store meets the idle-power limit whatever its sources drive on their data lines while valid is low. The ingress holds its lines at zero behind their port buffers while ``ing_valid`` is low, and the top passes each pipe's payload lines to its partition only while ``payN_ready`` is high, so idle data switches only the 2,642 port buffers of these lines. With random data on the idle lines the store idles at 13.4% of its full-load standard-cell power (7.90 of 58.90 mW), against the specification's limit of 15%, and at 11.7% with the lines held (``make check-idle-power`` on runs part-10 and top-19, typical corner). The ring's ``ring_i_data`` is left random in both runs, at 100 MHz.
 
-==================  ==========================================================================================
-Valid               Lines held while valid is low
-==================  ==========================================================================================
-``ing_valid``       ``ing_kind``, ``ing_data``, ``ing_pipe``, ``ing_neighbor``, ``ing_last``, ``ing_pointer``,
-                    ``ing_length``
-``payN_valid``      ``payN_data``, ``payN_sop``, ``payN_eop``, ``payN_empty``, ``payN_offset``, ``payN_tag``
-==================  ==========================================================================================
-
-With the lines held, the store idles at 12.1% of its full-load standard-cell power, and with random data on them at 29.3%, against the specification's limit of 15% (``make check-idle-power`` on runs part-10 and top-18, typical corner; 12.7% and 29.4% on top-17). The ring's ``ring_i_data`` was left random in both runs, at 100 MHz.
+A partition has no such gate of its own: it sees its payload lines as the top drives them. Inside the release 1.1 store, whose top passed the lines ungated, each partition idled at 22.6% to 25.3% of its own full load with random idle lines; behind the top's gates it idles at 7.6% to 8.6%.

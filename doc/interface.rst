@@ -8,7 +8,7 @@ Conventions
 
 All widths are in bits. A 256-bit beat carries 32 bytes, byte 0 in bits 255:248 and byte 31 in bits 7:0, so the first byte on the wire is the most significant. Every port of the core clock domain is sampled and driven on the rising edge of ``clk``, and every ring port on the rising edge of ``ring_clk``.
 
-A valid/ready interface transfers one item at each rising edge at which both valid and ready are 1. The sender holds its item stable while valid is 1 and ready is 0. The ingress and free interfaces are valid/ready, and each payload interface is valid/ready. Egress has no ready: the receiver must take one beat at every edge at which valid is 1.
+A valid/ready interface transfers one item at each rising edge at which both valid and ready are 1. The sender holds its item stable while valid is 1 and ready is 0. While valid is 0 the item's lines may carry any value. The ingress and free interfaces are valid/ready, and each payload interface is valid/ready. Egress has no ready: the receiver must take one beat at every edge at which valid is 1.
 
 Sizes
 -----

@@ -70,13 +70,13 @@ Clock           Source                        ``func``         ``shift``
 
 ``ring_clk`` is asynchronous to ``clk``. Uncertainty is 30 ps for setup and 8 ps for hold in every mode, at the SS and FF corners, with 5% on-chip variation on cells and nets. In mode ``func`` both ``test_mode`` and ``scan_en`` are 0, and in ``shift`` both are 1.
 
-The top's ``clk`` tree runs along the spine and feeds each partition's ``clk`` pin and the top's own registers. Its latency to the partition pins is balanced against the partitions' internal insertion delay. SRAM clock pins hang on the register tree. Wide registers are clock-gated by their valid, and the SRAM enables are low when idle, because standard-cell power with no copies in flight must stay under 15% of full load. In each partition three coarse gates sit near the root of the tree: one stops the egress joiner and the copy queue while the queue is empty and its credit links are idle, one stops the receive stages after the pin register and the slot allocator between copies, and one stops the count unit and its handle list while no operation, free, credit or clear is under way. The finer gates hang below them. Each gate that drives other gates takes the strongest gate cell before the tree is built, because a weak one at the head of a large branch makes the tree builder take the whole tree deeper to balance it. No gate enable is taken straight from a port: the pin registers stay on the main clock, and their outputs open the gates.
+The top's ``clk`` tree runs along the spine and feeds each partition's ``clk`` pin and the top's own registers. Its latency to the partition pins is balanced against the partitions' internal insertion delay. SRAM clock pins hang on the register tree. Wide registers are clock-gated by their valid, and the SRAM enables are low when idle, because standard-cell power with no copies in flight must stay under 15% of full load. In each partition three coarse gates sit near the root of the tree: one stops the egress joiner and the copy queue while the queue is empty and its credit links are idle, one stops the receive stages after the pin register and the slot allocator between copies, and one stops the count unit and its handle list while no operation, free, credit or clear is under way. The finer gates hang below them. At the top, each event counter is clocked only on its event, the ring read register only on an access, and each handle-grant index register and FIFO entry only when it is written. Each gate that drives other gates takes the strongest gate cell before the tree is built, because a weak one at the head of a large branch makes the tree builder take the whole tree deeper to balance it. Every gate enable comes from a register: the pin registers stay on the main clock, and their outputs, or a partition's registered link valid, open the gates.
 
-Idle power is the standard-cell power of the whole store, the top's own cells and its eight partitions, over 800 cycles with no copy in flight, against its power over the sustained workload. Both are taken on the routed netlists of both levels with their parasitics at the typical corner, and every register takes the activity of its RTL register in the testbench's workload run. The macros are left out of the ratio and reported at the assumed power given under Power (148 mW for the store).
+Idle power is the standard-cell power of the whole store, the top's own cells and its eight partitions, over 800 cycles with no copy in flight, against its power over the sustained workload. Both are taken on the routed netlists of both levels with their parasitics at the typical corner, and every register takes the activity of its RTL register in the testbench's workload run. The limit is judged with random data on the ingress and payload lines while their valid is low, since the upstream sources may drive them. The figure with the lines held is reported beside it. The macros are left out of the ratio and reported at the assumed power given under Power (148 mW for the store).
 
-The payload and ingress sources must hold their data lines steady while valid is low. The idle figure rests on this requirement on the chip, which the Koyukuk-HDR integration notes (section Power) list by port. With random values on those lines the input and hold buffers of both levels switch at every edge, and the store idles at 29.3% of full load against 12.1% with the lines held (``make check-idle-power`` on runs part-10 and top-18).
+The ingress and payload data lines are held at zero inside the store while they carry no transfer. The ingress gates its lines with ``ing_valid``, and the top passes each pipe's payload lines to its partition only while the partition's registered ready (``payN_ready``) is high, which is the only time that the partition takes a beat. The port buffers are then the only cells that switch with idle data, and the hold buffers that the lines need are placed behind the gates. With random data on the idle lines the store idles at 13.4% of full load (7.90 of 58.90 mW), and at 11.7% with the lines held (``make check-idle-power`` on runs part-10 and top-19). Release 1.1, whose lines passed ungated, idled at 29.3% with random lines and 12.1% with held lines.
 
-In idle the top's own cells draw more than the eight partitions together (4.17 of 7.57 mW with the lines held), although they take only 27% of the full-load power. The spine's clock tree runs in idle down to the top's clock gates and the partitions' clock pins, and 1,011 of the top's 5,773 registers have no clock gate. A partition inside the store idles at about 8% of its own full load, and the top at 26%.
+In idle the top's own cells draw 4.50 mW with random lines, of which 1.00 mW are the port buffers of the ingress and payload lines and 2.69 mW the spine's clock tree, against 3.40 mW for the eight partitions together. The spine's clock tree runs in idle down to the top's clock gates and the partitions' clock pins, and 539 of the top's 5,773 registers have no clock gate, most of them control registers of the count router, the free merge, the handle grants and the copy sequencer. A partition inside the store idles at about 8% of its own full load, and the top at 29%.
 
 Clock-domain crossings are the ring stations' request and acknowledge, each through a two-flop synchronizer, with the frame fields held stable as qualified data, and the reset synchronizers.
 
@@ -146,7 +146,7 @@ Verification
 
 The self-checking testbench of the top checks every port against the reference model in twelve runs: the sustained workload, three random runs, the directed cases, ring accesses, each reset alone and together at its minimum length, a core reset across ring accesses, the grant FIFO and the count protocol's counterexamples. The project's own checks add the header latency, a four-state run after reset, an edge check on every reset synchronizer, checkers inside the design for the behaviour that no port shows, proofs for three surviving mutants, scan shifts through every chain of both levels, idle power and the SLVT share. The testbench covers 100% of the RTL's lines and branches.
 
-Sign-off draws 30 mutants over all modules and 20 in control logic at each level, and runs the partition's in partition 0 of the same testbench. In the whole sign-off runs of part-8 and top-6 the testbench catches 27 and 18 at each level. The survivors change nothing that a port of the top shows, so they are answered by checks inside the design.
+Sign-off draws 30 mutants over all modules and 20 in control logic at each level, and runs the partition's in partition 0 of the same testbench. In the whole sign-off runs of part-10 and top-19 the testbench catches 27 and 18 in the partition and 26 and 18 at the top. The top caught 27 of 30 up to release 1.1; the rewritten event counters of the top registers moved one draw onto a counter's bit 26, which changes only after 2^26 packets. The survivors change nothing that a port of the top shows in a run of the testbench, so they are answered by checks inside the design.
 
 The internal check (``make check-internal``) binds checkers into the RTL and runs the twelve testbench runs with them. It fails a run on any of these:
 
@@ -169,7 +169,7 @@ The internal check (``make check-internal``) binds checkers into the RTL and run
      - the pin register's valid is cleared by the reset and empties the stage one edge later
      - internal check, and proved
    * - lookup stage's valid without its reset
-     - top 104
+     - top 103
      - as above
      - internal check, and proved
    * - read-bank register loaded at every edge
@@ -181,7 +181,7 @@ The internal check (``make check-internal``) binds checkers into the RTL and run
      - the data is used only after a read was asked for, so only power changes
      - internal check
    * - core reset synchronizer's first stage held at 1
-     - top 102
+     - top 101
      - the partition is released one edge early and grants nothing until its count table is cleared
      - internal check
    * - count unit's buffer gates without their reset term
@@ -200,13 +200,18 @@ The internal check (``make check-internal``) binds checkers into the RTL and run
      - partition 103
      - a take in the four edges of the hand-out needs an operation that the registered credit link cannot deliver so soon
      - proved
+   * - packet counter's increment with bit 26 stuck at 0
+     - top 9
+     - the counter reaches bit 26 only after 2^26 packets
+     - proved
 
 Each survivor that the internal check catches is a fault of the sign-off configuration of its level, a patch that must fail the internal check while the unchanged design passes it. The runs are recorded in the run record Internal checks of the surviving mutants.
 
-Three survivors are proved equivalent in use by ``make prove-mutants``, each proof unbounded (abc pdr) and from any start state:
+Four survivors are answered by ``make prove-mutants``, each proof unbounded (abc pdr) and from any start state:
 
 * The two lookup stage mutants give the receive stage's outputs unchanged at every edge outside reset, each valid output always and each field with its valid, for every reset of two edges or more, which the stated minimum length of a core reset covers. The proof assumes the header bus protocol (beat 1 only at the edge after a beat 0 that is not discarded) and takes the lookup label and the allocated slot as free inputs. With resets of one edge the valid mutant fails it.
 * The count unit never takes an operation at an edge of its credit hand-out, where the hand-out mutant alone differs, while the top registers the ``co_`` link at its end as the interface states. The count table's read data and the grant and free credits are free inputs. A top that used a credit in the cycle in which it leaves would fail it.
+* Each of the top's five event counters adds exactly its registered event at every edge outside reset, whatever its count. The counter mutant fails it at once from a count of 2^26 - 1, and sign-off's fault list runs it with that mutant applied.
 
 RTL freeze
 ----------

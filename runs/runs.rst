@@ -306,3 +306,73 @@ One row a run that reached placement or later, newest last. Slack is the worst s
      - 0 outside the stock rules (436 windows)
      - 32,716 top cells, 71.6%, 4,496 um2 of cells
      - Top rails and the VSS drop at the spine's west end
+   * - top-19a
+     - top-18 with the payload and ingress gates, the kept port-buffer nets, no hold offset on the payload inputs and the top's new clock gates
+     - global route: stopped, three spine gcells over the routing reserve after repair (six at the first route)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not run
+     - not routed
+     - Idle power with random data on the idle lines
+   * - top-19b
+     - top-19a with the ingress held at the spine's west end
+     - global route: stopped, one spine gcell over the routing reserve after repair (four at the first route)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not run
+     - not routed
+     - Idle power with random data on the idle lines
+   * - top-19c
+     - top-19b with the count router's cells a site apart in placement; a trial in a scratch copy at four threads
+     - global route: no congested gcell at the first route or after repair
+     - +3.6 at global route
+     - 0
+     - not reached
+     - 0
+     - not run
+     - not routed
+     - Idle power with random data on the idle lines
+   * - top-19d
+     - top-19b with a routability target of 0.7; a trial in a scratch copy at four threads, not taken
+     - global route: no congested gcell at the first route or after repair
+     - +7.3 at global route
+     - 0
+     - not reached
+     - 0
+     - not run
+     - not routed
+     - Idle power with random data on the idle lines
+   * - top-19e
+     - top-19c at six threads
+     - final; idle power 12.7% with random lines; hold buffers of 60 ingress lines in front of their port buffers; sign-off run stopped
+     - +21.1 in the flow; flat +20.6
+     - 0
+     - +5.1 in the flow; flat +5.1
+     - 0 (none at the first route or after repair)
+     - 0 in the router
+     - 33,091 top cells, 4,936 um2 of cells with taps
+     - Idle power with random data on the idle lines
+   * - top-19f
+     - top-19e with the nets from the gated ports to their buffers kept
+     - whole sign-off: SIGNOFF FAIL on crossings (the reset crossing that the payload gates make, unlisted), goals (die 212,433 um2 against 212,000), levels (an earlier partition run found first) and record; 27 checks passed; idle power 12.4% with random lines
+     - +25.9; flat +20.6
+     - 0
+     - +2.4; flat +5.1
+     - 0 (one spine gcell over the reserve at the first route, none after repair)
+     - 0 outside the stock rules
+     - 33,153 top cells, 71.5%, 4,550 um2 of cells, spine 56.70 um
+     - Idle power with random data on the idle lines
+   * - top-19g
+     - top-19f with the spine sized from the cells that stand in it
+     - final; die 211,906 um2; full-load power 59.60 mW, above release 1.1's 59.48 mW, with 698 clock buffers from the tree builder; idle power 13.4% with random lines
+     - +22.4 in the flow; flat +20.6
+     - 0
+     - +5.1 in the flow
+     - 0 (none at the first route or after repair)
+     - 0 in the router
+     - 33,554 top cells, 5,038 um2 of cells with taps, SLVT 12.7%
+     - Idle power with random data on the idle lines
