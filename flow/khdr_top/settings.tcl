@@ -91,7 +91,9 @@ set clock_ndr half
 # repair after the tree
 set setup_margin 10
 set hold_margin 5
-set routed_hold_margin 5
+# Sign-off's extraction read a scan path in the count router 5.5 ps shorter at FF than the routed repair's (run
+# top-19: +5.3 ps in the flow, -0.25 ps at sign-off), so the routed repair holds paths to 8 ps.
+set routed_hold_margin 8
 # the routed repair gives setup slack beyond this back for area
 set routed_setup_margin 15
 # In flat timing the input ports count from a register chosen near the mean arrival of both levels' registers at
