@@ -139,21 +139,21 @@ The tables above give the worst slack of each port group over all eight instance
 ========  =====  ===============  ===========  ===================  ==============  ===========  ===============
 Group     Pins   SS setup, worst  instance     south / north        FF hold, worst  instance     south / north
 ========  =====  ===============  ===========  ===================  ==============  ===========  ===============
-``hb_``   in     44.7             u_part3      44.7 / 48.8          61.1            u_part5      73.0 / 61.1
+``hb_``   in     44.6             u_part3      44.6 / 45.5          61.1            u_part5      73.0 / 61.1
 ``co_``   in     159.1            u_part3      159.1 / 213.8        48.7            u_part5      58.5 / 48.7
-``co_``   out    256.6            u_part3      256.6 / 323.1        36.5            u_part5      38.9 / 36.5
+``co_``   out    256.6            u_part3      256.6 / 322.7        36.5            u_part5      38.9 / 36.5
 ``cd_``   in     210.4            u_part3      210.4 / 300.2        74.7            u_part5      82.1 / 74.7
-``cd_``   out    99.0             u_part3      99.0 / 119.4         28.5            u_part1      28.5 / 32.8
+``cd_``   out    98.8             u_part3      98.8 / 119.4         28.5            u_part1      28.5 / 32.8
 ``hg_``   in     412.0            u_part0      412.0 / 450.4        69.7            u_part2      69.7 / 84.8
-``hg_``   out    291.4            u_part4      296.1 / 291.4        22.1            u_part2      22.1 / 27.0
-``pf_``   in     67.5             u_part0      67.5 / 70.9          76.2            u_part3      76.2 / 85.3
-``pf_``   out    46.1             u_part4      53.4 / 46.1          10.3            u_part3      10.3 / 11.3
+``hg_``   out    291.4            u_part4      296.1 / 291.4        22.0            u_part2      22.0 / 27.0
+``pf_``   in     67.4             u_part0      67.4 / 70.9          76.2            u_part3      76.2 / 85.3
+``pf_``   out    46.1             u_part4      53.3 / 46.1          10.3            u_part3      10.3 / 11.3
 ``cr_``   out    69.7             u_part3      69.7 / 159.2         78.0            u_part1      78.0 / 83.0
-``pay_``  in     45.8             u_part1      45.8 / 50.0          30.3            u_part3      30.3 / 30.4
-``pay_``  out    35.0             u_part3      35.0 / 45.0          54.9            u_part2      54.9 / 55.3
-``egr_``  out    135.6            u_part3      135.6 / 135.7        32.4            u_part2      32.4 / 32.8
-ring      in     8,552.0          u_part4      8,649.9 / 8,552.0    133.3           u_part3      133.3 / 136.1
-ring      out    5,430.0          u_part7      8,552.0 / 5,430.0    113.4           u_part7      133.3 / 113.4
+``pay_``  in     44.8             u_part1      44.8 / 49.0          29.4            u_part3      29.4 / 29.4
+``pay_``  out    35.0             u_part3      35.0 / 45.0          53.9            u_part2      53.9 / 54.4
+``egr_``  out    134.6            u_part3      134.6 / 134.7        31.5            u_part2      31.5 / 31.9
+ring      in     8,551.9          u_part4      8,649.9 / 8,551.9    133.3           u_part3      133.3 / 136.1
+ring      out    5,431.2          u_part7      8,551.9 / 5,431.2    113.4           u_part7      133.3 / 113.4
 ========  =====  ===============  ===========  ===================  ==============  ===========  ===============
 
-Every group meets in every instance at both corners. The rows differ most in setup on the count operations and decrements into the partitions and the copy credits out of them (``co_`` and ``cd_`` in, ``cr_`` out), where the south row's instances take 55 to 90 ps more than the north row's, with at least 69 ps left. The least setup slack at a partition pin is 35.0 ps, on the reset's bound to ``pay_ready``, then 44.7 ps on the header bus and 45.8 ps on the payload inputs. The least hold slack at a partition pin is 10.3 ps, on the free links out of the partitions, and 22.1 ps on the grants out of them, which now also open the handle grants' clock gates. Over all paths the worst setup slack is +20.6 ps at SS, inside every partition on the count table's read into the count unit, and the worst hold slack +5.3 ps at FF. Mode ``shift`` gives the same hold and over 550 ps of setup slack. In top-18 these groups kept 26.4 to 468.3 ps of setup and 8.8 to 129.3 ps of hold; the top's placement has moved since, with its new gates and its spine sized from the cells that stand in it.
+Every group meets in every instance at both corners. The rows differ most in setup on the count operations and decrements into the partitions and the copy credits out of them (``co_`` and ``cd_`` in, ``cr_`` out), where the south row's instances take 55 to 90 ps more than the north row's, with at least 69 ps left. The least setup slack at a partition pin is 35.0 ps, on the reset's bound to ``pay_ready``, then 44.6 ps on the header bus and 44.8 ps on the payload inputs. The least hold slack at a partition pin is 10.3 ps, on the free links out of the partitions, and 22.0 ps on the grants out of them, which now also open the handle grants' clock gates. Over all paths the worst setup slack is +20.6 ps at SS, inside every partition on the count table's read into the count unit, and the worst hold slack +8.1 ps at FF. Mode ``shift`` gives the same hold and over 540 ps of setup slack. In top-18 these groups kept 26.4 to 468.3 ps of setup and 8.8 to 129.3 ps of hold; the top's placement has moved since, with its new gates and its spine sized from the cells that stand in it.

@@ -71,7 +71,7 @@ The committed constraints count every port budget from the registers' mean clock
 
 The files source nothing. Their header names the script, the committed SDC, the corner, the run and the commit. The numbers hold for the layout that they were written from, so the files are written again with every layout.
 
-``make handoff`` times each final database at each corner and mode with the committed constraints and with its standalone file, and fails when the setup or hold slack of any endpoint differs by more than 1 ps. On the sign-off layouts of part-10 and top-18 all ten comparisons passed, with a largest difference of 0.002 ps over 13,133 partition and 19,677 top endpoints (and likewise on part-8 with top-6 and on part-10 with top-17). The check was seen to fail with the maximum output delay of ``egr_valid`` in ``khdr_part_func_ss.sdc`` raised by 5 ps. The SS functional file of the partition was also read by OpenSTA (``sta``) with the hand-off netlist and SPEF, without an error, and the slacks of ``egr_valid``, ``pay_ready`` and ``hb_valid`` came within 0.2 ps of the committed constraints'.
+``make handoff`` times each final database at each corner and mode with the committed constraints and with its standalone file, and fails when the setup or hold slack of any endpoint differs by more than 1 ps. On the sign-off layouts of part-10 and top-19 all ten comparisons passed, with a largest difference of 0.001 ps over 13,133 partition and 19,722 top endpoints (and likewise on part-8 with top-6 and on part-10 with top-17 and top-18). The check was seen to fail with the maximum output delay of ``egr_valid`` in ``khdr_part_func_ss.sdc`` raised by 5 ps. The SS functional file of the partition was also read by OpenSTA (``sta``) with the hand-off netlist and SPEF, without an error, and the slacks of ``egr_valid``, ``pay_ready`` and ``hb_valid`` came within 0.2 ps of the committed constraints'.
 
 Estimates
 ~~~~~~~~~

@@ -46,16 +46,16 @@ The first build with the gates (top-19a) stopped at global route with three spin
 
 The routed build top-19e met timing, but 60 ingress lines had their hold buffers in front of the port buffer, on the net from the port, where they switched with idle data (145 uW). That net is now kept too (top-19f). The whole sign-off run of top-19f failed on three counts besides the record's moved figures. The payload gates open on ``payN_ready``, which carries ``rst_n``, so the raw reset now reaches the partitions' payload pins; the crossing is listed in the top's configuration with its reason (see below). The die had grown to 212,433 um2 against the goal of 212,000, because the floorplan sized the spine from every cell of the top's netlist, and the 2,336 payload gates (204 um2), which stand beside their partition pins on the outer edges, made it three rows taller. The spine is now sized from the cells that stand in it, and the die is 211,906 um2 again. The levels check had found an earlier partition run under the build folder first; the partition's release run on the new RTL is the only one there now.
 
-With the spine sized without the payload gates (top-19g) the die was 211,906 um2 and global route had no congested gcell, but the clock tree builder made 698 buffers where top-19f had 589, from sinks placed within a few um of the same places, and the store's full-load power rose to 59.60 mW, above release 1.1's 59.48 mW (idle with random lines 13.4%). Flat timing of top-19f had meanwhile shown that the top's hold offsets left 29 to 37 ps of hold on the inputs that took them (ingress 30.4 ps, ``free_ready`` 29.2, ``ring_i_data`` 37.1, scan inputs 32.3), now that flat timing reads the parasitics before the constraints as sign-off does. Both offsets are now 10 ps, and those inputs keep 6.8 to 26.9 ps in flat timing of top-19. The top has 866 fewer cells than top-19g, mostly hold buffers on the ingress lines, and its placement and tree are those of top-19g.
+With the spine sized without the payload gates (top-19g) the die was 211,906 um2 and global route had no congested gcell, but the clock tree builder made 698 buffers where top-19f had 589, from sinks placed within a few um of the same places, and the store's full-load power rose to 59.60 mW, above release 1.1's 59.48 mW (idle with random lines 13.4%). Flat timing of top-19f had meanwhile shown that the top's hold offsets left 29 to 37 ps of hold on the inputs that took them (ingress 30.4 ps, ``free_ready`` 29.2, ``ring_i_data`` 37.1, scan inputs 32.3), now that flat timing reads the parasitics before the constraints as sign-off does. Both offsets are now 10 ps (top-19h), and those inputs keep 6.8 to 26.9 ps in flat timing. Top-19h has 866 fewer cells than top-19g, mostly hold buffers on the ingress lines, and its placement and tree are those of top-19g; the store's full load fell to 58.90 mW. Its sign-off run failed hold by 0.25 ps at FF on one scan path in the count router (``g_operation[5].index_q[6]`` to ``credits_q[16]``), which the routed repair had read at +5.3 ps on its own extraction. The routed repair now holds paths to 8 ps in place of 5, which added 123 hold buffers, and top-19 is the result.
 
 Results
 -------
 
 ``make check-idle-power`` on part-10 and top-19, typical corner::
 
-   standard cells, full load: 58.901 mW (estimate)
-   standard cells, idle with lines held: 6.903 mW, 11.7% of full load (not judged)
-   standard cells, idle with random data on lines whose valid is low: 7.903 mW (estimate)
+   standard cells, full load: 58.902 mW (estimate)
+   standard cells, idle with lines held: 6.904 mW, 11.7% of full load (not judged)
+   standard cells, idle with random data on lines whose valid is low: 7.904 mW (estimate)
    idle with random lines over full load: 13.4%, limit 15%
    IDLE POWER PASS
 
@@ -73,16 +73,16 @@ flops                    top         3,393              2,877              1,303
 flops                    partitions  14,735             14,705             263                263                888                263
 input and hold buffers   top         1,790              762                15                 12                 2,673              1,012
 input and hold buffers   partitions  7,479              7,091              5                  5                  6,186              5
-logic                    top         7,348              8,293              31                 13                 592                13
+logic                    top         7,348              8,294              31                 13                 592                13
 logic                    partitions  11,035             11,032             34                 34                 34                 34
-store                                59,482             58,901             7,215              6,903              17,408             7,903
+store                                59,482             58,902             7,215              6,904              17,408             7,904
 =======================  ==========  =================  =================  =================  =================  =================  =================
 
 The check counts a line's cells as input and hold buffers only up to its first gate, so the top's payload and ingress gates and the hold buffers behind them now count as logic. In idle with random lines the top's own cells draw 4.50 mW, of which 1.00 mW are the port buffers of the gated lines (779 uW on the payload lines, 221 uW on the ingress lines) and 2.69 mW the clock tree, and the eight partitions 3.40 mW together. The top's clock gates take 0.62 mW off its flops in idle, but its clock tree, at 698 buffers against release 1.1's 605, draws 0.31 mW more; in top-19f, with 589 buffers, it drew 0.34 mW less than release 1.1's, and the store idled at 12.4%. The partitions' full-load power fell by 0.42 mW, since their payload lines no longer switch while the partition is not ready.
 
 On top-19 the hold-cause script finds no hold buffer between an ingress or payload port and its gate. With the repair's 10 ps offset the ingress lines still ask for delay behind their gates, mostly for the clock paths' derate (38.8 ps), and the payload lines for none at the top.
 
-Flat timing across part-10 and top-19 meets at both corners in both modes: setup +20.6 ps at SS, inside every partition as before, and hold +5.3 ps at FF (+2.9 on top-18). The payload inputs' worst flat setup slack at a partition pin rose from 26.4 to about 48 ps at SS, since the top's hold buffers are gone from them.
+Flat timing across part-10 and top-19 meets at both corners in both modes: setup +20.6 ps at SS, inside every partition as before, and hold +8.1 ps at FF (+2.9 on top-18). The payload inputs' worst flat setup slack at a partition pin rose from 26.4 to about 48 ps at SS, since the top's hold buffers are gone from them.
 
 Not checked
 -----------

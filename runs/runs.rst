@@ -376,3 +376,23 @@ One row a run that reached placement or later, newest last. Slack is the worst s
      - 0 in the router
      - 33,554 top cells, 5,038 um2 of cells with taps, SLVT 12.7%
      - Idle power with random data on the idle lines
+   * - top-19h
+     - top-19g with hold offsets of 10 ps on the top's inputs in place of 30 and 40 ps
+     - whole sign-off with ``--record``: stopped after slack failed, hold -0.25 ps at FF on one scan path in the count router; full-load power 58.90 mW, idle power 13.4% with random lines
+     - +22.5 in the flow; flat +20.6
+     - 0
+     - -0.25 at sign-off; +5.3 in the flow; flat +5.3
+     - 0 (none at the first route or after repair)
+     - 0 in the router
+     - 32,688 top cells, 4,845 um2 of cells with taps
+     - Idle power with random data on the idle lines
+   * - top-19
+     - top-19h with the routed repair holding paths to 8 ps
+     - whole sign-off with ``--record``: SIGNOFF PASS, 30 checks passed (IR drop 1.178% on VDD, 1.340% on VSS); full-load power 58.90 mW, idle power 13.4% with random lines and 11.7% with held lines
+     - +29.8; flat +20.6
+     - 0
+     - +2.7; flat +8.1
+     - 0 (none at the first route or after repair)
+     - 0 outside the stock rules
+     - 32,811 top cells, 71.6%, 4,466 um2 of cells
+     - Idle power with random data on the idle lines
