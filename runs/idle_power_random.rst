@@ -84,6 +84,25 @@ On top-19 the hold-cause script finds no hold buffer between an ingress or paylo
 
 Flat timing across part-10 and top-19 meets at both corners in both modes: setup +20.6 ps at SS, inside every partition as before, and hold +8.1 ps at FF (+2.9 on top-18). The payload inputs' worst flat setup slack at a partition pin rose from 26.4 to about 48 ps at SS, since the top's hold buffers are gone from them.
 
+Release bars and a fresh clone
+------------------------------
+
+The release bars passed at both levels for release 1.2 (commit ``d3d9aff``): SIGNOFF PASS khdr_part with 30 checks, the record compared (part-10, on partition inputs that are those of the release commit), and SIGNOFF PASS khdr_top with 31 checks, the record compared (top-19). A fresh clone of ``d3d9aff`` with an empty HOME then ran ``make -j2 signoff`` (exit 0, 78 minutes) and ``make handoff HANDOFF_RUN=top-19`` (exit 0, clean tree), against the README's figures:
+
+=====================================  ===========================  ===========================
+Figure                                 README (working build)       fresh clone
+=====================================  ===========================  ===========================
+partition sign-off                     SIGNOFF PASS                 SIGNOFF PASS, 29 checks
+top sign-off                           SIGNOFF PASS                 SIGNOFF PASS, 30 checks
+flat timing, SS setup / FF hold        +20.6 / +8.1 ps              +20.6 / +8.1 ps
+idle power, random / held lines        13.4% / 11.7%                13.4% (judged)
+scan shift                             36 and 4 chains              36 and 4 chains pass
+SLVT share, partition / top            0.8% / 1.3%                  0.8% / 1.3%
+hand-off SDC comparisons               ten, at most 0.001 ps        ten, at most 0.001 ps
+=====================================  ===========================  ===========================
+
+The synthesized and final netlists, the SPEF files, the partition's SS Liberty view and the final DEFs of both levels are byte for byte those of the working build. The GDS files and the TT and FF views were not compared.
+
 Not checked
 -----------
 
