@@ -68,7 +68,7 @@ $(KEYS)/scan_stitch.key: $(PART_BUILD)/7_place.odb flow/khdr_part/scan_stitch.tc
 $(PART_BUILD)/8_scan_stitch.odb: $(KEYS)/scan_stitch.key
 	$(call run_stage,scan_stitch)
 
-$(KEYS)/resize.key: $(PART_BUILD)/8_scan_stitch.odb flow/khdr_part/resize.tcl $(PART_SETUP)
+$(KEYS)/resize.key: $(PART_BUILD)/8_scan_stitch.odb flow/khdr_part/resize.tcl scripts/spares.tcl $(PART_SETUP)
 $(PART_BUILD)/9_resize.odb: $(KEYS)/resize.key
 	$(call run_stage,resize)
 
@@ -140,4 +140,12 @@ $(PART_BUILD)/equiv.ok: $(KEYS)/equiv.key
 part-picture: $(PART_BUILD)/9_resize.odb flow/khdr_part/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/khdr_part/picture.tcl > $(PART_BUILD)/picture.log 2>&1 || { tail -20 $(PART_BUILD)/picture.log; false; }
 
-ci-flow: $(PART_BUILD)/checks.ok $(PART_BUILD)/floorplan.ok $(PART_BUILD)/equiv.ok
+# the spare cells' clusters and their reach to the registers, on the placed partition; the reach is the settings' own
+PART_SPARE_REACH = $(shell sed -n 's/^set spare_reach //p' flow/khdr_part/settings.tcl)
+$(KEYS)/spares.key: $(PART_BUILD)/9_resize.odb scripts/spare_report.tcl flow/khdr_part/settings.tcl
+$(PART_BUILD)/spares.ok: $(KEYS)/spares.key
+	SPARE_DATABASE=$(PART_BUILD)/9_resize.odb SPARE_REACH=$(PART_SPARE_REACH) $(LAYOUT) 1 scripts/spare_report.tcl \
+	  > $(PART_BUILD)/spares.log 2>&1 || { tail -20 $(PART_BUILD)/spares.log; false; }
+	touch $@
+
+ci-flow: $(PART_BUILD)/checks.ok $(PART_BUILD)/floorplan.ok $(PART_BUILD)/equiv.ok $(PART_BUILD)/spares.ok

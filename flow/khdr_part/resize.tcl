@@ -6,6 +6,9 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# spare cells, placed with the rest by the legalizer below
+source scripts/spares.tcl
+
 estimate_parasitics -placement
 buffer_ports -inputs -buffer_cell $input_buffer
 buffer_ports -outputs -buffer_cell $output_buffer

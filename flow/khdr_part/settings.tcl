@@ -65,6 +65,20 @@ set output_buffer BUFx3_ASAP7_75t_R
 set signal_layers M2-M6
 set clock_layers M4-M6
 
+# spare cells for changes in metal (scripts/spares.tcl): tiles of 36 um, of which about 12 hold enough rows, and one
+# cluster beside the ring station and its register block, the event counters and the count unit; no register
+# farther than 40 um, Manhattan, from a cluster
+set spare_pitch {42 42}
+set spare_origin {0 0}
+set spare_min_free 0.3
+set spare_reach 40
+set spare_halo $macro_halo
+set spare_focus {
+  {station station {cells u_ring_station.* u_part_registers.*}}
+  {counters standard {cells u_part_registers.*}}
+  {countunit standard {cells u_count_unit.*}}
+}
+
 # scan
 set scan_chains 4
 set scan_band 2.7

@@ -76,6 +76,28 @@ set reset_layers M6-M7
 # repeater spacing of least delay per micron for the platform's signal wire values and a buffer of about 30 ps
 set max_wire_length 100
 
+# spare cells for changes in metal (scripts/spares.tcl): tiles 60 um wide and as tall as the spine, from its lower
+# edge, of which the 11 in the spine hold enough rows, and one cluster beside the ring station and its register block,
+# the event counters, the copy sequencer and each pipe's payload gates; no register farther than 60 um, Manhattan,
+# from a cluster (half a tile across and half the spine's height up or down)
+set spare_tile_width 60
+set spare_min_free 0.3
+set spare_reach 60
+set spare_halo $block_halo
+set spare_focus {
+  {station station {cells u_ring_station.* u_top_registers.*}}
+  {counters standard {cells u_top_registers.*}}
+  {copyseq standard {cells u_copy_sequencer.*}}
+  {pay0 standard {drivers u_part0 pay_*}}
+  {pay1 standard {drivers u_part1 pay_*}}
+  {pay2 standard {drivers u_part2 pay_*}}
+  {pay3 standard {drivers u_part3 pay_*}}
+  {pay4 standard {drivers u_part4 pay_*}}
+  {pay5 standard {drivers u_part5 pay_*}}
+  {pay6 standard {drivers u_part6 pay_*}}
+  {pay7 standard {drivers u_part7 pay_*}}
+}
+
 # scan
 set scan_chains 4
 
