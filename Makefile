@@ -20,6 +20,7 @@ help:
 	@echo "make part-flow    partition from RTL to global placement"
 	@echo "make top-flow     top level from RTL to global placement, partitions as abstracts"
 	@echo "make report-cells the routed top's cells by class"
+	@echo "make check-spares the spare cells' clusters of both routed levels and their reach to the registers"
 	@echo "make report-hold-causes what asks for the hold delay on each input line"
 	@echo "make handoff      hand-off views, standalone SDC and manifest in build/handoff (HANDOFF_RUN=name)"
 
@@ -49,7 +50,7 @@ readme-picture: $(TOP_FINAL)/khdr_top.def $(PART_FINAL)/khdr_part.def
 
 # every level from the checkout to GDS, the sign-off runs, and the project's own checks; -k reports every miss
 signoff:
-	$(MAKE) -k part-signoff top-route top-signoff flat-timing check-latency check-xstate check-resets check-internal prove-mutants check-scan check-vt-share check-idle-power
+	$(MAKE) -k part-signoff top-route top-signoff flat-timing check-latency check-xstate check-resets check-internal prove-mutants check-scan check-spares check-vt-share check-idle-power
 
 check: check-design ci-flow check-early check-latency check-xstate check-resets check-internal prove-mutants
 	@echo "check: sign-off function checks, partition flow, proof and early checks passed"

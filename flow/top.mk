@@ -61,7 +61,7 @@ $(TOP_KEYS)/scan_stitch.key: $(TOP_BUILD)/6_place.odb flow/khdr_top/scan_stitch.
 $(TOP_BUILD)/7_scan_stitch.odb: $(TOP_KEYS)/scan_stitch.key
 	$(call run_top_stage,scan_stitch)
 
-$(TOP_KEYS)/resize.key: $(TOP_BUILD)/7_scan_stitch.odb flow/khdr_top/resize.tcl flow/khdr_top/rc.tcl $(TOP_SETUP)
+$(TOP_KEYS)/resize.key: $(TOP_BUILD)/7_scan_stitch.odb flow/khdr_top/resize.tcl flow/khdr_top/rc.tcl scripts/spares.tcl $(TOP_SETUP)
 $(TOP_BUILD)/8_resize.odb $(TOP_BUILD)/8_resize.def &: $(TOP_KEYS)/resize.key
 	$(call run_top_stage,resize)
 

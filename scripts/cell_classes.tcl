@@ -10,6 +10,7 @@ set block [ord::get_db_block]
 set classes {
   fill     {master {FILLER* FILLERxp5* DECAP*}}
   taps     {master {TAPCELL*}}
+  spares   {name {spare_*}}
   blocks   {block {}}
   macros   {macro {}}
   clock    {name {clkbuf_* clkload* cts_*}}

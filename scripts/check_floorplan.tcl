@@ -96,10 +96,29 @@ if {[lsort $sides] ne {east west}} {
   lappend failures "banks lie [join $sides {, }], not one west and one east"
 }
 
-# four scan chains, each from its scan_in through SI and QN to its scan_out, covering every scan flop
+# spare cells for changes in metal, a class of their own; their flops stand outside the chains
+set spares 0
+set spare_flops 0
+set spare_area 0.0
+foreach inst $cells {
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    set spare_area [expr {$spare_area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      incr spare_flops
+    }
+  }
+}
+puts [format "spare cells %d (%.1f um2, %.1f%% of the core), of which %d flops outside the scan chains" $spares $spare_area \
+  [expr {100 * $spare_area / $core_area}] $spare_flops]
+if {!$spares} {
+  lappend failures "no spare cells"
+}
+
+# four scan chains, each from its scan_in through SI and QN to its scan_out, covering every scan flop but the spares
 set scan_flops 0
 foreach inst $cells {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }

@@ -135,11 +135,12 @@ set registers {}
 foreach level $levels {
   dict set registers $level [list 0 0]
 }
+# spare flops are no register of the RTL: they are counted with the spare cells below
 foreach cell [all_registers -cells] {
-  if {[get_property $cell ref_name] in $macro_masters} {
+  set name [get_full_name $cell]
+  if {[get_property $cell ref_name] in $macro_masters || [string match spare_* [lindex [split $name /] end]]} {
     continue
   }
-  set name [get_full_name $cell]
   lassign [dict get $registers [level_of $name]] total paired
   incr total
   if {[dict exists $flops $name]} {
@@ -277,7 +278,10 @@ foreach cell [get_cells -hierarchical *] {
     dict incr macro_count $master
     continue
   }
-  if {![dict exists $groups $name]} {
+  # spare cells for changes in metal, the flops among them too: their inputs are tied, so they draw leakage alone
+  if {[string match spare_* [lindex [split $name /] end]]} {
+    dict set groups $name "spare cells"
+  } elseif {![dict exists $groups $name]} {
     dict set groups $name logic
   }
   set line {}
@@ -287,7 +291,7 @@ foreach cell [get_cells -hierarchical *] {
   lappend cells [list $cell [level_of $name] [dict get $groups $name] $line]
 }
 puts "cells: [llength $cells] standard cells and [tcl::mathop::+ 0 {*}[dict values $macro_count]] macros"
-set group_names {"clock tree" "clock gates" "SRAM clock buffers" flops "input and hold buffers" logic}
+set group_names {"clock tree" "clock gates" "SRAM clock buffers" flops "input and hold buffers" logic "spare cells"}
 
 proc window_power {run index} {
   global runs activity outputs cells scope levels group_names blocks
@@ -408,6 +412,19 @@ foreach group $group_names {
     puts $row
   }
 }
+
+# the spare cells of every level, whose power the full load carries over that of a design without them
+set spare_power 0.0
+foreach level $levels {
+  set spare_power [expr {$spare_power + [level_sum $full $level "spare cells"]}]
+}
+set spare_count 0
+foreach entry $cells {
+  if {[lindex $entry 2] eq "spare cells"} {
+    incr spare_count
+  }
+}
+puts [format "spare cells: %d, %.1f uW at full load, leakage alone" $spare_count [expr {1e6 * $spare_power}]]
 
 # input lines by level and port group: the port buffer, the hold buffers and the repeaters up to the
 # first gate or register, with cell counts and their power in each window

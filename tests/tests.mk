@@ -195,6 +195,32 @@ echo "longest chain $$all flops, shift time $$((all * $(SCAN_PERIOD_NS))) ns a p
 if [ $$top -gt $$part ]; then echo "SCAN FAIL: a top chain of $$top flops is longer than the longest partition chain, $$part"; exit 1; fi
 endef
 
+# Spare cells of each routed level: each cluster's place and contents, and a failure for any register farther than
+# the level's stated reach from every cluster (the reach is the layout settings' own)
+TOP_SPARE_REACH = $(shell sed -n 's/^set spare_reach //p' flow/khdr_top/settings.tcl)
+
+.PHONY: check-spares check-spares-part check-spares-top
+
+define spare_check
+@mkdir -p $(CHECKS_BUILD)/spares
+@SPARE_DATABASE=$(2) SPARE_REACH=$(3) timeout $(CHECK_TIMEOUT) $(LAYOUT) 1 scripts/spare_report.tcl \
+  > $(CHECKS_BUILD)/spares/$(1).log 2>&1; \
+status=$$?; \
+sed -n '/^cluster /,$$p' $(CHECKS_BUILD)/spares/$(1).log; \
+if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(CHECKS_BUILD)/spares/$(1).log)" != "SPARES PASS" ]; then \
+  grep -m 5 -e '^Error' $(CHECKS_BUILD)/spares/$(1).log; \
+  echo "SPARES FAIL at $(1) (exit $$status), log in $(CHECKS_BUILD)/spares/$(1).log"; exit 1; \
+fi
+endef
+
+check-spares: check-spares-part check-spares-top
+
+check-spares-part: $(PART_FINAL)/khdr_part.def
+	$(call spare_check,part,$(PART_FINAL)/khdr_part.odb,$(PART_SPARE_REACH))
+
+check-spares-top: $(TOP_FINAL)/khdr_top.def
+	$(call spare_check,top,$(TOP_FINAL)/khdr_top.odb,$(TOP_SPARE_REACH))
+
 POWER_BUILD = build/power
 POWER_PART = build/part/final/khdr_part
 POWER_TOP = build/top/final/khdr_top

@@ -21,15 +21,29 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename unchecked_$query $query
 }
 
-# every endpoint constrained, no unclocked register or loop
+# every endpoint constrained, no unclocked register or loop; the spare flops' clock pins are tied low and are the only
+# unclocked pins allowed
 source $platform/setRC.tcl
 estimate_parasitics -placement
 check_setup -verbose > $build/check_setup.txt
 set channel [open $build/check_setup.txt]
-set findings [string trim [read $channel]]
+set lines [split [string trim [read $channel]] \n]
 close $channel
-if {$findings ne ""} {
-  lappend failures "check_setup: [join [split $findings \n] {; }]"
+set spare_clocks [llength [lsearch -all -regexp $lines {^\s+spare_\S+/CLK$}]]
+set lines [lsearch -all -inline -not -regexp $lines {^\s+spare_\S+/CLK$}]
+set kept {}
+foreach line $lines {
+  if {[regexp {^Warning: There are (\d+) unclocked register/latch pins\.$} $line -> count]} {
+    if {$count == $spare_clocks} {
+      continue
+    }
+    set line "Warning: There are [expr {$count - $spare_clocks}] unclocked register/latch pins beside the spare flops."
+  }
+  lappend kept $line
+}
+puts "check_setup: $spare_clocks unclocked clock pins of spare flops, tied low"
+if {[llength $kept]} {
+  lappend failures "check_setup: [join $kept {; }]"
 }
 
 # macros fixed, unrotated, inside the core, on the placement grid and apart by their halos

@@ -109,8 +109,19 @@ for {set chain 0} {[set bterm [$block findBTerm [format {scan_in[%d]} $chain]]] 
 }
 close $file
 
-set scan_flops [llength [lsearch -all -inline -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] SDFH*]]
-puts "scan flops: $scan_flops, on chains: $chained"
+# spare flops for changes in metal are scan flop masters with every input tied, and stand outside the chains
+set scan_flops 0
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst]} {
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
+  }
+}
+puts "scan flops: $scan_flops, on chains: $chained; spare flops outside the chains: $spare_flops"
 if {$scan_flops != $chained} {
   error "[expr {$scan_flops - $chained}] scan flops are on no chain"
 }
