@@ -1,5 +1,6 @@
-# Spare cells for changes in metal, sourced by each level's placement stage after global placement and scan
-# stitching, ahead of repair and legalization. It finds the level's standard-cell area and logic by query and needs
+# Spare cells for changes in metal, sourced by each level's placement stage once the design's own cells are placed and
+# legalized. The spares then take free sites near their clusters' points, and no cell of the design moves for them, so
+# that the clock tree and the repairs after this stage see the design's placement as it would be without spares. It finds the level's standard-cell area and logic by query and needs
 # these settings of the level:
 #   spare_pitch   {x y} tile size in um; every tile whose rows are at least spare_min_free free gets a cluster
 #   spare_origin  {x y} corner of the tiling in um
@@ -265,8 +266,10 @@ while {1} {
   }
 }
 
-# the cells of each cluster, in rows about 5.4 um wide from the cluster's point, for the legalizer to settle
-set row_width [spare_dbu 5.4]
+# the cells of each cluster, in rows about 16.2 um wide from the cluster's point, for the legalizer to settle below: a
+# standard cluster takes two rows. Stacked five rows high on 5.4 um, a cluster's tie net took a vertical track in one
+# gcell column over the top's routing reserve, in the column where the header bus crosses the spine beside u_part0.
+set row_width [spare_dbu 16.2]
 set index 0
 set spare_count 0
 set spare_area 0.0
@@ -326,5 +329,18 @@ foreach cluster $spare_clusters {
   }
   incr index
 }
+# the legalizer moves the spares alone: the design's own cells are locked around it
+set held {}
+foreach inst [$spare_block getInsts] {
+  if {![string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    lappend held $inst
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
 puts [format "spares: %d clusters (%d on the tiles at a pitch of %s um, %d beside focus logic, %d for the reach of %s um), %d cells, %.1f um2" \
   [llength $spare_clusters] $grid_clusters $spare_pitch [llength $spare_focus] $added $spare_reach $spare_count $spare_area]

@@ -6,14 +6,14 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# spare cells, placed with the rest by the legalizer below
-source scripts/spares.tcl
-
 estimate_parasitics -placement
 buffer_ports -inputs -buffer_cell $input_buffer
 buffer_ports -outputs -buffer_cell $output_buffer
 repair_design
 detailed_placement
+
+# spare cells, on free sites once the design's cells are legalized
+source scripts/spares.tcl
 global_connect
 check_placement -verbose
 

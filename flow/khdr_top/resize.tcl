@@ -7,14 +7,6 @@ set_dont_use $dont_use
 top_repair_settings
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# spare cells, placed with the rest by the legalizer below; the tiles are as tall as the spine and start at its lower edge
-set block [ord::get_db_block]
-set spine_bottom [[[$block findInst u_part0] getBBox] yMax]
-set spine_top [[[$block findInst u_part4] getBBox] yMin]
-set spare_origin [list [ord::dbu_to_microns [[$block getCoreArea] xMin]] [ord::dbu_to_microns $spine_bottom]]
-set spare_pitch [list $spare_tile_width [ord::dbu_to_microns [expr {$spine_top - $spine_bottom}]]]
-source scripts/spares.tcl
-
 estimate_parasitics -placement
 buffer_ports -inputs -buffer_cell $input_buffer
 buffer_ports -outputs -buffer_cell $output_buffer
@@ -89,6 +81,15 @@ puts [format "ss setup after repair_design: worst %.1f ps, total %.1f ps" [worst
 # the raw and synchronized resets span the die, and slew repair alone leaves them as long chains of buffers
 repair_timing -setup -skip_pin_swap
 detailed_placement
+
+# spare cells, on free sites once the design's cells are legalized; the tiles are as tall as the spine and start at its
+# lower edge
+set block [ord::get_db_block]
+set spine_bottom [[[$block findInst u_part0] getBBox] yMax]
+set spine_top [[[$block findInst u_part4] getBBox] yMin]
+set spare_origin [list [ord::dbu_to_microns [[$block getCoreArea] xMin]] [ord::dbu_to_microns $spine_bottom]]
+set spare_pitch [list $spare_tile_width [ord::dbu_to_microns [expr {$spine_top - $spine_bottom}]]]
+source scripts/spares.tcl
 global_connect
 check_placement -verbose
 
