@@ -41,12 +41,16 @@ check-early: $(PART_BUILD)/9_resize.def $(PART_VIEWS) $(TOP_SYNTH)/khdr_top.v
 	signoff run signoff/khdr_part.toml --early $(PART_BUILD)/9_resize.def --out $(SIGNOFF_OUT)/part_early -j $(FLOW_THREADS)
 	signoff run signoff/khdr_top.toml --early $(TOP_SYNTH)/khdr_top.v --out $(SIGNOFF_OUT)/top_early -j $(FLOW_THREADS)
 
-# the README's picture of the routed top and the integration notes' picture of the routed partition, from their final DEFs
+# the README's picture of the routed top and the integration notes' picture of the routed partition, from their final DEFs,
+# and both levels' spare clusters
 readme-picture: $(TOP_FINAL)/khdr_top.def $(PART_FINAL)/khdr_part.def
 	QT_QPA_PLATFORM=offscreen PICTURE=doc/figures/top_routed.png PICTURE_RESOLUTION=0.75 PICTURE_DEF=$(TOP_FINAL)/khdr_top.def \
 	  openroad -no_init -no_splash -exit flow/khdr_top/picture.tcl > $(TOP_BUILD)/readme_picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen PICTURE=doc/figures/part_routed.png PICTURE_RESOLUTION=0.2 PICTURE_DEF=$(PART_FINAL)/khdr_part.def \
 	  openroad -no_init -no_splash -exit flow/khdr_part/picture.tcl > $(PART_BUILD)/readme_picture.log 2>&1
+	python3 scripts/spare_picture.py $(TOP_FINAL)/khdr_top.def doc/figures/top_spares.png 1300 $(PART_FINAL)/khdr_part.lef
+	python3 scripts/spare_picture.py $(PART_FINAL)/khdr_part.def doc/figures/part_spares.png 600 \
+	  $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x128.lef fakeregfile_128x64.lef fakeram7_64x28.lef)
 
 # every level from the checkout to GDS, the sign-off runs, and the project's own checks; -k reports every miss
 signoff:
