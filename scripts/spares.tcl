@@ -267,8 +267,9 @@ while {1} {
 }
 
 # the cells of each cluster, in rows about 16.2 um wide from the cluster's point, for the legalizer to settle below: a
-# standard cluster takes two rows. Stacked five rows high on 5.4 um, a cluster's tie net took a vertical track in one
-# gcell column over the top's routing reserve, in the column where the header bus crosses the spine beside u_part0.
+# standard cluster (12.2 um) takes one row, a station cluster two. Stacked three rows high in rows 5.4 um wide, a
+# cluster's tie net took a vertical track in one gcell column over the top's routing reserve, in the column where the
+# header bus crosses the spine beside u_part0.
 set row_width [spare_dbu 16.2]
 set index 0
 set spare_count 0
