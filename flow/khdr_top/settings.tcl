@@ -113,9 +113,11 @@ set clock_ndr half
 # repair after the tree
 set setup_margin 10
 set hold_margin 5
-# Sign-off's extraction read a scan path in the count router 5.5 ps shorter at FF than the routed repair's (run
-# top-19: +5.3 ps in the flow, -0.25 ps at sign-off), so the routed repair holds paths to 8 ps.
-set routed_hold_margin 8
+# Sign-off's extraction read scan paths in the count router shorter at FF than the routed repair's: by 5.5 ps in run
+# top-19 (+5.3 ps in the flow, -0.25 ps at sign-off), and by 12.4 ps in top-20c on one into a clock-gated register
+# (+11.3 ps in the flow, -1.15 ps at sign-off), where sign-off's capture clock came 16 ps later. The routed repair
+# holds paths to 13 ps, which covers that gap.
+set routed_hold_margin 13
 # the routed repair gives setup slack beyond this back for area
 set routed_setup_margin 15
 # In flat timing the input ports count from a register chosen near the mean arrival of both levels' registers at
