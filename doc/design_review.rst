@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan, each working concrete cases through it. Rows R16 to R22 come from a reading of the signed-off design as it would be handed to chip integration, row R23 from the top's whole sign-off run after their closure, and row R24 from the idle power of the released design with random data on its idle lines. Each row gives the failing case that was shown, its severity, the change made to the plan, the test or run that covers it, and where that cover stands.
+The plan was reviewed before design work by readers who had only the requirements and the plan, each working concrete cases through it. Rows R16 to R22 come from a reading of the signed-off design as it would be handed to chip integration, row R23 from the top's whole sign-off run after their closure, row R24 from the idle power of the released design with random data on its idle lines, and row R25 from the hand-over of the released layouts as the frozen base for changes in metal. Each row gives the failing case that was shown, its severity, the change made to the plan, the test or run that covers it, and where that cover stands.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +157,9 @@ The plan was reviewed before design work by readers who had only the requirement
      - The top passes each pipe's payload lines to its partition through a gate on the partition's registered ready, and the ingress holds its lines at zero while ``ing_valid`` is low. The nets from the port buffers to these gates are kept, so that the hold buffers that repair adds sit behind the gates. The payload inputs take no hold offset at the top, and the other inputs 10 ps in place of 30 and 40, as flat timing showed them 29 to 37 ps of surplus hold. The top's event counters, its ring read register and the handle grants' index registers and FIFO entries are clock-gated on their events, writes and accesses.
      - The idle-power check, which judges the random-line figure against 15% and reports the held-line figure beside it. The testbench's runs, header latency, four-state, reset, internal, scan and proof checks and the mutant counts for function.
      - Runs part-10 and top-19: the store idles at 13.4% of full load with random lines (7.90 of 58.90 mW) and 11.7% with held lines, against 29.3% and 12.1% in release 1.1, and full load fell from 59.48 to 58.90 mW. The testbench's runs, latency, four-state, reset, internal, scan and proof checks pass. Sign-off's mutant counts are 27 of 30 and 18 of 20 in the partition and 26 of 30 and 18 of 20 at the top, where the rewritten counters moved one draw onto a counter bit that changes only after 2^26 packets; a proof answers it (run record Idle power with random data on the idle lines).
+   * - R25
+     - Release 1.2's layouts held no spare cell. A change needed after the masks are made, such as the read-only revision register planned for the ring stations (0x06 at the top, 0x44 in each partition), would then take every layer again: new cells mean new base layers.
+     - serious
+     - Both levels carry spare cells in their base layers, in clusters of a planned mix (inverters and buffers of two strengths, NAND and NOR of two to four inputs, AOI, OAI, XOR, XNOR, an AO22 as the 2:1 multiplexer, tie cells and two scan flops), on tiles that cover the standard-cell area and denser beside the ring stations and their register blocks, the event counters, the count unit, the copy sequencer and the payload gates. The cluster beside each ring station holds a pack for two changes of the size of the revision register. Inputs are tied, outputs open, gates and ties kept through repair, the tree, routing and fill; the spare flops stand outside the scan chains. They are placed once the design's cells are legalized, so that no cell of the design moves for them.
+     - The cluster report (``make check-spares``), which fails when a register lies beyond the stated reach from every cluster (40 um in the partition, 60 um at the top), and the whole sign-off runs of both levels with the spares, with flat timing, scan, idle power and the fresh-clone rebuild of the release commit.
+     - Runs part-13 and top-20: SIGNOFF PASS at both levels with 329 and 654 spare cells (1.3% and 1.9% of the levels' cells), no register farther than 36.4 um from a cluster in the partition and 57.8 um at the top, the outlines of release 1.2, and the store at 58.46 mW at full load (release 1.2: 58.90 mW) and 12.1% in idle with random lines. ``make check-spares`` was seen to fail on a partition whose spares had no supply yet, with a reach of 30 um, and on release 1.2's partition. No change in metal has yet been made through the spares (run record Spare cells for changes in metal).

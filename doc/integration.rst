@@ -100,7 +100,7 @@ Clocks, resets and test
 
 ``clk`` (1.06 GHz) and ``ring_clk`` (100 MHz) are asynchronous, and every crossing passes a two-flop synchronizer or a held request and acknowledge. The resets may be asserted at any time. With both clocks running, ``rst_n`` must stay low for at least 40 ns and ``ring_rst_n`` for at least 20 ns. The two resets may overlap in any way and be released in either order. After ``rst_n`` rises, each partition clears its 128 count entries before it hands out handles and credits, so ``ing_ready`` first rises about 140 ``clk`` cycles later. The payload sources and the buffer manager must be reset with the core reset, and the lookup stage need not be.
 
-Scan shift runs at 100 MHz with ``test_mode`` and ``scan_en`` at 1. The top has 36 chains: chains 0 to 3 are the top's own, and chains 4 + 4N to 7 + 4N are partition N's. Chain 3 and each partition's last chain hold the ``ring_clk`` flops and shift on ``ring_clk``. Every scan flop has an inverting output, so each chain inverts once per flop.
+Scan shift runs at 100 MHz with ``test_mode`` and ``scan_en`` at 1. The top has 36 chains: chains 0 to 3 are the top's own, and chains 4 + 4N to 7 + 4N are partition N's. Chain 3 and each partition's last chain hold the ``ring_clk`` flops and shift on ``ring_clk``. Every scan flop has an inverting output, so each chain inverts once per flop. The spare flops are scan flop masters with every input tied low; they are on no chain, and the scan check counts them apart (24 in each partition, 50 at the top).
 
 =================  ============  ============  ========================
 Chains             Level         Clock         Flops a chain
@@ -112,6 +112,32 @@ Chains             Level         Clock         Flops a chain
 =================  ============  ============  ========================
 
 A pattern shifts for the longest chain, a partition's 1,969 flops, which is 19.7 us at 100 MHz. Before the top's ``clk`` flops were shared over three chains they filled one chain of 5,687, which took 56.9 us a pattern.
+
+Spare cells and changes in metal
+--------------------------------
+
+Both levels hold spare cells in their base layers (Koyukuk-HDR specification, Floorplan), so that a change found after the masks are made can be made in the metal layers alone. The partition holds 329 in 12 clusters and the top 654 in 25 (runs part-13 and top-20). Every spare is named ``spare_cNN_LABEL_CELL_K``, where ``NN`` numbers the cluster and ``LABEL`` says why it stands there: ``grid`` for a tile of the standard-cell area, ``station``, ``counters``, ``countunit``, ``copyseq`` and ``pay0`` to ``pay7`` for the logic beside it, and ``reach`` for one added where a register was still out of reach. Each cluster's tie-low cell is ``spare_cNN_LABEL_tieN`` and its net ``spare_cNN_tieN``; the station pack's cells number from 100 and have a tie of their own. ``make check-spares`` prints every cluster's centre, cell count, spread, the registers for which it is the nearest and the farthest of them, and its contents; the largest distance from a register to its nearest cluster is 36.4 um in the partition (reach 40 um) and 57.8 um at the top (reach 60 um), Manhattan.
+
+=========  ============================  =================================================================================
+Level      Cluster                       Centre (um) and what it serves
+=========  ============================  =================================================================================
+partition  ``c09_station``               26.8, 107.2: ring station and register block, with the station pack
+partition  ``c10_counters``              26.0, 101.9: the event counters
+partition  ``c11_countunit``             89.2, 105.9: the count unit
+top        ``c11_station``               600.2, 153.3: ring station and register block, with the station pack
+top        ``c12_counters``              582.4, 149.2: the event counters
+top        ``c13_copyseq``               111.4, 159.4: the copy sequencer
+top        ``c14_pay0`` to ``c21_pay7``  beside each pipe's payload gates, in the outer channel at the pipe's payload pins
+=========  ============================  =================================================================================
+
+A change in metal starts from the release's final databases, which ``make signoff`` rebuilds from the release commit with the same netlists, parasitics and final DEFs, and keeps that commit's RTL and scripts as they are. Its RTL or test change is a patch, and the change itself is a script on the frozen database:
+
+* for each spare taken, clear ``dont_touch`` on the cell and its tie net, disconnect its inputs from the tie net and connect them and its output to the changed logic; the other spares stay tied;
+* a spare flop's ``CLK`` goes to the nearest leaf net of the clock tree, since a change in metal can add no clock buffer, and its ``SE`` and ``SI`` stay tied low, so it stays out of the scan chains;
+* only the changed nets are routed again; cells, fill and the base layers stay, and no cell can change its threshold voltage;
+* the change has a sign-off configuration of its own, whose ``[frozen]`` table names the frozen database and keeps ``base_layers`` (with the logic, pins and outline that the change leaves as they are).
+
+The spares draw leakage alone while unused: 0.4 uW for the 3,286 of the store at the typical corner (``make check-idle-power``). The tie nets hold up to 60 pins each and have no timing; the repair leaves them as they are.
 
 Power
 -----

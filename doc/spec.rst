@@ -98,7 +98,7 @@ The ring reset needs no such margin. Its synchronizers' first stages clear at on
 Scan
 ----
 
-Each partition has four scan chains and the top four. Flops are replaced by scan flops after the floorplan and stitched by placement after global placement. Each chain holds the flops of one clock, so no chain changes clock and none needs a lockup latch. The last chain of each level holds its ``ring_clk`` flops, and the ``clk`` flops are shared out evenly over the others. No top chain is longer than a partition chain, so the longest chain, and with it the shift time of a pattern, is a partition's. The top's ``clk`` chains each take a band of the spine by height, running east along the band's south half and back along its north half, so that both ends lie near the scan pins on the west edge. The ASAP7 scan flop has only an inverted output, so chains invert.
+Each partition has four scan chains and the top four. Flops are replaced by scan flops after the floorplan and stitched by placement after global placement. Each chain holds the flops of one clock, so no chain changes clock and none needs a lockup latch. The last chain of each level holds its ``ring_clk`` flops, and the ``clk`` flops are shared out evenly over the others. No top chain is longer than a partition chain, so the longest chain, and with it the shift time of a pattern, is a partition's. The top's ``clk`` chains each take a band of the spine by height, running east along the band's south half and back along its north half, so that both ends lie near the scan pins on the west edge. The ASAP7 scan flop has only an inverted output, so chains invert. The spare flops (see Floorplan) are scan flop masters with every input tied low, and stand outside the chains; the scan checks count them apart.
 
 Floorplan
 ---------
@@ -106,6 +106,32 @@ Floorplan
 Partition. A rectangle of width to height 6:5 at 54% utilization, counting cells, taps and macros in the placed design. The first outline is about 150 x 125 um and is set again from the first placed run. In its own frame the spine edge is north and the outer edge south. Each bank's two SRAMs face each other across a channel, pins inward, one bank on the west side and one on the east side, with the bank's write and read registers in its channel. The receive logic, label table and count table sit along the north edge, and the copy queue, joiner and shifter along the south edge. Signals use M1 to M6. The power grid has M1 rails and M5 and M6 straps, with macro grids over the SRAMs, and the partition's supply pins are its M6 straps.
 
 Top. Two rows of four partitions around a central spine, with channels of at most 12 um between partitions and between a partition and the die edge. The spine is sized from its wiring: the bus trunk, the count, credit, grant and free links, the ring and the scan chains come to about 1,000 to 1,200 east-west wires in the widest section, about 45 um of routing on M4 and M6 at the usual routing derate, so the spine is about 60 um tall with the top's logic. The south row (pipes 0 to 3, west to east) is placed R0 and the north row (pipes 4 to 7, west to east) is mirrored about the x axis, so that every partition's spine edge faces the spine. Ingress, the sequencer and the west bus register sit at the west end of the spine, the count router in the middle, and the free merge and the top's ring station at the east end. Each pipe's payload and egress pins sit on the die edge beside its partition's outer edge. Signals use M1 to M7, and M8 and M9 carry power only.
+
+Spare cells. Both levels keep spare cells in their base layers, so that a change found after the masks are made can be made in the metal layers alone. The placement stage places them once the design's own cells are legalized, on free sites, and no cell of the design moves for them, so that the clock tree and the repairs after it see the design's placement as it would be without spares. Legalized together with the design, they changed where the legalizer put the partition's own cells, and the tree builder made a tree one level deeper from those places (442 clock buffers against 374; with the spares taken out again before the tree it was still 442), which cost the store 1.7 mW at full load.
+
+The spares stand in clusters. Tiles cover the standard-cell area, 42 um square in the partition and, at the top, 60 um wide and as tall as the spine from its lower edge; each tile whose rows are at least 30% free takes a cluster at the mean place of its registers (9 tiles in the partition, the 11 in the spine at the top). More clusters stand beside the logic most likely to change, each at the mean place of its cells: in the partition beside the ring station with its register block, the event counters and the count unit, and at the top beside the ring station with its register block, the event counters, the copy sequencer and each pipe's payload gates in the outer channels. Where a register is still farther than 5 um inside the stated reach from every cluster, one more cluster stands beside it. The reach is 40 um in the partition and 60 um at the top, Manhattan, from a register's centre to the centre of its nearest cluster: about half a tile across and, at the top, half the spine's height. A cluster's cells lie in rows up to 16.2 um wide: a standard cluster, 12.2 um of cells, in one row, and a station cluster in two. Stacked three rows high in rows 5.4 um wide, one cluster's tie net took a vertical track over the top's routing reserve where the header bus crosses the spine beside ``u_part0``.
+
+Each cluster holds one standard mix, enough for one small change of function, such as a gate or two in front of a register or a new register bit:
+
+========================  =======  ============================================================================================
+Cells (RVT)               Count    For
+========================  =======  ============================================================================================
+INVx1, INVx3              2, 1     inversions, a multiplexer's select, and a driver of two strengths
+BUFx2, BUFx4              1, 1     a repeater or a fanout split of two strengths
+NAND2x1, NAND3x1          2, 1     decodes and AND-OR logic
+NAND4xp75                 1        a four-input decode (the kit has four-input NAND and NOR at the xp strengths only)
+NOR2x1, NOR3x1, NOR4xp75  2, 1, 1  decodes and OR terms
+AOI21x1, AOI22x1          1, 1     an and-or term in one cell
+OAI21x1, OAI22x1          1, 1     an or-and term in one cell
+XOR2x1, XNOR2x1           1, 1     a compare or a parity bit
+AO22x1                    1        a 2:1 multiplexer, with one of the inverters on its select (the kit has no multiplexer cell)
+TIEHIx1, TIELOx1          1, 1     a new constant
+SDFHx1                    2        new register bits, of the scan flop master that the design's flops use
+========================  =======  ============================================================================================
+
+The cluster beside each ring station and its register block also holds a station pack, sized for two changes of the size of a read-only revision register at the station's address (0x06 at the top, 0x44 in the partition): for each, an 8-bit address decode of two NOR4xp75 over the address bits with an INVx1 on each of the two bits that are one, and an AND2x2 of the two, and nine OR2x2 that OR the decode into the address-known term and into up to eight read-data bits that are one in the revision. The pack is 4 INVx1, 4 NOR4xp75, 2 AND2x2 and 18 OR2x2.
+
+Each cluster, and each station pack, has a tie-low cell of its own whose net holds every spare input; outputs are open. The spares are RVT, as most of the design's cells are, for the least leakage. The gates, the tie cells and the tie nets are ``dont_touch``, so that repair, the clock tree, routing and fill leave them; the spare flops are not, because a kept flop stops the tree builder, and with clock and data tied low they are no sink of the tree and stand outside the scan chains. The partition holds 329 spare cells in 12 clusters (42.2 um2, 1.3% of its 24,877 cells) and the top 654 in 25 clusters (84.8 um2, 1.9% of its 33,621 cells). ``make check-spares`` reports each cluster's place, contents and the registers nearest to it on both routed levels, and fails when a register lies beyond the reach from every cluster.
 
 Power
 -----

@@ -396,3 +396,73 @@ One row a run that reached placement or later, newest last. Slack is the worst s
      - 0 outside the stock rules
      - 32,811 top cells, 71.6%, 4,466 um2 of cells
      - Idle power with random data on the idle lines
+   * - part-11
+     - part-10 with 329 spare cells in 12 clusters, legalized together with the design's cells
+     - whole sign-off with ``--record``: SIGNOFF PASS, 29 checks passed (IR drop 0.60%, 44.73 mW); the clock tree 442 buffers in 7 levels against 374 in 6, and the store's full load 60.60 mW
+     - +39.7
+     - 0
+     - +10.3
+     - 0
+     - 0 outside the stock rules
+     - 57.3%, 25,093 cells with the spares, 4,020 um2 of cells
+     - Spare cells for changes in metal
+   * - top-20a
+     - top-19's scripts on part-11, with 679 spare cells in 26 clusters legalized together with the design's cells
+     - whole sign-off with ``--record``, stopped by hand after 18 checks had passed, for the rebuild on part-12; SLVT 9.6%; flat timing +35.5 ps setup at SS and +8.1 ps hold at FF; full load 60.60 mW, idle 13.4% with random lines
+     - +60.9 in the flow; flat +35.5
+     - 0
+     - +8.1 in the flow; flat +8.1
+     - 0 (two spine gcells at the first route, none after repair)
+     - 0 in the router
+     - 32,875 top cells, 4,995 um2 of cells with taps
+     - Spare cells for changes in metal
+   * - part-12
+     - part-11 with the spares placed on free sites after the design's cells are legalized, the design's cells locked
+     - final; the clock tree 374 buffers in 6 levels, as in part-10
+     - +65.2 in the flow
+     - 0
+     - +10.4 in the flow
+     - 0
+     - 0 in the router
+     - 57.2%, 24,807 cells with the spares
+     - Spare cells for changes in metal
+   * - top-20b
+     - top-20a's scripts with the spares placed after legalization, on part-12
+     - global route: stopped with two spine gcells over the reserve after repair, vertical, at x = 75.8 um, one under spare cluster ``c01_grid`` stacked three rows high
+     - -20.0 after repair, before global route
+     - -31.9
+     - not run
+     - 2 spine gcells over the reserve after repair (1 at the first route)
+     - not run
+     - 30,685 top cells after placement
+     - Spare cells for changes in metal
+   * - part-13
+     - part-12 with each spare cluster in rows up to 16.2 um wide, one row for a standard cluster
+     - whole sign-off with ``--record`` and the release bars: SIGNOFF PASS (29 and 30 checks; IR drop 0.588% on VDD and 0.593% on VSS, 44.57 mW); 329 spare cells in 12 clusters, no register farther than 36.4 um from one
+     - +52.5
+     - 0
+     - +10.06
+     - 0
+     - 0 outside the stock rules
+     - 57.2%, 24,877 cells with the spares, 4,001 um2 of cells
+     - Spare cells for changes in metal
+   * - top-20c
+     - top-20b's scripts on part-13, with 654 spare cells in 25 clusters in rows up to 16.2 um wide
+     - whole sign-off with ``--record``: stopped after slack failed, hold -1.15 ps at FF on one scan path of the count router into a clock-gated register, which the routed repair had read at +8.1 ps or more; 18 checks passed; full-load power 58.36 mW, idle power 12.1% with random lines
+     - +29.6 in the flow; flat +24.4
+     - 0
+     - -1.15 at sign-off; +8.1 in the flow; flat +8.1
+     - 0 (none at the first route or after repair)
+     - 0 in the router
+     - 32,927 top cells with the spares, 4,568 um2 of cells
+     - Spare cells for changes in metal
+   * - top-20
+     - top-20c with the routed repair holding paths to 13 ps in place of 8
+     - whole sign-off with ``--record``: SIGNOFF PASS, 30 checks passed (IR drop 1.218% on VDD, 1.182% on VSS, 369.4 mW); full-load power 58.46 mW, idle power 12.1% with random lines and 10.4% with held lines; no register farther than 57.8 um from a cluster
+     - +43.1; flat +23.3
+     - 0
+     - +5.2; flat +10.2
+     - 0 (none at the first route or after repair)
+     - 0 outside the stock rules
+     - 33,621 top cells with the spares, 4,623 um2 of cells
+     - Spare cells for changes in metal
