@@ -458,7 +458,7 @@ One row a run that reached placement or later, newest last. Slack is the worst s
      - Spare cells for changes in metal
    * - top-20
      - top-20c with the routed repair holding paths to 13 ps in place of 8
-     - whole sign-off with ``--record``: SIGNOFF PASS, 30 checks passed (IR drop 1.218% on VDD, 1.182% on VSS, 369.4 mW); full-load power 58.46 mW, idle power 12.1% with random lines and 10.4% with held lines; no register farther than 57.8 um from a cluster
+     - whole sign-off with ``--record`` and the release bars: SIGNOFF PASS, 30 and 31 checks passed (IR drop 1.218% on VDD, 1.182% on VSS, 369.4 mW); full-load power 58.46 mW, idle power 12.1% with random lines and 10.4% with held lines; no register farther than 57.8 um from a cluster
      - +43.1; flat +23.3
      - 0
      - +5.2; flat +10.2

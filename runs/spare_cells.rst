@@ -80,4 +80,26 @@ die area                       18,170 um2             18,170 um2       211,906 u
 routed cells                   24,534                 24,877           32,811                33,621
 =============================  =====================  ===============  ====================  ===============
 
-RELEASE_RESULTS
+Release bars (``signoff run --release``): the partition (part-13) gave ``SIGNOFF PASS khdr_part: 30 passed``, the record compared; the top (top-20) gave ``SIGNOFF PASS khdr_top: 31 passed``, the record compared.
+
+Fresh clone
+-----------
+
+``d228f26`` was cloned into an empty folder and built with an empty HOME by ``make -j2 signoff``. The first run stopped when the machine's disk filled during the top's sign-off run (the sign-off runs write copies of the project, and older caches held the rest); by then both levels' layouts had been built. ``make -j2 signoff`` was run again in the same clone with its ``build/signoff`` and ``build/checks`` removed, and ended with exit 0 after 87 minutes (the layouts were not rebuilt). Against the README:
+
+==========================================  ===========================================  ==========================================
+Figure                                      README (working build)                       fresh clone
+==========================================  ===========================================  ==========================================
+sign-off, partition / top                   SIGNOFF PASS / SIGNOFF PASS                  SIGNOFF PASS 29 / SIGNOFF PASS 30 (lock not applicable outside the project's home)
+flat timing, SS setup / FF hold (func)      +23.3 / +10.2 ps                             +23.3 / +10.2 ps
+flat timing, shift                          +545.9 / +10.2 ps                            +545.9 / +10.2 ps
+idle power, random lines                    12.1% (7.05 of 58.46 mW)                     12.1%, full load 58.462 mW
+spare cells, partition                      329 in 12 clusters, 36.4 um largest          329 in 12 clusters, 36.4 um, SPARES PASS
+spare cells, top                            654 in 25 clusters, 57.8 um largest          654 in 25 clusters, 57.8 um, SPARES PASS
+scan                                        36 chains, longest 1,969 flops               SCAN PASS 4 and 36 chains, longest 1,969
+SLVT share, partition / top                 2.3% / 3.2%                                  2.3% / 3.2%
+header latency                              8 edges worst                                768 copies, worst 8 edges
+four-state, resets, internal, proofs        pass                                         XCHECK, RESETS, INTERNAL, PROOFS PASS
+==========================================  ===========================================  ==========================================
+
+The partition's synthesized netlist, both levels' final netlists, SPEF and final DEFs, the top's synthesized netlist and the partition's views were byte-identical to the working build's; the GDS files were not compared. ``make handoff HANDOFF_RUN=top-20`` in the clone ended with exit 0: its ten comparisons of the standalone SDC against the committed constraints differed by at most 0.001 ps in setup and hold, and the manifest lists 60 files from commit ``d228f26`` on a clean tree. ``.ci/run`` on another clean clone of ``d228f26`` with an empty HOME passed in 992 seconds.
