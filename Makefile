@@ -4,6 +4,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include flow/top.mk
 include flow/handoff.mk
+include flow/eco.mk
 -include tb/tb.mk
 -include model/model.mk
 include tests/tests.mk
@@ -16,7 +17,8 @@ help:
 	@echo "make check        tests run on every landing (the README's test command)"
 	@echo "make bench        testbench runs on the RTL"
 	@echo "make model        count protocol model checks (outside CI)"
-	@echo "make signoff      both levels to GDS, the sign-off runs and the project's own checks"
+	@echo "make signoff      release 1.3.1: both levels' base, the change in metal, its sign-off runs and the project's own checks"
+	@echo "make signoff-base release 1.3's sign-off runs and checks on the base layouts"
 	@echo "make part-flow    partition from RTL to global placement"
 	@echo "make top-flow     top level from RTL to global placement, partitions as abstracts"
 	@echo "make report-cells the routed top's cells by class"
@@ -52,8 +54,13 @@ readme-picture: $(TOP_FINAL)/khdr_top.def $(PART_FINAL)/khdr_part.def
 	python3 scripts/spare_picture.py $(PART_FINAL)/khdr_part.def doc/figures/part_spares.png 600 \
 	  $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x128.lef fakeregfile_128x64.lef fakeram7_64x28.lef)
 
-# every level from the checkout to GDS, the sign-off runs, and the project's own checks; -k reports every miss
+# Release 1.3.1 from the checkout: both levels' base to GDS by the frozen scripts, the change in metal on each, the
+# sign-off runs of both changed levels and the project's own checks on them; -k reports every miss
 signoff:
+	$(MAKE) -k eco-part-signoff eco-top-signoff eco-checks
+
+# release 1.3's own sign-off runs and checks, on the base layouts
+signoff-base:
 	$(MAKE) -k part-signoff top-route top-signoff flat-timing check-latency check-xstate check-resets check-internal prove-mutants check-scan check-spares check-vt-share check-idle-power
 
 check: check-design ci-flow check-early check-latency check-xstate check-resets check-internal prove-mutants

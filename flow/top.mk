@@ -103,15 +103,17 @@ $(TOP_FINAL)/khdr_top.gds: $(TOP_KEYS)/gds.key
 top-signoff: top-route
 	signoff run signoff/khdr_top.toml --out build/signoff/top_full -j $(TOP_THREADS)
 
-# both levels' final netlists and parasitics, one corner and mode a session
-FLAT_INPUTS = $(TOP_FINAL)/khdr_top.v $(TOP_FINAL)/khdr_top.spef $(PART_FINAL)/khdr_part.v $(PART_FINAL)/khdr_part.spef \
-  scripts/flat_timing.tcl flow/khdr_top/settings.tcl $(TOP_SDC)
+# both levels' final netlists and parasitics, one corner and mode a session; a change in metal names its own layouts
+FLAT_TOP_FINAL = $(TOP_FINAL)
+FLAT_PART_FINAL = $(PART_FINAL)
+FLAT_INPUTS = $(FLAT_TOP_FINAL)/khdr_top.v $(FLAT_TOP_FINAL)/khdr_top.spef $(FLAT_PART_FINAL)/khdr_part.v \
+  $(FLAT_PART_FINAL)/khdr_part.spef scripts/flat_timing.tcl flow/khdr_top/settings.tcl $(TOP_SDC)
 FLAT_RUNS = ss_func ff_func ss_shift ff_shift
 
 $(TOP_FLAT)/%.rpt: $(FLAT_INPUTS)
 	@mkdir -p $(TOP_FLAT)
 	FLAT_CORNER=$(word 1,$(subst _, ,$*)) FLAT_MODE=$(word 2,$(subst _, ,$*)) \
-	  $(LAYOUT) $(TOP_THREADS) scripts/flat_timing.tcl > $(TOP_FLAT)/$*.log 2>&1 || { tail -20 $(TOP_FLAT)/$*.log; false; }
+	  FLAT_OUT=$(TOP_FLAT) FLAT_TOP=$(FLAT_TOP_FINAL) FLAT_PART=$(FLAT_PART_FINAL) $(LAYOUT) $(TOP_THREADS) scripts/flat_timing.tcl > $(TOP_FLAT)/$*.log 2>&1 || { tail -20 $(TOP_FLAT)/$*.log; false; }
 
 flat-timing: $(addprefix $(TOP_FLAT)/,$(addsuffix .rpt,$(FLAT_RUNS)))
 	@cat $^

@@ -4,13 +4,16 @@ set corner $env(FLAT_CORNER)
 set mode $env(FLAT_MODE)
 set suffix [dict get {ss SS ff FF} $corner]
 set partitions [lmap pipe {0 1 2 3 4 5 6 7} {format u_part%d $pipe}]
-set flat $build/flat
+# the layouts of release 1.3 unless make names those of a change in metal
+foreach {name variable default} [list flat FLAT_OUT $build/flat top_final FLAT_TOP $build/final part_final FLAT_PART $abstract] {
+  set $name [expr {[info exists env($variable)] ? $env($variable) : $default}]
+}
 file mkdir $flat
 
-set top_netlist $build/final/khdr_top.v
-set top_spef $build/final/khdr_top.spef
-set part_netlist $abstract/$block_master.v
-set part_spef $abstract/$block_master.spef
+set top_netlist $top_final/khdr_top.v
+set top_spef $top_final/khdr_top.spef
+set part_netlist $part_final/$block_master.v
+set part_spef $part_final/$block_master.spef
 set mode_sdc constraints/khdr_top/$mode.sdc
 foreach file [list $top_netlist $top_spef $part_netlist $part_spef $mode_sdc] {
   if {![file isfile $file] || [file size $file] == 0} {

@@ -1,7 +1,7 @@
 source flow/khdr_part/settings.tcl
 set corner [string tolower $env(ABSTRACT_CORNER)]
 set suffix [string toupper $corner]
-set final $build/final
+set final [expr {[info exists env(ABSTRACT_FOLDER)] ? $env(ABSTRACT_FOLDER) : "$build/final"}]
 
 # one corner a session, or every view takes the slow clock-to-output
 foreach vt {RVT LVT SLVT} {
@@ -15,7 +15,7 @@ foreach macro $macro_masters {
 read_db $final/khdr_part.odb
 
 # the constraints without set_driving_cell, whose slow cell would be counted into every arc at every corner
-set views $build/abstract_sdc/$corner
+set views [file dirname $final]/abstract_sdc/$corner
 file mkdir $views
 foreach name {func common} {
   set source [open constraints/khdr_part/$name.sdc]

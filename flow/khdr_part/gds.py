@@ -7,7 +7,7 @@ import pya
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 top_name = "khdr_part"
-final = "build/part/final"
+final = os.environ.get("GDS_FOLDER", "build/part/final")
 
 # layer map and reader settings from the platform, LEF paths given in full so that the vias are kept
 technology = pya.Technology()

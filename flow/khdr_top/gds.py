@@ -8,9 +8,10 @@ import pya
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 top_name = "khdr_top"
 block_name = "khdr_part"
-final = "build/top/final"
-block_gds = "build/part/final/khdr_part.gds"
-block_lef = os.path.abspath("build/part/final/khdr_part.lef")
+final = os.environ.get("GDS_FOLDER", "build/top/final")
+block = os.environ.get("GDS_BLOCK_FOLDER", "build/part/final")
+block_gds = os.path.join(block, "khdr_part.gds")
+block_lef = os.path.abspath(os.path.join(block, "khdr_part.lef"))
 
 # layer map and reader settings from the platform, LEF paths given in full so that the vias are kept
 technology = pya.Technology()
