@@ -1,7 +1,9 @@
 # Spare cells of a placed or routed database: each cluster's place, contents and the registers nearest to it, and the
 # level's count, area and share. It fails when the database holds no spare, when a register is farther than the
 # stated reach (Manhattan, from cell centre to the cluster's centre) from every cluster, when a spare's input is
-# neither tied nor driven, or when a spare gate has lost dont_touch or a spare flop carries it.
+# neither tied nor driven, when a spare in use still has an input on its cluster's tie net, or when a spare gate has
+# lost dont_touch or a spare flop carries it. A spare is in use once its output drives a net; those of a change in
+# metal are listed, and each cluster's count of those left.
 #   SPARE_DATABASE  the database
 #   SPARE_REACH     the stated distance in um
 foreach name {SPARE_DATABASE SPARE_REACH} {
@@ -35,6 +37,8 @@ set registers {}
 set spare_area 0.0
 set spares 0
 set used 0
+set in_use {}
+set used_by_cluster {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set master_name [$master getName]
@@ -56,6 +60,7 @@ foreach inst [$block getInsts] {
       lappend failures "spare $name is not dont_touch"
     }
     set output_used 0
+    set tied {}
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
         if {[$iterm getNet] eq "NULL"} {
@@ -65,6 +70,9 @@ foreach inst [$block getInsts] {
       }
       set net [$iterm getNet]
       if {[$iterm isInputSignal]} {
+        if {$net ne "NULL" && [string match spare_c*_tie* [$net getName]]} {
+          lappend tied [[$iterm getMTerm] getName]
+        }
         if {$net eq "NULL"} {
           lappend failures "spare $name/[[$iterm getMTerm] getName] floats"
         } else {
@@ -79,10 +87,17 @@ foreach inst [$block getInsts] {
           }
         }
       } elseif {[$iterm isOutputSignal] && $net ne "NULL" && ![string match spare_c*_tie* [$net getName]]} {
-        set output_used 1
+        set output_used [$net getName]
       }
     }
-    incr used $output_used
+    if {$output_used ne "0"} {
+      incr used
+      dict incr used_by_cluster $key
+      lappend in_use [list $key $name [short $master_name] $output_used]
+      foreach pin $tied {
+        lappend failures "spare $name is in use and its input $pin is still on the tie net"
+      }
+    }
   } elseif {[regexp {^(DFF|SDF|ASYNC_DFF)} $master_name]} {
     lappend registers $inst
   }
@@ -134,7 +149,7 @@ foreach inst $registers {
 }
 
 # the cluster table; spread is the largest distance of a cluster's cell from its centre
-puts [format "%-14s %8s %8s %6s %7s %9s %9s  %s" cluster x_um y_um cells spread registers farthest contents]
+puts [format "%-14s %8s %8s %6s %5s %5s %7s %9s %9s  %s" cluster x_um y_um cells used left spread registers farthest contents]
 dict for {key insts} $clusters {
   lassign [dict get $centres $key] cx cy
   set spread 0.0
@@ -150,11 +165,19 @@ dict for {key insts} $clusters {
   }
   set served_count [expr {[dict exists $served $key] ? [dict get $served $key] : 0}]
   set far [expr {[dict exists $farthest $key] ? [format %.1f [dict get $farthest $key]] : "-"}]
-  puts [format "%-14s %8.1f %8.1f %6d %7.1f %9d %9s  %s" $key [um $cx] [um $cy] [llength $insts] $spread $served_count $far \
+  set used_count [expr {[dict exists $used_by_cluster $key] ? [dict get $used_by_cluster $key] : 0}]
+  puts [format "%-14s %8.1f %8.1f %6d %5d %5d %7.1f %9d %9s  %s" $key [um $cx] [um $cy] [llength $insts] $used_count \
+    [expr {[llength $insts] - $used_count}] $spread $served_count $far \
     [join [lmap {master count} $contents {expr {$count > 1 ? "$master*$count" : $master}}] " "]]
 }
 puts [format "spares of %s: %d cells in %d clusters, %.1f um2, %.2f%% of the level's %d cells (fill, taps and blocks left out); %d in use" \
   [$block getName] $spares [dict size $clusters] $spare_area [expr {100.0 * $spares / $cells}] $cells $used]
+if {[llength $in_use]} {
+  puts [format "%-14s %-40s %-10s %s" cluster "spare in use" master "output net"]
+  foreach row [lsort -index 1 $in_use] {
+    puts [format "%-14s %-40s %-10s %s" {*}$row]
+  }
+}
 puts [format "registers: %d, largest distance to a cluster %.1f um (%s), reach %s um" [llength $registers] $worst $worst_register $reach]
 
 foreach failure [lrange $failures 0 19] {

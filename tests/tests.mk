@@ -3,6 +3,10 @@ include tools/sim.mk
 CHECKS_BUILD = build/checks
 CHECK_TIMEOUT = 600
 CHECK_RTL = rtl/khdr_pkg.sv $(filter-out rtl/khdr_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard sim/*.sv))
+CHECK_MODEL = tb/khdr_model_pkg.sv
+CHECK_BENCH = tb/khdr_tb.sv
+CHECK_PART_FINAL = $(PART_FINAL)
+CHECK_TOP_FINAL = $(TOP_FINAL)
 HEADER_LATENCY_LIMIT = 9
 
 KIT_CELL_MODELS = $(wildcard $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_, \
@@ -52,8 +56,8 @@ check-resets:
 	@failed=0; \
 	for run in $(RESET_RUNS); do \
 	  log=$(CHECKS_BUILD)/resets/$$run.log; \
-	  timeout $(CHECK_TIMEOUT) $(call simulate,khdr_tb,,$(CHECK_RTL) tb/khdr_model_pkg.sv tests/resets/reset_sync_check.sv \
-	    tb/khdr_tb.sv,test=$$run period_ns=$(TB_PERIOD_NS)) > $$log 2>&1; \
+	  timeout $(CHECK_TIMEOUT) $(call simulate,khdr_tb,,$(CHECK_RTL) $(CHECK_MODEL) tests/resets/reset_sync_check.sv \
+	    $(CHECK_BENCH),test=$$run period_ns=$(TB_PERIOD_NS)) > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '^ERROR' $$log; then \
 	    echo "pass $$run"; \
@@ -78,8 +82,8 @@ check-internal:
 	for run in $(TB_RUNS); do \
 	  log=$(CHECKS_BUILD)/internal/$$run.log; \
 	  plusargs=$$(echo $$run | sed 's/,/ +/g'); \
-	  timeout $(CHECK_TIMEOUT) $(call simulate,khdr_tb,,$(CHECK_RTL) tb/khdr_model_pkg.sv $(INTERNAL_CHECKS) \
-	    tb/khdr_tb.sv,$$plusargs period_ns=$(TB_PERIOD_NS)) > $$log 2>&1; \
+	  timeout $(CHECK_TIMEOUT) $(call simulate,khdr_tb,,$(CHECK_RTL) $(CHECK_MODEL) $(INTERNAL_CHECKS) \
+	    $(CHECK_BENCH),$$plusargs period_ns=$(TB_PERIOD_NS)) > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] \
 	     && ! grep -q -e 'INTERNAL FAIL' -e 'BENCH FAIL' -e '^ERROR' $$log; then \
@@ -96,17 +100,19 @@ check-internal:
 # Proofs for the surviving mutants that no check can catch in use. The receive stage with each of its two
 # reset faults applied gives the RTL's outputs at every edge outside reset, from any start state, for
 # resets of two edges or more. The count unit never takes an operation at an edge of its credit hand-out
-# while the co_ link is registered. Each of the top's event counters adds exactly its event at every edge
-# outside reset, from any start state, which no run of the testbench is long enough to show for the high
-# bits. Each has a task that must fail (one-edge resets, a credit used in the cycle it leaves, a counter
-# bit stuck) and the receive proof a cover task that reaches a push and a write after reset.
+# while the co_ link is registered. Each event counter of the top and of a partition adds exactly its event
+# at every edge outside reset, from any start state, which no run of the testbench is long enough to show
+# for the high bits. Each has a task that must fail (one-edge resets, a credit used in the cycle it leaves,
+# a counter bit stuck) and the receive proof a cover task that reaches a push and a write after reset.
 PROOF_BUILD = build/proofs
+PROOF_RTL = rtl
 PROOF_TIMEOUT = 900
 RECEIVE_FAULTS = lookup_gate_without_reset lookup_valid_without_reset
 COUNTER_FAULTS = packet_count_bit_26_stuck
+PART_COUNTER_FAULTS = mismatch_count_bit_17_stuck
 PROOF_TASKS = receive_reset:lookup_gate receive_reset:lookup_valid receive_reset:lookup_valid_short \
   receive_reset:lookup_valid_reach count_handout:registered count_handout:credit_same_cycle \
-  top_counters:counting top_counters:packet_bit_26
+  top_counters:counting top_counters:packet_bit_26 part_counters:counting part_counters:mismatch_bit_17
 
 .PHONY: prove-mutants
 
@@ -116,7 +122,7 @@ prove-mutants:
 	  work=$(PROOF_BUILD)/receive_reset/$$fault.d; \
 	  rm -rf $$work; \
 	  mkdir -p $$work/rtl; \
-	  cp rtl/khdr_receive.sv $$work/rtl/; \
+	  cp $(PROOF_RTL)/khdr_receive.sv $$work/rtl/; \
 	  patch -s -p1 -d $$work < tests/faults/$$fault.patch \
 	    || { echo "PROOFS FAIL: tests/faults/$$fault.patch does not apply"; exit 1; }; \
 	  sed 's/^module khdr_receive$$/module khdr_receive_mutant/' $$work/rtl/khdr_receive.sv \
@@ -127,10 +133,20 @@ prove-mutants:
 	  work=$(PROOF_BUILD)/top_counters/$$fault.d; \
 	  rm -rf $$work; \
 	  mkdir -p $$work/rtl; \
-	  cp rtl/khdr_top_registers.sv $$work/rtl/; \
+	  cp $(PROOF_RTL)/khdr_top_registers.sv $$work/rtl/; \
 	  patch -s -p1 -d $$work < tests/faults/$$fault.patch \
 	    || { echo "PROOFS FAIL: tests/faults/$$fault.patch does not apply"; exit 1; }; \
 	  cp $$work/rtl/khdr_top_registers.sv $(PROOF_BUILD)/top_counters/$$fault.sv; \
+	done
+	@mkdir -p $(PROOF_BUILD)/part_counters
+	@for fault in $(PART_COUNTER_FAULTS); do \
+	  work=$(PROOF_BUILD)/part_counters/$$fault.d; \
+	  rm -rf $$work; \
+	  mkdir -p $$work/rtl; \
+	  cp $(PROOF_RTL)/khdr_part_registers.sv $$work/rtl/; \
+	  patch -s -p1 -d $$work < tests/faults/$$fault.patch \
+	    || { echo "PROOFS FAIL: tests/faults/$$fault.patch does not apply"; exit 1; }; \
+	  cp $$work/rtl/khdr_part_registers.sv $(PROOF_BUILD)/part_counters/$$fault.sv; \
 	done
 	@failed=0; \
 	for proof in $(PROOF_TASKS); do \
@@ -138,7 +154,8 @@ prove-mutants:
 	  task=$${proof#*:}; \
 	  log=$(PROOF_BUILD)/$$name/$$task.log; \
 	  mkdir -p $(PROOF_BUILD)/$$name; \
-	  timeout $(PROOF_TIMEOUT) sby -f -d $(PROOF_BUILD)/$$name/$$task tests/proofs/$$name/$$name.sby $$task > $$log 2>&1; \
+	  sed -e 's|^\([a-z_0-9]*: \)\{0,1\}rtl/|\1$(PROOF_RTL)/|' -e 's| build/proofs/| $(PROOF_BUILD)/|' tests/proofs/$$name/$$name.sby > $(PROOF_BUILD)/$$name/$$name.sby; \
+	  timeout $(PROOF_TIMEOUT) sby -f -d $(PROOF_BUILD)/$$name/$$task $(PROOF_BUILD)/$$name/$$name.sby $$task > $$log 2>&1; \
 	  status=$$?; \
 	  result="$$(grep -o 'DONE ([A-Z]*' $$log | cut -c 7-)"; \
 	  if [ $$status -eq 0 ] && [ -n "$$result" ]; then \
@@ -165,7 +182,7 @@ sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $(CHECKS_BUILD)/scan/$(1)/khdr_$(1
 endef
 
 # the checks on the routed databases wait for the layout, so that make -j runs them after it
-check-scan-part: $(PART_FINAL)/khdr_part.def
+check-scan-part: $(CHECK_PART_FINAL)/khdr_part.def
 	$(call scan_netlist,part,$(SCAN_PART_DATABASE))
 	@timeout $(CHECK_TIMEOUT) $(call simulate_netlist,scan_tb,SCAN_CHAINS=4 SCAN_DESIGN=khdr_part, \
 	  $(KIT_CELL_MODELS) $(MACRO_MODELS) $(CHECKS_BUILD)/scan/part/khdr_part.sim.v tests/scan/scan_tb.sv, \
@@ -173,7 +190,7 @@ check-scan-part: $(PART_FINAL)/khdr_part.def
 	$(call check_result,$(CHECKS_BUILD)/scan/part/sim.log,SCAN,5)
 
 # the top's netlist holds each partition as a block, so the partition's own netlist goes under it
-check-scan-top: check-scan-part $(TOP_FINAL)/khdr_top.def
+check-scan-top: check-scan-part $(CHECK_TOP_FINAL)/khdr_top.def
 	$(call scan_netlist,top,$(SCAN_TOP_DATABASE),SCAN_BLOCK_CHAINS=$(CHECKS_BUILD)/scan/part/chains.txt)
 	@timeout $(CHECK_TIMEOUT) $(call simulate_netlist,scan_tb,SCAN_CHAINS=36 SCAN_DESIGN=khdr_top, \
 	  $(KIT_CELL_MODELS) $(MACRO_MODELS) $(CHECKS_BUILD)/scan/part/khdr_part.sim.v \
@@ -215,15 +232,15 @@ endef
 
 check-spares: check-spares-part check-spares-top
 
-check-spares-part: $(PART_FINAL)/khdr_part.def
-	$(call spare_check,part,$(PART_FINAL)/khdr_part.odb,$(PART_SPARE_REACH))
+check-spares-part: $(CHECK_PART_FINAL)/khdr_part.def
+	$(call spare_check,part,$(CHECK_PART_FINAL)/khdr_part.odb,$(PART_SPARE_REACH))
 
-check-spares-top: $(TOP_FINAL)/khdr_top.def
-	$(call spare_check,top,$(TOP_FINAL)/khdr_top.odb,$(TOP_SPARE_REACH))
+check-spares-top: $(CHECK_TOP_FINAL)/khdr_top.def
+	$(call spare_check,top,$(CHECK_TOP_FINAL)/khdr_top.odb,$(TOP_SPARE_REACH))
 
 POWER_BUILD = build/power
-POWER_PART = build/part/final/khdr_part
-POWER_TOP = build/top/final/khdr_top
+POWER_PART = $(CHECK_PART_FINAL)/khdr_part
+POWER_TOP = $(CHECK_TOP_FINAL)/khdr_top
 POWER_BENCH = $(POWER_BUILD)/obj/Vpower_tb
 IDLE_POWER_LIMIT = 15
 SLVT_LIMIT = 28
@@ -231,7 +248,7 @@ SLVT_LIMIT = 28
 .PHONY: check-idle-power check-vt-share check-vt-share-part check-vt-share-top
 
 # the testbench again with a dump of the whole design
-$(POWER_BENCH): $(CHECK_RTL) tb/khdr_model_pkg.sv tb/khdr_tb.sv tests/power/power_tb.sv
+$(POWER_BENCH): $(CHECK_RTL) $(CHECK_MODEL) $(CHECK_BENCH) tests/power/power_tb.sv
 	@mkdir -p $(POWER_BUILD)
 	verilator --binary --timing --trace --timescale 1ns/1ps -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module power_tb -Mdir $(POWER_BUILD)/obj $^ > $(POWER_BUILD)/build.log 2>&1 \
@@ -246,7 +263,7 @@ POWER_NETLISTS = $(POWER_PART).v $(POWER_TOP).v
 # largest share of a level's registers, in percent, that may lack activity from the dump
 POWER_UNPAIRED_LIMIT = 1
 
-power-activity: $(POWER_BENCH) $(PART_FINAL)/khdr_part.def $(TOP_FINAL)/khdr_top.def
+power-activity: $(POWER_BENCH) $(CHECK_PART_FINAL)/khdr_part.def $(CHECK_TOP_FINAL)/khdr_top.def
 	@for file in $(POWER_TOP).v $(POWER_TOP).spef $(POWER_PART).v $(POWER_PART).spef; do \
 	  test -s $$file || { echo "IDLE POWER FAIL: $$file is missing"; exit 1; }; \
 	done
@@ -312,8 +329,8 @@ if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(POWER_BUILD)/vt_$(1).log | cut -d ' '
 fi
 endef
 
-check-vt-share-part: $(PART_FINAL)/khdr_part.def
+check-vt-share-part: $(CHECK_PART_FINAL)/khdr_part.def
 	$(call vt_share,part,$(POWER_PART).odb)
 
-check-vt-share-top: $(TOP_FINAL)/khdr_top.def
+check-vt-share-top: $(CHECK_TOP_FINAL)/khdr_top.def
 	$(call vt_share,top,$(POWER_TOP).odb)
