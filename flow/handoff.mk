@@ -1,4 +1,8 @@
 HANDOFF = build/handoff
+# release 1.3.1: the changed layouts, and the changed partition's views under the top
+HANDOFF_PART_FINAL = $(ECO_PART_FINAL)
+HANDOFF_TOP_FINAL = $(ECO_TOP_FINAL)
+HANDOFF_PART_VIEWS = $(ECO_PART_VIEWS)
 HANDOFF_RUN ?=
 HANDOFF_COMMIT = $(shell git rev-parse HEAD)
 HANDOFF_TREE = $(if $(shell git status --porcelain),dirty,clean)
@@ -35,11 +39,11 @@ $(HANDOFF)/logs/run.key: FORCE
 # the final stage writes the netlist beside its database
 $(PART_FINAL)/khdr_part.v: $(PART_FINAL)/khdr_part.odb ;
 
-$(HANDOFF)/khdr_part%: $(PART_FINAL)/khdr_part%
+$(HANDOFF)/khdr_part%: $(HANDOFF_PART_FINAL)/khdr_part%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/khdr_top%: $(TOP_FINAL)/khdr_top%
+$(HANDOFF)/khdr_top%: $(HANDOFF_TOP_FINAL)/khdr_top%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -53,17 +57,18 @@ define handoff_session
 @mkdir -p $(HANDOFF)/logs
 HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(word 1,$(subst _, ,$(2))) HANDOFF_CORNER=$(word 2,$(subst _, ,$(2))) \
   HANDOFF_OUT=$(HANDOFF) HANDOFF_RUN="$(HANDOFF_RUN)" HANDOFF_COMMIT=$(HANDOFF_COMMIT) HANDOFF_TREE=$(HANDOFF_TREE) \
+  HANDOFF_FINAL=$(if $(filter khdr_part,$(1)),$(HANDOFF_PART_FINAL),$(HANDOFF_TOP_FINAL)) HANDOFF_VIEWS=$(HANDOFF_PART_FINAL) \
   $(LAYOUT) $(FLOW_THREADS) scripts/handoff_$(3).tcl > $(HANDOFF)/logs/$(1)_$(2)_$(3).log 2>&1 \
   || { tail -20 $(HANDOFF)/logs/$(1)_$(2)_$(3).log; false; }
 endef
 
 HANDOFF_SCRIPTS = scripts/handoff_load.tcl scripts/handoff_sdc.tcl $(HANDOFF)/logs/run.key
 
-$(HANDOFF)/sdc/khdr_part_%.sdc: $(PART_FINAL)/khdr_part.odb $(PART_FINAL)/khdr_part.spef $(PART_SDC) \
+$(HANDOFF)/sdc/khdr_part_%.sdc: $(HANDOFF_PART_FINAL)/khdr_part.odb $(HANDOFF_PART_FINAL)/khdr_part.spef $(PART_SDC) \
   flow/khdr_part/settings.tcl $(HANDOFF_SCRIPTS)
 	$(call handoff_session,khdr_part,$*,sdc)
 
-$(HANDOFF)/sdc/khdr_top_%.sdc: $(TOP_FINAL)/khdr_top.odb $(TOP_FINAL)/khdr_top.spef $(PART_VIEWS) $(TOP_SDC) \
+$(HANDOFF)/sdc/khdr_top_%.sdc: $(HANDOFF_TOP_FINAL)/khdr_top.odb $(HANDOFF_TOP_FINAL)/khdr_top.spef $(HANDOFF_PART_VIEWS) $(TOP_SDC) \
   flow/khdr_top/settings.tcl $(HANDOFF_SCRIPTS)
 	$(call handoff_session,khdr_top,$*,sdc)
 

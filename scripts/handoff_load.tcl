@@ -3,6 +3,10 @@ set mode $env(HANDOFF_MODE)
 set corner $env(HANDOFF_CORNER)
 set suffix [string toupper $corner]
 source flow/$level/settings.tcl
+set final [expr {[info exists env(HANDOFF_FINAL)] ? $env(HANDOFF_FINAL) : "$build/final"}]
+if {[info exists env(HANDOFF_VIEWS)]} {
+  set abstract $env(HANDOFF_VIEWS)
+}
 
 # one corner a session, as the partition's timing views are written
 foreach vt {RVT LVT SLVT} {
@@ -17,8 +21,8 @@ if {$level eq "khdr_part"} {
 } else {
   read_liberty $abstract/${block_master}_$corner.lib
 }
-read_db $build/final/$level.odb
-read_spef $build/final/$level.spef
+read_db $final/$level.odb
+read_spef $final/$level.spef
 
 # worst setup and hold slack of every endpoint, in ps
 proc write_endpoint_slacks {file} {
