@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan, each working concrete cases through it. Rows R16 to R22 come from a reading of the signed-off design as it would be handed to chip integration, row R23 from the top's whole sign-off run after their closure, row R24 from the idle power of the released design with random data on its idle lines, and row R25 from the hand-over of the released layouts as the frozen base for changes in metal. Each row gives the failing case that was shown, its severity, the change made to the plan, the test or run that covers it, and where that cover stands.
+The plan was reviewed before design work by readers who had only the requirements and the plan, each working concrete cases through it. Rows R16 to R22 come from a reading of the signed-off design as it would be handed to chip integration, row R23 from the top's whole sign-off run after their closure, row R24 from the idle power of the released design with random data on its idle lines, row R25 from the hand-over of the released layouts as the frozen base for changes in metal, and row R26 from a driver that reads stores of release 1.3 and of a later metal revision. Each row gives the failing case that was shown, its severity, the change made to the plan, the test or run that covers it, and where that cover stands.
 
 .. list-table::
    :header-rows: 1
@@ -162,4 +162,10 @@ The plan was reviewed before design work by readers who had only the requirement
      - serious
      - Both levels carry spare cells in their base layers, in clusters of a planned mix (inverters and buffers of two strengths, NAND and NOR of two to four inputs, AOI, OAI, XOR, XNOR, an AO22 as the 2:1 multiplexer, tie cells and two scan flops), on tiles that cover the standard-cell area and denser beside the ring stations and their register blocks, the event counters, the count unit, the copy sequencer and the payload gates. The cluster beside each ring station holds a pack for two changes of the size of the revision register. Inputs are tied, outputs open, gates and ties kept through repair, the tree, routing and fill; the spare flops stand outside the scan chains. They are placed once the design's cells are legalized, so that no cell of the design moves for them.
      - The cluster report (``make check-spares``), which fails when a register lies beyond the stated reach from every cluster (40 um in the partition, 60 um at the top), and the whole sign-off runs of both levels with the spares, with flat timing, scan, idle power and the fresh-clone rebuild of the release commit.
-     - Runs part-13 and top-20: SIGNOFF PASS at both levels with 329 and 654 spare cells (1.3% and 1.9% of the levels' cells), no register farther than 36.4 um from a cluster in the partition and 57.8 um at the top, the outlines of release 1.2, and the store at 58.46 mW at full load (release 1.2: 58.90 mW) and 12.1% in idle with random lines. ``make check-spares`` was seen to fail on a partition whose spares had no supply yet, with a reach of 30 um, and on release 1.2's partition. No change in metal has yet been made through the spares (run record Spare cells for changes in metal).
+     - Runs part-13 and top-20: SIGNOFF PASS at both levels with 329 and 654 spare cells (1.32% and 1.95% of the levels' cells), no register farther than 36.4 um from a cluster in the partition and 57.8 um at the top, the outlines of release 1.2, and the store at 58.46 mW at full load (release 1.2: 58.90 mW) and 12.1% in idle with random lines. ``make check-spares`` was seen to fail on a partition whose spares had no supply yet, with a reach of 30 um, and on release 1.2's partition. No change in metal has yet been made through the spares (run record Spare cells for changes in metal).
+   * - R26
+     - A driver reads a store of release 1.3 and one of a later metal revision and cannot tell them apart, because both read ``ID`` as 0x4B484452 and no register gives the release.
+     - moderate
+     - The read-only ``REVISION`` register at 0x06 in the top station and 0x44 in each partition station reads the release (0x00010301 for release 1.3.1), and release 1.3 answers status 3 at both addresses. It is made in metal on release 1.3 with that release's spare cells, and a write to it answers status 3 and changes nothing.
+     - The testbench patch's reads of ``REVISION`` at all nine stations (the value, a write answered with status 3, and the value unchanged after it) and its probes of unused addresses. The ``[frozen]`` check of both changed configurations (no cell added, removed, moved or resized, and the unchanged layers). The sign-off runs of both changed configurations.
+     - Release 1.3.1 (runs part-14 and top-21): see the run record Release 1.3.1, a revision register made in metal

@@ -116,7 +116,7 @@ A pattern shifts for the longest chain, a partition's 1,969 flops, which is 19.7
 Spare cells and changes in metal
 --------------------------------
 
-Both levels hold spare cells in their base layers (Koyukuk-HDR specification, Floorplan), so that a change found after the masks are made can be made in the metal layers alone. The partition holds 329 in 12 clusters and the top 654 in 25 (runs part-13 and top-20). Every spare is named ``spare_cNN_LABEL_CELL_K``, where ``NN`` numbers the cluster and ``LABEL`` says why it stands there: ``grid`` for a tile of the standard-cell area, ``station``, ``counters``, ``countunit``, ``copyseq`` and ``pay0`` to ``pay7`` for the logic beside it, and ``reach`` for one added where a register was still out of reach. Each cluster's tie-low cell is ``spare_cNN_LABEL_tieN`` and its net ``spare_cNN_tieN``; the station pack's cells number from 100 and have a tie of their own. ``make check-spares`` prints every cluster's centre, cell count, spread, the registers for which it is the nearest and the farthest of them, and its contents; the largest distance from a register to its nearest cluster is 36.4 um in the partition (reach 40 um) and 57.8 um at the top (reach 60 um), Manhattan.
+Both levels hold spare cells in their base layers (Koyukuk-HDR specification, Floorplan), so that a change found after the masks are made can be made in the metal layers alone. The partition holds 329 in 12 clusters (1.32% of its 24,877 cells) and the top 654 in 25 (1.95% of its 33,621 cells), placed in runs part-13 and top-20. Every spare is named ``spare_cNN_LABEL_CELL_K``, where ``NN`` numbers the cluster and ``LABEL`` says why it stands there: ``grid`` for a tile of the standard-cell area, ``station``, ``counters``, ``countunit``, ``copyseq`` and ``pay0`` to ``pay7`` for the logic beside it, and ``reach`` for one added where a register was still out of reach. Each cluster's tie-low cell is ``spare_cNN_LABEL_tieN`` and its net ``spare_cNN_tieN``; the station pack's cells number from 100 and have a tie of their own. ``make check-spares`` prints every cluster's centre, cell count, spread, the registers for which it is the nearest and the farthest of them, and its contents; the largest distance from a register to its nearest cluster is 36.4 um in the partition (reach 40 um) and 57.8 um at the top (reach 60 um), Manhattan.
 
 =========  ============================  =================================================================================
 Level      Cluster                       Centre (um) and what it serves
@@ -138,6 +138,87 @@ A change in metal starts from the release's final databases, which ``make signof
 * the change has a sign-off configuration of its own, whose ``[frozen]`` table names the frozen database and keeps ``base_layers`` (with the logic, pins and outline that the change leaves as they are).
 
 The spares draw leakage alone while unused: 0.4 uW for the 3,286 of the store at the typical corner (``make check-idle-power``). The tie nets hold up to 60 pins each and have no timing; the repair leaves them as they are.
+
+Release 1.3.1
+~~~~~~~~~~~~~
+
+Release 1.3.1 adds the read-only ``REVISION`` register at every ring station (Koyukuk-HDR interface specification, section Register ring) as a change in metal on release 1.3's signed-off databases. Each level's edit script finds the station's registers by name and the spares by cluster and master, and joins them as the patched RTL describes.
+
+In the partition the read data at 0x44 was ``free_count``'s value in release 1.3, the default of the counter multiplexer. The change raises the select that drops ``free_count`` from every read-data bit on a ``REVISION`` access, and then ORs the same access into the four bits that are one (16, 9, 8 and 0). The access loads the read-data register only where no label answer comes in the same cycle, so a label answer still goes first. The error term is masked for a read at 0x44 and kept for a write.
+
+At the top every read-data bit is zero at an unknown address, so the change ORs the decode of 0x06 into bits 16, 9, 8 and 0 and clears the error term at 0x06 for reads. Each bit's D pin is driven through an inverter of its own, so each OR is a NAND of that inverter's input and the inverted decode, placed beside the register. The top's station cluster ``c11_station`` stands about 45 um west of the station's registers, and a first build that took its OR gates there missed setup by 6.5 ps, on the way out and back. Each gate is therefore taken from the cluster nearest to the cells that it joins.
+
+The spares in use, as ``make check-spares`` reports them on the changed layouts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 12 46 16
+
+   * - Level
+     - Cluster
+     - Centre (um)
+     - Spares in use
+     - Left
+   * - partition
+     - ``c09_station``
+     - 26.8, 107.2
+     - NAND4xp75 (address bits 7, 5, 4 and 3), NAND2x1 (bits 1 and 0), NOR4xp75 (the decode, with bits 6 and 2), NAND2x1 and NOR2x1 (the load, only on an access with no label answer), and from the station pack an AND2x2 (the error mask) and five OR2x2 (the ``free_count`` select and read-data bits 0, 8, 9 and 16)
+     - 43 of 54
+   * - partition
+     - ``c02_grid``
+     - 28.7, 108.7
+     - NAND2x1 (the write term of the error mask), because both NAND2x1 of ``c09_station`` are taken
+     - 24 of 25
+   * - partition
+     - all 12
+     -
+     - 12
+     - 317 of 329
+   * - top
+     - ``c10_grid``
+     - 622.0, 163.1
+     - NAND4xp75, NAND2x1 and NOR4xp75 (the decode), INVx1 (the inverted decode), NAND2x1 (read-data bit 9)
+     - 20 of 25
+   * - top
+     - ``c22_reach``
+     - 642.9, 110.2
+     - two NAND2x1 (read-data bits 0 and 8), INVx1 and AOI21x1 (the error mask)
+     - 21 of 25
+   * - top
+     - ``c11_station``
+     - 600.2, 153.3
+     - NAND2x1 (read-data bit 16)
+     - 53 of 54
+   * - top
+     - all 25
+     -
+     - 10
+     - 644 of 654
+
+The partition's station pack keeps 4 INVx1, 4 NOR4xp75, 1 AND2x2 and 13 OR2x2 for the next change, and the top's pack is untouched (4 INVx1, 4 NOR4xp75, 2 AND2x2 and 18 OR2x2). The decode takes standard-mix gates in place of the pack's, because the kit's scan flops give only an inverted output (Koyukuk-HDR specification, Floorplan).
+
+The edit touches 32 nets in the partition and 31 at the top: the spares' inputs and outputs, the moved driver and D pins, the outputs of the address, valid, label-done and write registers that gained a load, and the tie nets of the clusters used. These nets are routed again on M2 to M5 in a scratch session that holds every other net as special wiring, and no other net's wiring changes. The masks that change are these:
+
+=========  ============================  =============================================
+Level      Changed                       Unchanged
+=========  ============================  =============================================
+partition  M1 to M5, V1 to V4            base layers, V5 to M9, pad
+top        M1 to M7, V1 to V6            base layers, V7 to M9, pad
+=========  ============================  =============================================
+
+At the top, M6, M7, V5 and V6 only lose the old wiring of the touched nets. The sign-off configuration of each changed level starts its ``[frozen]`` table from release 1.3's final DEF, and fails on a cell added, removed, moved or resized and on a change in any of the unchanged layers.
+
+The next metal revision
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A new metal revision changes only bits 7:0 of ``REVISION``, so its change moves the decode onto the bits that differ. A bit that turns to one takes a spare gate fed by the existing decode (``eco_revision_load`` in the partition, the decode or its inverse at the top). A bit that turns to zero has its gate's decode input moved to a tie, a tie-low on the OR input in the partition and a tie-high on the NAND input at the top, so that the gate passes the base's data. For 0x00010302, bit 0 turns to zero and bit 1 to one.
+
+The change follows the flow of release 1.3.1: a patch of ``REVISION_VALUE`` in the RTL, an edit script on the released database, scratch routing of the touched nets, and a sign-off configuration whose ``[frozen]`` table starts from the previous release's final DEF.
+
+Telling releases apart
+----------------------
+
+Software reads ``REVISION`` at the top station (hop 0, address 0x06), or at any partition station (address 0x44), which answers the same value. An answer with status 1 comes from release 1.3.1 or later, and its data gives the release (0x00010301 for release 1.3.1). An answer with status 3 comes from release 1.3 or earlier, which have no such register. ``ID`` at 0x05 reads 0x4B484452 in every release, so it cannot tell the releases apart. A write to ``REVISION`` answers with status 3 and changes nothing. The field layout is given in the Koyukuk-HDR interface specification, section Register ring.
 
 Power
 -----

@@ -152,10 +152,10 @@ A station that receives a frame with status 0 and hop 0 performs the access, hol
 
 The ring master keeps one frame in the ring at a time. A station whose core domain has been out of reset for at least ten ``ring_clk`` cycles sends an access frame that is alone in the ring on at most five ``ring_clk`` cycles after the frame reaches it. A frame that reaches a station at or before the edge at which the station sends a held frame on is lost, and a frame that arrives after that edge is handled.
 
-Top station registers (hop 0). All are 32-bit counters that wrap, are cleared by the core reset and are read-only. ``PACKETS``, ``COPIES`` and ``DISCARDS`` count a transfer when the copy sequencer takes it from the ingress buffer, which holds at most two transfers, so they can trail ``ing_`` by two transfers for as long as the sequencer waits (for a handle, a credit or room for a SET). The other counters trail their port events by a few cycles. Every counter is exact once traffic has stopped for 64 ``clk`` cycles.
+Top station registers (hop 0). All are read-only. ``ID`` and ``REVISION`` are constants, and the others are 32-bit counters that wrap and are cleared by the core reset. ``PACKETS``, ``COPIES`` and ``DISCARDS`` count a transfer when the copy sequencer takes it from the ingress buffer, which holds at most two transfers, so they can trail ``ing_`` by two transfers for as long as the sequencer waits (for a handle, a credit or room for a SET). The other counters trail their port events by a few cycles. Every counter is exact once traffic has stopped for 64 ``clk`` cycles.
 
 =======  ===================  ==========================================================
-Addr     Name                 Counts
+Addr     Name                 Contents
 =======  ===================  ==========================================================
 0x00     ``PACKETS``          beat 0 transfers used
 0x01     ``COPIES``           copy transfers used
@@ -163,9 +163,10 @@ Addr     Name                 Counts
 0x03     ``FREES``            frees taken on the free interface
 0x04     ``INGRESS_ERRORS``   transfers ignored for an unexpected kind
 0x05     ``ID``               reads 0x4B484452
+0x06     ``REVISION``         release, reads 0x00010301 in release 1.3.1
 =======  ===================  ==========================================================
 
-Partition station registers (hop N + 1). Labels are read and written in bits 27:0, and read 0 in bits 31:28. Counters are 32-bit, wrap, are cleared by the core reset and are read-only.
+Partition station registers (hop N + 1). Labels are read and written in bits 27:0, and read 0 in bits 31:28. Counters are 32-bit, wrap, are cleared by the core reset and are read-only. ``REVISION`` is a read-only constant, the same as at the top station.
 
 ===========  ===================  ==========================================================
 Addr         Name                 Contents
@@ -175,9 +176,22 @@ Addr         Name                 Contents
 0x41         ``DISCARDED``        discarded copies whose payload was consumed
 0x42         ``MISMATCHES``       payloads consumed for a tag that differed
 0x43         ``FREES``            frees sent by this home
+0x44         ``REVISION``         release, reads 0x00010301 in release 1.3.1
 ===========  ===================  ==========================================================
 
 A write to a read-only register, or any access to another address, answers with status 3 and changes nothing. A write answer and a status 3 answer carry the request's data field unchanged. Label writes ignore bits 31:28. A label read or write answers with status 1 after the table has been accessed. A label table's contents are unknown after power-up until written.
+
+``REVISION`` gives the release of the store in three fields:
+
+=======  ==============  ==================
+Bits     Field           Release 1.3.1
+=======  ==============  ==================
+31:16    major release   1
+15:8     minor release   3
+7:0      metal revision  1
+=======  ==============  ==================
+
+Release 1.3 has no ``REVISION`` register and answers status 3 to reads and writes at 0x06 and 0x44, as at any unused address. ``ID`` reads 0x4B484452 in every release, so it cannot tell the releases apart. Software reads ``REVISION`` at the top station (hop 0), or at any other station. An answer with status 1 means release 1.3.1 or later, and its data gives the release. An answer with status 3 means release 1.3 or earlier.
 
 Scan
 ----

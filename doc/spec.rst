@@ -19,7 +19,7 @@ Data flow
 9. Counts. Each finished copy sends a decrement for its handle to the top. When the last copy transfer of a packet is accepted, the sequencer sends SET with the number of copy transfers, the pointer and the length. The count router delivers one operation a cycle to each home, merging decrements of one handle that arrive in the same cycle.
 10. Count unit. The home's 128x64 two-port table holds {count, set flag, pointer, length} per handle. Each operation is read in one cycle and written in the next, and the result is forwarded to an operation on the same handle in the following cycle. A count of zero with the set flag frees the pointer (``pf_``) and returns the handle index to the free list.
 11. Free merge. The top queues the frees of the eight homes and presents one a cycle on ``free_``.
-12. Register ring. A 64-bit ring in the ``ring_clk`` domain passes through the top's station and the eight partitions' stations. A station reaches the core domain through a request and acknowledge handshake.
+12. Register ring. A 64-bit ring in the ``ring_clk`` domain passes through the top's station and the eight partitions' stations. A station reaches the core domain through a request and acknowledge handshake. The registers of each station are given in the Koyukuk-HDR interface specification, section Register ring. Every station also answers a read of the read-only ``REVISION`` (0x06 at the top, 0x44 in a partition) with the release, because ``ID`` is the same in every release.
 
 Every link between the top and a partition is registered at both ends and uses credits, so no combinational path crosses a partition edge.
 
@@ -131,7 +131,9 @@ SDFHx1                    2        new register bits, of the scan flop master th
 
 The cluster beside each ring station and its register block also holds a station pack, sized for two changes of the size of a read-only revision register at the station's address (0x06 at the top, 0x44 in the partition): for each, an 8-bit address decode of two NOR4xp75 over the address bits with an INVx1 on each of the two bits that are one, and an AND2x2 of the two, and nine OR2x2 that OR the decode into the address-known term and into up to eight read-data bits that are one in the revision. The pack is 4 INVx1, 4 NOR4xp75, 2 AND2x2 and 18 OR2x2.
 
-Each cluster, and each station pack, has a tie-low cell of its own whose net holds every spare input; outputs are open. The spares are RVT, as most of the design's cells are, for the least leakage. The gates, the tie cells and the tie nets are ``dont_touch``, so that repair, the clock tree, routing and fill leave them; the spare flops are not, because a kept flop stops the tree builder, and with clock and data tied low they are no sink of the tree and stand outside the scan chains. The partition holds 329 spare cells in 12 clusters (42.2 um2, 1.3% of its 24,877 cells) and the top 654 in 25 clusters (84.8 um2, 1.9% of its 33,621 cells). ``make check-spares`` reports each cluster's place, contents and the registers nearest to it on both routed levels, and fails when a register lies beyond the reach from every cluster.
+The pack's decode assumed true register outputs, but the kit's scan flops give only an inverted output (QN). The revision register of release 1.3.1 therefore decodes its address with a NAND4xp75 and a NAND2x1 of the standard mix over the inverted outputs and one NOR4xp75 of the mix, with no inverter. In the partition it also takes an AND2x2 and five OR2x2 of the pack. At the top each gate comes from the cluster nearest to the cells that it joins, with NAND2x1 in place of OR2x2 on the read-data bits, and the top's pack is untouched (Koyukuk-HDR integration notes, section Spare cells and changes in metal).
+
+Each cluster, and each station pack, has a tie-low cell of its own whose net holds every spare input; outputs are open. The spares are RVT, as most of the design's cells are, for the least leakage. The gates, the tie cells and the tie nets are ``dont_touch``, so that repair, the clock tree, routing and fill leave them; the spare flops are not, because a kept flop stops the tree builder, and with clock and data tied low they are no sink of the tree and stand outside the scan chains. The partition holds 329 spare cells in 12 clusters (42.2 um2, 1.32% of its 24,877 cells) and the top 654 in 25 clusters (84.8 um2, 1.95% of its 33,621 cells). ``make check-spares`` reports each cluster's place, contents and the registers nearest to it on both routed levels, and fails when a register lies beyond the reach from every cluster.
 
 Power
 -----
@@ -245,3 +247,5 @@ RTL freeze
 The RTL of both levels is frozen at commit ``56ac005``, after the changes that the first full pass called for: the two plain stages of each reset synchronizer and the ingress's registered ready. The outlines at the freeze are 147.6 x 123.0 um for the partition and 650.2 x 325.9 um for the die. After the freeze an RTL change needs a reason from a report, a review or a failing test, and coverage runs on every landing.
 
 One RTL change has been made since the freeze, at commit ``9e81a47``: the top has four scan chains in place of two (``TOP_SCAN_CHAINS``), so that no top chain is longer than a partition chain (design review R16). It widens ``scan_in`` and ``scan_out`` from 34 to 36 bits and changes no function. The die-area goals of the locked limits, 18,200 um2 for the partition and 212,000 um2 for the top, hold the outlines of the freeze.
+
+Release 1.3.1 is made in metal on release 1.3. It adds ``REVISION`` at every ring station with the spare cells that release 1.3 placed, on that release's signed-off databases, and changes only metal and via layers, so every cell of release 1.3 (fill included) keeps its master, place and orientation. Its RTL change is a patch that the build applies to a copy, and the frozen RTL and scripts above stay as they are and still rebuild release 1.3. Release 1.3.1 keeps the targets, limits and outlines of release 1.3.
