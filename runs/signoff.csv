@@ -19,6 +19,26 @@ khdr_part,setup_slack_ns,0.052493
 khdr_part,synth_cells,16096
 khdr_part,timed_endpoints,26209
 khdr_part,wire_length_um,212493
+khdr_part_eco,bench_copy_interval_cycles,2
+khdr_part_eco,bench_cycles,7157
+khdr_part_eco,bench_egress_idle_cycles,0
+khdr_part_eco,bench_idle_end_ns,6757
+khdr_part_eco,bench_idle_start_ns,6001
+khdr_part_eco,bench_workload_end_ns,5954
+khdr_part_eco,bench_workload_start_ns,181
+khdr_part_eco,cell_area_um2,4000.88
+khdr_part_eco,core_area_um2,17590.2
+khdr_part_eco,die_area_um2,18170.3
+khdr_part_eco,excepted_endpoints,1588
+khdr_part_eco,exceptions,10
+khdr_part_eco,hold_slack_ns,0.010054
+khdr_part_eco,max_delays_ns,10.943
+khdr_part_eco,period_ns,0.943
+khdr_part_eco,power_mw,44.5752
+khdr_part_eco,setup_slack_ns,0.052493
+khdr_part_eco,synth_cells,16041
+khdr_part_eco,timed_endpoints,26209
+khdr_part_eco,wire_length_um,212773
 khdr_top,bench_copy_interval_cycles,2
 khdr_top,bench_cycles,7157
 khdr_top,bench_egress_idle_cycles,0
