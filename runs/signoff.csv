@@ -59,3 +59,23 @@ khdr_top,setup_slack_ns,0.043112
 khdr_top,synth_cells,18106
 khdr_top,timed_endpoints,39325
 khdr_top,wire_length_um,738479
+khdr_top_eco,bench_copy_interval_cycles,2
+khdr_top_eco,bench_cycles,7157
+khdr_top_eco,bench_egress_idle_cycles,0
+khdr_top_eco,bench_idle_end_ns,6757
+khdr_top_eco,bench_idle_start_ns,6001
+khdr_top_eco,bench_workload_end_ns,5954
+khdr_top_eco,bench_workload_start_ns,181
+khdr_top_eco,cell_area_um2,4622.5
+khdr_top_eco,core_area_um2,209795
+khdr_top_eco,die_area_um2,211906
+khdr_top_eco,excepted_endpoints,11328
+khdr_top_eco,exceptions,12
+khdr_top_eco,hold_slack_ns,0.005178
+khdr_top_eco,max_delays_ns,10.943
+khdr_top_eco,period_ns,0.943
+khdr_top_eco,power_mw,369.375
+khdr_top_eco,setup_slack_ns,0.04346
+khdr_top_eco,synth_cells,18085
+khdr_top_eco,timed_endpoints,39325
+khdr_top_eco,wire_length_um,739215
