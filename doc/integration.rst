@@ -6,7 +6,7 @@ Koyukuk-HDR is delivered as the top level ``khdr_top`` with eight instances of t
 Hand-off views
 --------------
 
-``make handoff HANDOFF_RUN=NAME`` builds both levels from the checkout where their files are out of date and collects the views that chip integration takes into ``build/handoff/``. ``NAME`` is the run that made the layouts (such as ``top-7``). It is required, and it goes into every row of the manifest and the header of every standalone SDC. The session logs are kept in ``build/handoff/logs/`` and are not part of the hand-off.
+``make handoff HANDOFF_RUN=NAME`` builds both levels from the checkout where their files are out of date and collects the views that chip integration takes into ``build/handoff/``. They are release 1.3.1's: the layouts of the change in metal on release 1.3's databases, and the changed partition's views, under the top as well. ``NAME`` is the run that made the layouts (such as ``top-7``). It is required, and it goes into every row of the manifest and the header of every standalone SDC. The session logs are kept in ``build/handoff/logs/`` and are not part of the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -17,28 +17,28 @@ Hand-off views
      - Rebuilt by
    * - ``khdr_part.lef``
      - abstract of the partition, pins and obstructions on M1 to M6
-     - ``flow/khdr_part/abstract.tcl``, SS session
-     - ``make part-abstract``
+     - ``flow/khdr_part/abstract.tcl``, SS session, on the changed partition
+     - ``make eco-part``
    * - ``khdr_part_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - timing views of the partition
-     - ``flow/khdr_part/abstract.tcl``, one corner a session
-     - ``make part-abstract``
+     - ``flow/khdr_part/abstract.tcl``, one corner a session, on the changed partition
+     - ``make eco-part``
    * - ``khdr_part.odb``, ``.def``, ``.v``, ``.spef``
-     - final database, DEF, netlist and extracted parasitics of the partition
-     - ``flow/khdr_part/final.tcl``
-     - ``make part-route``
+     - final database, DEF, netlist and extracted parasitics of the changed partition
+     - ``flow/eco/final.tcl``, on release 1.3's ``flow/khdr_part/final.tcl`` database
+     - ``make eco-part``
    * - ``khdr_part.gds``
-     - GDS of the partition
+     - GDS of the changed partition
      - ``flow/khdr_part/gds.py``
-     - ``make part-route``
+     - ``make eco-part``
    * - ``khdr_top.odb``, ``.def``, ``.v``, ``.spef``
-     - final database, DEF, netlist and extracted parasitics of the top, partitions as blocks
-     - ``flow/khdr_top/final.tcl``
-     - ``make top-route``
+     - final database, DEF, netlist and extracted parasitics of the changed top, partitions as blocks
+     - ``flow/eco/final.tcl``, on release 1.3's ``flow/khdr_top/final.tcl`` database
+     - ``make eco-top``
    * - ``khdr_top.gds``
-     - GDS of the top, with the partition's GDS placed eight times
+     - GDS of the changed top, with the changed partition's GDS placed eight times
      - ``flow/khdr_top/gds.py``
-     - ``make top-route``
+     - ``make eco-top``
    * - ``constraints/khdr_part/``, ``constraints/khdr_top/``
      - the committed constraint sets, ``func.sdc`` and ``shift.sdc``, each sourcing ``common.sdc``
      - committed

@@ -466,3 +466,33 @@ One row a run that reached placement or later, newest last. Slack is the worst s
      - 0 outside the stock rules
      - 33,621 top cells with the spares, 4,623 um2 of cells
      - Spare cells for changes in metal
+   * - part-14
+     - partition, release 1.3.1's change in metal on part-13: 12 spares, 32 nets routed again on M2 to M5
+     - whole sign-off with ``--record`` and the release bars: SIGNOFF PASS, 30 and 31 checks passed (``[frozen]`` with no cell added, removed, moved or resized, IR 0.588% and 0.593%, 44.58 mW); changed paths +80.0 ps at SS and +36.4 ps at FF
+     - +52.5
+     - 0
+     - +10.05 (part-13 +10.06, pending list)
+     - none (the touched nets alone)
+     - 0 outside the stock rules
+     - 24,877 cells as part-13, 4,001 um2 of cells
+     - Release 1.3.1, a revision register made in metal
+   * - top-21a
+     - top, release 1.3.1's change in metal on top-20 with the read-data ORs of the station pack, 45 um from the registers
+     - final database in the flow; stopped there
+     - -6.5 on the changed paths
+     - -8.6
+     - +13.1
+     - none (the touched nets alone)
+     - 0
+     - 33,621 cells as top-20
+     - Release 1.3.1, a revision register made in metal
+   * - top-21
+     - top-21a with each gate from the nearest cluster and NAND2 beside the read-data registers: 10 spares, 31 nets routed again on M2 to M5
+     - whole sign-off with ``--record``: SIGNOFF OPEN, 30 checks passed, mutants 25 of 30 (``[frozen]`` with no cell added, removed, moved or resized, IR 1.218% and 1.182%, 369.38 mW); changed paths +60.1 ps at SS and +29.2 ps at FF
+     - +43.5; flat +22.5 (pending list)
+     - 0
+     - +5.2; flat +10.2
+     - none (the touched nets alone)
+     - 0 outside the stock rules
+     - 33,621 cells as top-20, 4,623 um2 of cells
+     - Release 1.3.1, a revision register made in metal
