@@ -66,7 +66,7 @@ Paths that the change did not touch moved by a fraction of a picosecond, where t
 Sign-off
 --------
 
-The partition's first whole run (part-14) passed 30 checks and failed ``record`` for want of a row of the new configuration. Its run with ``--record`` gave SIGNOFF PASS with 30 checks, and its release bars SIGNOFF PASS with 31, the record compared on 22 figures. The top's run with ``--record`` (top-21) passed 30 checks, its ``levels`` check reading the changed partition's run, and left ``mutants`` open::
+The partition's first whole run (part-14) passed 30 checks and failed ``record`` for want of a row of the new configuration. Its run with ``--record`` gave SIGNOFF PASS with 30 checks, and its release bars SIGNOFF PASS with 31, the record compared on 22 figures. The top's run with ``--record`` (top-21) passed 30 checks, its ``levels`` check reading the changed partition's run, and left ``mutants`` open; its release bars passed 31 checks, the record compared on 22 figures, and failed ``mutants``, which they do not allow to stay open::
 
    PASS  frozen       9 of 9 items passed, 310 s
    OPEN  mutants      1 of 2 items passed, 1274 s
@@ -110,6 +110,11 @@ The partition's change around its station (``make change-picture`` on part-13 an
    :width: 350
 
 The top's change (``make change-picture`` on top-20 and top-21), with the decode in ``c10_grid`` at the upper left of the registers, two read-data NAND2 and the error mask in ``c22_reach`` below them, and one NAND2 in ``c11_station`` to the west.
+
+A fresh clone
+-------------
+
+In a clone of ``741b6fa`` with an empty HOME, ``make -j2 signoff`` exited 0 after 76 minutes. It built release 1.3's base, the change at both levels and the patched RTL's netlists, gave SIGNOFF PASS khdr_part_eco (30 checks; lock not applicable outside the project's home) and SIGNOFF OPEN khdr_top_eco on the mutants alone, and passed every project check, flat timing reading +22.5 ps and +10.2 ps as above and idle power 12.1%. Both levels' base and changed final DEFs, netlists and SPEF, the changed partition's LEF and Liberty views and both synthesized netlists of the patched RTL were byte-identical to the working build's. ``make handoff HANDOFF_RUN=top-21`` in that clone exited 0: ten SDC comparisons within 0.001 ps, and a 60-file manifest on a clean tree whose checksums equal the working build's for every view but the two GDS files, which were not compared. ``.ci/run`` on a clone of ``3651091`` with an empty HOME passed in 1,082 s while the other runs shared the machine.
 
 Release 1.3's base rebuilt
 --------------------------

@@ -488,7 +488,7 @@ One row a run that reached placement or later, newest last. Slack is the worst s
      - Release 1.3.1, a revision register made in metal
    * - top-21
      - top-21a with each gate from the nearest cluster and NAND2 beside the read-data registers: 10 spares, 31 nets routed again on M2 to M5
-     - whole sign-off with ``--record``: SIGNOFF OPEN, 30 checks passed, mutants 25 of 30 (``[frozen]`` with no cell added, removed, moved or resized, IR 1.218% and 1.182%, 369.38 mW); changed paths +60.1 ps at SS and +29.2 ps at FF
+     - whole sign-off with ``--record``: SIGNOFF OPEN, 30 checks passed, mutants 25 of 30 (``[frozen]`` with no cell added, removed, moved or resized, IR 1.218% and 1.182%, 369.38 mW); release bars: SIGNOFF FAIL on the mutants alone, 31 passed; changed paths +60.1 ps at SS and +29.2 ps at FF
      - +43.5; flat +22.5 (pending list)
      - 0
      - +5.2; flat +10.2
