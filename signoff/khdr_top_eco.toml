@@ -276,7 +276,7 @@ patch = "tests/faults/packet_count_bit_26_stuck.patch"
 command = "make eco-prove-mutants COUNTER_FAULTS= PROOF_TASKS=top_counters:counting"
 says = "FAIL top_counters counting"
 
-# the partition's mismatch counter, a survivor of the patched RTL's draw, in the same way after 2^17 events
+# the partition's mismatch counter after 2^17 events, which the directed run's flood of stray payloads also reaches
 [[fault]]
 patch = "tests/faults/mismatch_count_bit_17_stuck.patch"
 command = "make eco-prove-mutants PART_COUNTER_FAULTS= PROOF_TASKS=part_counters:counting"
