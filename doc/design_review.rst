@@ -168,4 +168,4 @@ The plan was reviewed before design work by readers who had only the requirement
      - moderate
      - The read-only ``REVISION`` register at 0x06 in the top station and 0x44 in each partition station reads the release (0x00010301 for release 1.3.1), and release 1.3 answers status 3 at both addresses. It is made in metal on release 1.3 with that release's spare cells, and a write to it answers status 3 and changes nothing.
      - The testbench patch's reads of ``REVISION`` at all nine stations (the value, a write answered with status 3, and the value unchanged after it) and its probes of unused addresses. The ``[frozen]`` check of both changed configurations (no cell added, removed, moved or resized, and the unchanged layers). The sign-off runs of both changed configurations.
-     - Release 1.3.1 (runs part-14 and top-21): see the run record Release 1.3.1, a revision register made in metal
+     - Release 1.3.1, signed off at both levels (layouts part-14 and top-21, sign-off runs part-15 and top-22): see the run record Release 1.3.1, a revision register made in metal

@@ -172,9 +172,9 @@ The top's own logic came to 15,609 cells at its first synthesis, against the pla
 Verification
 ------------
 
-The self-checking testbench of the top checks every port against the reference model in twelve runs: the sustained workload, three random runs, the directed cases, ring accesses, each reset alone and together at its minimum length, a core reset across ring accesses, the grant FIFO and the count protocol's counterexamples. The project's own checks add the header latency, a four-state run after reset, an edge check on every reset synchronizer, checkers inside the design for the behaviour that no port shows, proofs for three surviving mutants, scan shifts through every chain of both levels, idle power and the SLVT share. The testbench covers 100% of the RTL's lines and branches.
+The self-checking testbench of the top checks every port against the reference model in twelve runs: the sustained workload, three random runs, the directed cases (in release 1.3.1 ending with 2^17 stray payloads on every pipe, so that each partition's ``MISMATCHES`` counter passes bit 17 before it is read back), ring accesses, each reset alone and together at its minimum length, a core reset across ring accesses, the grant FIFO and the count protocol's counterexamples. The project's own checks add the header latency, a four-state run after reset, an edge check on every reset synchronizer, checkers inside the design for the behaviour that no port shows, proofs for three surviving mutants, scan shifts through every chain of both levels, idle power and the SLVT share. The testbench covers 100% of the RTL's lines and branches.
 
-Sign-off draws 30 mutants over all modules and 20 in control logic at each level, and runs the partition's in partition 0 of the same testbench. In the whole sign-off runs of part-10 and top-19 the testbench catches 27 and 18 in the partition and 26 and 18 at the top. The top caught 27 of 30 up to release 1.1; the rewritten event counters of the top registers moved one draw onto a counter's bit 26, which changes only after 2^26 packets. The survivors change nothing that a port of the top shows in a run of the testbench, so they are answered by checks inside the design.
+Sign-off draws 30 mutants over all modules and 20 in control logic at each level, and runs the partition's in partition 0 of the same testbench. In the whole sign-off runs of part-10 and top-19 the testbench catches 27 and 18 in the partition and 26 and 18 at the top. The top caught 27 of 30 up to release 1.1; the rewritten event counters of the top registers moved one draw onto a counter's bit 26, which changes only after 2^26 packets. On release 1.3.1's patched RTL the top's draw took bit 17 of a partition's mismatch counter in place of a caught mutant, and the directed run's flood catches it, so the counts stay 27 and 18, and 26 and 18 (part-15, top-22). The survivors change nothing that a port of the top shows in a run of the testbench, so they are answered by checks inside the design.
 
 The internal check (``make check-internal``) binds checkers into the RTL and runs the twelve testbench runs with them. It fails a run on any of these:
 

@@ -1,5 +1,5 @@
-Release 1.3.1, a revision register made in metal (part-14, top-21a, top-21)
-===========================================================================
+Release 1.3.1, a revision register made in metal (part-14, top-21a, top-21, part-15, top-22)
+============================================================================================
 
 A driver could not tell a store of release 1.3 from one of a later metal revision, since both read ``ID`` as 0x4B484452 and no register gave the release (Koyukuk-HDR design review, R26). Release 1.3.1 adds the read-only ``REVISION`` register (0x06 at the top station, 0x44 at each partition's, reading 0x00010301) as a change in the metal and via layers alone, on release 1.3's signed-off databases and with their spare cells. Release 1.3's RTL, constraints and layout scripts are those of commit ``d228f26``; the RTL and testbench changes are patches in ``eco/`` that the build applies to a copy.
 
@@ -74,7 +74,7 @@ The partition's first whole run (part-14) passed 30 checks and failed ``record``
    PASS  faults       7 of 7 items passed, 58 s
    SIGNOFF OPEN khdr_top_eco (not signed off): 30 passed; open: mutants; not applicable: antenna, rebuilt, record
 
-The patched RTL's new error term changed one line that the top's draw took from, so a caught mutant there (the error term stuck at 0 in ``u_part3``) gave way to bit 17 of ``u_part2``'s mismatch counter stuck at 0, which shows at a port only after 2^17 mismatches on one pipe. The top's benches catch 25 of 30 against a bar of 26, and 18 of 20 in control logic. A proof that each of the partition's event counters adds exactly its event from any start state (``tests/proofs/part_counters``) catches that fault, and the top's configuration lists it as a fault that ``make eco-prove-mutants`` must catch; the count stands in the pending list. No mutant was drawn on the new lines at either level. The partition's draw is release 1.3's, 27 of 30 and 18 of 20.
+The patched RTL's new error term changed one line that the top's draw took from, so a caught mutant there (the error term stuck at 0 in ``u_part3``) gave way to bit 17 of ``u_part2``'s mismatch counter stuck at 0, which shows at a port only after 2^17 mismatches on one pipe. With it the top's benches caught 25 of 30 against a bar of 26, and 18 of 20 in control logic. A proof that each of the partition's event counters adds exactly its event from any start state (``tests/proofs/part_counters``) catches that fault, and the top's configuration lists it as a fault that ``make eco-prove-mutants`` must catch. No mutant was drawn on the new lines at either level. The partition's draw is release 1.3's, 27 of 30 and 18 of 20.
 
 ==================================  ====================  ====================  ====================  ====================
 Sign-off figure                     part-13               part-14               top-20                top-21
@@ -110,6 +110,17 @@ The partition's change around its station (``make change-picture`` on part-13 an
    :width: 350
 
 The top's change (``make change-picture`` on top-20 and top-21), with the decode in ``c10_grid`` at the upper left of the registers, two read-data NAND2 and the error mask in ``c22_reach`` below them, and one NAND2 in ``c11_station`` to the west.
+
+The mismatch flood
+------------------
+
+The survivor then got a better test. The testbench patch now ends the directed run with one packet that has a sent copy on each of the eight pipes, and puts 2^17 stray one-byte payloads ahead of each copy's own payload. Their tags have bit 23 set, which no packet pointer has, so the partition counts each as a mismatch and drops it while the copy waits. The bench drives the strays itself, outside the reference model, and counts each one as the partition takes it; the run then checks that every pipe took all 131,072, lets the copies' own payloads pair, and reads every pipe's counters back with the run's other counter checks. The draw mutates one instance (``u_part2``), so the flood runs on every pipe at once: a flood on one pipe took 9.7 s and reached only that pipe's partition, and the eight-pipe flood takes the directed run from about 15,000 to 277,000 cycles, 15 s in the sign-off simulator. The twelve runs took 36.5 s together in the top's function run, against the 40 s that sign-off asks the benches to stay under.
+
+A copy of the patched RTL with bit 17 of the counter's increment stuck at 0 in every partition (``tests/faults/mismatch_count_bit_17_stuck.patch``) fails the directed run at the read-back::
+
+   BENCH FAIL cycle 272612 (257346130): pipe 0 register 42 read 0, expected 131072 to 131072
+
+The changed top's function checks (``--only bench,coverage,mutants,gatesim``) then passed but for the pending row, under which nothing failed any more: the benches catch 26 of 30 and 18 of 20, gatesim passes all twelve runs on both netlists from every start, and coverage stays at 100% of lines and branches. The row went, the partition's whole run was made again with the new bench on the same layout (part-15), and then the top's (top-22).
 
 A fresh clone
 -------------

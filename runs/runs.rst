@@ -496,3 +496,23 @@ One row a run that reached placement or later, newest last. Slack is the worst s
      - 0 outside the stock rules
      - 33,621 cells as top-20, 4,623 um2 of cells
      - Release 1.3.1, a revision register made in metal
+   * - part-15
+     - part-14 with the testbench patch's mismatch flood (2^17 stray payloads on every pipe)
+     - whole sign-off with ``--record`` and the release bars: SIGNOFF PASS, 30 and 31 checks passed, the recorded figures equal to part-14's; mutants 27 of 30 and 18 of 20
+     - +52.5
+     - 0
+     - +10.05 (pending list)
+     - as part-14
+     - 0 outside the stock rules
+     - as part-14
+     - Release 1.3.1, a revision register made in metal
+   * - top-22
+     - top-21 with the testbench patch's mismatch flood, read with part-15
+     - whole sign-off with ``--record``: SIGNOFF PASS, 31 checks passed, the recorded figures equal to top-21's; mutants 26 of 30 and 18 of 20, bench runs 36.4 s together
+     - +43.5; flat +22.5 (pending list)
+     - 0
+     - +5.2; flat +10.2
+     - as top-21
+     - 0 outside the stock rules
+     - as top-21
+     - Release 1.3.1, a revision register made in metal
