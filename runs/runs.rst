@@ -508,7 +508,7 @@ One row a run that reached placement or later, newest last. Slack is the worst s
      - Release 1.3.1, a revision register made in metal
    * - top-22
      - top-21 with the testbench patch's mismatch flood, read with part-15
-     - whole sign-off with ``--record``: SIGNOFF PASS, 31 checks passed, the recorded figures equal to top-21's; mutants 26 of 30 and 18 of 20, bench runs 36.4 s together
+     - whole sign-off with ``--record`` and the release bars: SIGNOFF PASS, 31 and 32 checks passed, the recorded figures equal to top-21's and the record compared on 22; mutants 26 of 30 and 18 of 20, bench runs 36.4 s together
      - +43.5; flat +22.5 (pending list)
      - 0
      - +5.2; flat +10.2
