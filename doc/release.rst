@@ -68,7 +68,7 @@ top, whole sign-off run with ``--record``             SIGNOFF PASS khdr_top_eco:
 top, release bars (``--release``)                     SIGNOFF PASS khdr_top_eco: 32 passed, the record compared (top-22)
 flat timing, SS and FF, modes ``func`` and ``shift``  FLAT TIMING PASS in all four, worst setup +22.5 ps at SS, worst hold +10.2 ps at FF
 project checks                                        pass on the patched RTL and the changed layouts: latency, four-state, resets, internal checks, proofs, scan shift on 4 and 36 chains, spare report, SLVT share, idle power (12.1%, limit 15%)
-``make signoff`` and ``make handoff`` from a clone    exit 0 (a clone of ``741b6fa`` with an empty HOME, 76 minutes): SIGNOFF PASS khdr_part_eco, SIGNOFF OPEN khdr_top_eco on the mutants alone, every project check passed; release 1.3's final DEFs, netlists and SPEF and release 1.3.1's, with the changed partition's views and both synthesized netlists, equal to the working build's; ``make handoff HANDOFF_RUN=top-21`` exit 0, ten SDC comparisons within 0.001 ps, 60-file manifest equal to the working build's but for the GDS files, clean tree
+``make signoff`` and ``make handoff`` from a clone    exit 0 (a clone of ``4c802b0`` with an empty HOME, 83 minutes): SIGNOFF PASS khdr_part_eco and khdr_top_eco, every project check passed; release 1.3's final DEFs, netlists and SPEF and release 1.3.1's, with the changed partition's views and both synthesized netlists, equal to the working build's; ``make handoff HANDOFF_RUN=top-21`` exit 0, ten SDC comparisons within 0.001 ps, 60-file manifest on a clean tree
 ====================================================  ======================================================================================================================================================
 
 Views

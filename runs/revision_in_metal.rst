@@ -125,7 +125,7 @@ The changed top's function checks (``--only bench,coverage,mutants,gatesim``) th
 A fresh clone
 -------------
 
-In a clone of ``741b6fa`` with an empty HOME, ``make -j2 signoff`` exited 0 after 76 minutes. It built release 1.3's base, the change at both levels and the patched RTL's netlists, gave SIGNOFF PASS khdr_part_eco (30 checks; lock not applicable outside the project's home) and SIGNOFF OPEN khdr_top_eco on the mutants alone, and passed every project check, flat timing reading +22.5 ps and +10.2 ps as above and idle power 12.1%. Both levels' base and changed final DEFs, netlists and SPEF, the changed partition's LEF and Liberty views and both synthesized netlists of the patched RTL were byte-identical to the working build's. ``make handoff HANDOFF_RUN=top-21`` in that clone exited 0: ten SDC comparisons within 0.001 ps, and a 60-file manifest on a clean tree whose checksums equal the working build's for every view but the two GDS files, which were not compared. ``.ci/run`` on a clone of ``3651091`` with an empty HOME passed in 1,082 s while the other runs shared the machine.
+In a clone of the release commit ``4c802b0`` with an empty HOME, ``make -j2 signoff`` exited 0 after 83 minutes. It built release 1.3's base, the change at both levels and the patched RTL's netlists, gave SIGNOFF PASS khdr_part_eco (30 checks) and SIGNOFF PASS khdr_top_eco (31 checks; lock not applicable outside the project's home at both), and passed every project check, flat timing reading +22.5 ps and +10.2 ps as above and idle power 12.1%. Both levels' base and changed final DEFs, netlists and SPEF, the changed partition's LEF and Liberty views and both synthesized netlists of the patched RTL were byte-identical to the working build's (the base's sha256 below). ``make handoff HANDOFF_RUN=top-21`` in that clone exited 0 in 29 s: ten SDC comparisons within 0.001 ps, and a 60-file manifest on a clean tree whose standalone SDC equal the working build's but for the commit in their header, and whose other views but the two GDS files, which were not compared, have the working build's checksums. The same steps on a clone of ``741b6fa`` (before the flood) had given the same files and SIGNOFF OPEN khdr_top_eco on the mutants alone. ``.ci/run`` on a clean clone of ``f9ffef5`` with an empty HOME passed in 940 s.
 
 Release 1.3's base rebuilt
 --------------------------
