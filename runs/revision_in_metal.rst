@@ -120,7 +120,19 @@ A copy of the patched RTL with bit 17 of the counter's increment stuck at 0 in e
 
    BENCH FAIL cycle 272612 (257346130): pipe 0 register 42 read 0, expected 131072 to 131072
 
-The changed top's function checks (``--only bench,coverage,mutants,gatesim``) then passed but for the pending row, under which nothing failed any more: the benches catch 26 of 30 and 18 of 20, gatesim passes all twelve runs on both netlists from every start, and coverage stays at 100% of lines and branches. The row went, the partition's whole run was made again with the new bench on the same layout (part-15), and then the top's (top-22).
+The changed top's function checks (``--only bench,coverage,mutants,gatesim``) then passed but for the pending row, under which nothing failed any more: the benches catch 26 of 30 and 18 of 20, gatesim passes all twelve runs on both netlists from every start, and coverage stays at 100% of lines and branches. The row went, the partition's whole run was made again with the new bench on the same layout (part-15), and then the top's (top-22). Part-15 gave SIGNOFF PASS with 30 checks and its release bars SIGNOFF PASS with 31. Top-22, its ``levels`` and ``macros`` checks reading part-15, gave SIGNOFF PASS with ``--record`` and with the release bars, with every recorded figure equal to top-21's (``runs/signoff.csv`` unchanged)::
+
+   PASS  bench        16 of 16 items passed, 106 s
+   PASS  frozen       9 of 9 items passed, 257 s
+   PASS  gatesim      24 of 24 items passed, 306 s
+   PASS  mutants      2 of 2 items passed, 669 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 53 s
+   SIGNOFF PASS khdr_top_eco: 31 passed; not applicable: antenna, rebuilt, record
+
+   (--release)
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS khdr_top_eco: 32 passed; not applicable: antenna, rebuilt
 
 A fresh clone
 -------------
