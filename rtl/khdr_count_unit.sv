@@ -28,7 +28,7 @@ module khdr_count_unit
   output logic                     free_event
 );
 
-  localparam int FREE_QUEUE_DEPTH = 4;
+  localparam int FREE_QUEUE_DEPTH = 8;
   localparam int BUFFER_POSITION_WIDTH = $clog2(OPERATION_BUFFER_DEPTH);
   localparam int BUFFER_FILL_WIDTH = $clog2(OPERATION_BUFFER_DEPTH + 1);
   localparam int FREE_POSITION_WIDTH = $clog2(FREE_QUEUE_DEPTH);
@@ -166,7 +166,7 @@ module khdr_count_unit
               & (buffer_fill_q != '0)
               & (frees_reserved < (FREE_FILL_WIDTH + 1)'(FREE_QUEUE_DEPTH));
 
-  // co_ credits: four handed out after the clear, then one per operation
+  // co_ credits: OPERATION_BUFFER_DEPTH handed out after the clear, then one per operation
   // taken; a take in the hand-out window delays the hand-out by a cycle
   logic [BUFFER_FILL_WIDTH-1:0] handout_q;
   logic                         handout;

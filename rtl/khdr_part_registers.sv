@@ -37,11 +37,15 @@ module khdr_part_registers
   logic [31:0] free_count;
   logic        label_select;
   logic        counter_read;
+  logic        revision_select;
+  logic        revision_read;
   logic [31:0] counter_value;
 
   // address decode
   assign label_select = access_address <= PART_REG_LABEL_LAST;
   assign counter_read = !access_write && access_address >= PART_REG_SENT && access_address <= PART_REG_FREES;
+  assign revision_select = access_address == PART_REG_REVISION;
+  assign revision_read = !access_write && revision_select;
 
   assign label_request = access_valid && label_select;
   assign label_write = access_write;
@@ -64,7 +68,7 @@ module khdr_part_registers
       access_error <= 1'b0;
     end else begin
       access_done <= label_done || (access_valid && !label_select);
-      access_error <= access_valid && !label_select && !counter_read;
+      access_error <= access_valid && !label_select && !counter_read && !revision_read;
     end
   end
 
@@ -81,6 +85,8 @@ module khdr_part_registers
   always_ff @(posedge read_data_gated_clk) begin
     if (label_done) begin
       access_read_data <= {{(32-LABEL_WIDTH){1'b0}}, label_read_data};
+    end else if (access_valid && revision_select) begin
+      access_read_data <= REVISION_VALUE;
     end else if (access_valid) begin
       access_read_data <= counter_value;
     end

@@ -28,11 +28,13 @@ package khdr_pkg;
   localparam int SLOTS = 256;
   localparam int SLOT_WIDTH = 8;
 
-  // link buffers, counted in entries
+  // link buffers, counted in entries; the co_ and pf_ links carry one
+  // operation or free a cycle, and their credits come back six cycles after
+  // use, so they hold eight
   localparam int GRANT_FIFO_DEPTH = 4;
   localparam int DECREMENT_BUFFER_DEPTH = 4;
-  localparam int OPERATION_BUFFER_DEPTH = 4;
-  localparam int FREE_FIFO_DEPTH = 4;
+  localparam int OPERATION_BUFFER_DEPTH = 8;
+  localparam int FREE_FIFO_DEPTH = 8;
 
   // scan
   localparam int PART_SCAN_CHAINS = 4;
@@ -68,6 +70,7 @@ package khdr_pkg;
   localparam logic [7:0] TOP_REG_INGRESS_ERRORS = 8'h04;
   localparam logic [7:0] TOP_REG_ID = 8'h05;
   localparam logic [31:0] TOP_ID_VALUE = 32'h4B484452;
+  localparam logic [7:0] TOP_REG_REVISION = 8'h06;
 
   // partition station registers
   localparam logic [7:0] PART_REG_LABEL_LAST = 8'h3F;
@@ -75,5 +78,9 @@ package khdr_pkg;
   localparam logic [7:0] PART_REG_DISCARDED = 8'h41;
   localparam logic [7:0] PART_REG_MISMATCHES = 8'h42;
   localparam logic [7:0] PART_REG_FREES = 8'h43;
+  localparam logic [7:0] PART_REG_REVISION = 8'h44;
+
+  // release 1.4, metal revision 0
+  localparam logic [31:0] REVISION_VALUE = 32'h00010400;
 
 endpackage

@@ -119,6 +119,7 @@ module khdr_top_registers
       TOP_REG_FREES:          read_value = frees_q;
       TOP_REG_INGRESS_ERRORS: read_value = ingress_errors_q;
       TOP_REG_ID:             read_value = TOP_ID_VALUE;
+      TOP_REG_REVISION:       read_value = REVISION_VALUE;
       default:                address_known = 1'b0;
     endcase
   end

@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 44000                          # twice the planned 22,000
+cells = 17000                          # the specification's planned size, corrected at the first synthesis
 
 [limits]
 ir_drop_pct = 1.0                      # the partition's share of 3% per rail

@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 28000                          # twice the planned 14,000 of the top's own logic
+cells = 14000                          # the planned size of the top's own logic
 
 [limits]
 ir_drop_pct = 2.0                      # the top grid's share of 3% per rail
