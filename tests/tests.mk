@@ -99,10 +99,11 @@ check-internal:
 
 # Proofs for the surviving mutants that no check can catch in use. The receive stage with each of its two
 # reset faults applied gives the RTL's outputs at every edge outside reset, from any start state, for
-# resets of two edges or more. The count unit never takes an operation at an edge of its credit hand-out
-# while the co_ link is registered. Each event counter of the top and of a partition adds exactly its event
+# resets of two edges or more. Every credit of the co_ link stays in one place, from the count unit's
+# hand-out through the top's registered end and back, also when an operation is taken in a hand-out edge.
+# Each event counter of the top and of a partition adds exactly its event
 # at every edge outside reset, from any start state, which no run of the testbench is long enough to show
-# for the high bits. Each has a task that must fail (one-edge resets, a credit used in the cycle it leaves,
+# for the high bits. Each has a task that must fail (one-edge resets, a hand-out that ignores a take,
 # a counter bit stuck) and the receive proof a cover task that reaches a push and a write after reset.
 PROOF_BUILD = build/proofs
 PROOF_RTL = rtl
@@ -110,8 +111,9 @@ PROOF_TIMEOUT = 900
 RECEIVE_FAULTS = lookup_gate_without_reset lookup_valid_without_reset
 COUNTER_FAULTS = packet_count_bit_26_stuck
 PART_COUNTER_FAULTS = mismatch_count_bit_17_stuck
+COUNT_FAULTS = handout_ignores_take
 PROOF_TASKS = receive_reset:lookup_gate receive_reset:lookup_valid receive_reset:lookup_valid_short \
-  receive_reset:lookup_valid_reach count_handout:registered count_handout:credit_same_cycle \
+  receive_reset:lookup_valid_reach count_handout:registered count_handout:handout_mutant \
   top_counters:counting top_counters:packet_bit_26 part_counters:counting part_counters:mismatch_bit_17
 
 .PHONY: prove-mutants
@@ -147,6 +149,16 @@ prove-mutants:
 	  patch -s -p1 -d $$work < tests/faults/$$fault.patch \
 	    || { echo "PROOFS FAIL: tests/faults/$$fault.patch does not apply"; exit 1; }; \
 	  cp $$work/rtl/khdr_part_registers.sv $(PROOF_BUILD)/part_counters/$$fault.sv; \
+	done
+	@mkdir -p $(PROOF_BUILD)/count_handout
+	@for fault in $(COUNT_FAULTS); do \
+	  work=$(PROOF_BUILD)/count_handout/$$fault.d; \
+	  rm -rf $$work; \
+	  mkdir -p $$work/rtl; \
+	  cp $(PROOF_RTL)/khdr_count_unit.sv $$work/rtl/; \
+	  patch -s -p1 -d $$work < tests/faults/$$fault.patch \
+	    || { echo "PROOFS FAIL: tests/faults/$$fault.patch does not apply"; exit 1; }; \
+	  cp $$work/rtl/khdr_count_unit.sv $(PROOF_BUILD)/count_handout/$$fault.sv; \
 	done
 	@failed=0; \
 	for proof in $(PROOF_TASKS); do \

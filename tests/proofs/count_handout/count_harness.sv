@@ -1,8 +1,7 @@
 module khdr_count_handout_check
   import khdr_pkg::*;
 #(
-  parameter int RESET_CYCLES = 2,
-  parameter bit LINK_REGISTERED = 1'b1
+  parameter int RESET_CYCLES = 2
 ) (
   input logic                     clk,
   input logic                     reset_next,
@@ -57,8 +56,7 @@ module khdr_count_handout_check
       assume (reset_next);
 
   // The top's end of the co_ link has a pin register on the credit and a registered operation, and sends
-  // against the credits counted so far and the one in the pin register. With LINK_REGISTERED at 0 it sends
-  // in the cycle in which the credit leaves, which the interface does not allow, and the proof must fail.
+  // against the credits counted so far and the one in the pin register.
   logic       co_valid;
   logic       co_valid_q;
   logic       co_credit;
@@ -66,8 +64,8 @@ module khdr_count_handout_check
   logic [3:0] credits;
   logic       send;
 
-  assign send = send_next && (credits != '0 || (LINK_REGISTERED ? credit_seen : co_credit));
-  assign co_valid = LINK_REGISTERED ? co_valid_q : send;
+  assign send = send_next && (credits != '0 || credit_seen);
+  assign co_valid = co_valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
@@ -75,15 +73,18 @@ module khdr_count_handout_check
       credits <= '0;
       co_valid_q <= 1'b0;
     end else begin
-      credit_seen <= LINK_REGISTERED ? co_credit : 1'b0;
-      credits <= credits + 4'(LINK_REGISTERED ? credit_seen : co_credit) - 4'(send);
+      credit_seen <= co_credit;
+      credits <= credits + 4'(credit_seen) - 4'(send);
       co_valid_q <= send;
     end
   end
 
-  // the unit, with its take and hand-out brought out as ports
-  logic                     take;
-  logic                     handout;
+  // the unit, with its take, hand-out and credit holders brought out as ports
+  logic                                     take;
+  logic                                     handout;
+  logic [$clog2(OPERATION_BUFFER_DEPTH + 1)-1:0] handout_q;
+  logic [$clog2(OPERATION_BUFFER_DEPTH + 1)-1:0] buffer_fill_q;
+  logic                                     operation_valid_q;
   logic                     init_done;
   logic                     hg_valid;
   logic [INDEX_WIDTH-1:0]   hg_index;
@@ -112,13 +113,18 @@ module khdr_count_handout_check
     .pf_length  (pf_length),
     .pf_credit  (pf_credit),
     .free_event (free_event),
-    .take       (take),
-    .handout    (handout)
+    .take              (take),
+    .handout           (handout),
+    .handout_q         (handout_q),
+    .buffer_fill_q     (buffer_fill_q),
+    .operation_valid_q (operation_valid_q)
   );
 
-  // a hand-out credit is lost only at an edge outside reset that both takes and hands out
+  // every credit of the link is in one place at each edge outside reset: not yet handed out, on its way to the
+  // top, held by the top, on its way back as an operation, or in the unit's pin register or buffer
   always_comb
     if (started && rst_n_sync && !clk)
-      assert (!(take && handout));
+      assert (6'(handout_q) + 6'(co_credit) + 6'(credit_seen) + 6'(credits) + 6'(co_valid_q)
+              + 6'(operation_valid_q) + 6'(buffer_fill_q) == 6'(OPERATION_BUFFER_DEPTH));
 
 endmodule
