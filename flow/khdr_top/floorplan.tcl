@@ -52,6 +52,8 @@ foreach inst [$block getInsts] {
 set spine_length [expr {4 * $block_width + 3 * $channel}]
 set logic_height [expr {$cell_area * $layout_growth / ($spine_length * $spine_logic_density)}]
 set spine_height [expr {ceil(($wiring_height + $logic_height) / $row_height) * $row_height}]
+# the outline joined the limits at the RTL freeze, so a larger netlist keeps that spine and packs its cells denser
+set spine_height [expr {min($spine_height, $frozen_spine_height)}]
 
 # die from partitions, channels and spine
 # place_macro puts a block's x on the 48 nm track grid

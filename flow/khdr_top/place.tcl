@@ -45,7 +45,8 @@ foreach inst [$block getInsts] {
 puts "[llength [$west_group getInsts]] cells in the west end of the spine, up to [ord::dbu_to_microns $west_end] um"
 
 # the ring hops between neighbouring partitions run along the spine's edge, from one partition's ring_o pins to the next
-# one's ring_i pins, and the placer keeps cells from beside them, since their own wires overflowed the rows there
+# one's ring_i pins, with the free links from the pf_ pins just west of ring_o beside them on their way east, and the
+# placer keeps cells from beside them, since their own wires overflowed the rows there
 # the blockages are soft, because taps stand in those rows
 proc pin_span {inst pattern} {
   set boxes [lmap iterm [$inst getITerms] {
@@ -55,8 +56,9 @@ proc pin_span {inst pattern} {
   list [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
 }
 set depth [ord::microns_to_dbu $ring_keepout]
+set ring_keepouts {}
 foreach {west east} {0 1 1 2 2 3 4 5 5 6 6 7} {
-  set from [lindex [pin_span [$block findInst u_part$west] ring_o_*] 0]
+  set from [lindex [pin_span [$block findInst u_part$west] pf_*] 0]
   set to [lindex [pin_span [$block findInst u_part$east] ring_i_*] 1]
   if {$west < 4} {
     set blockage [odb::dbBlockage_create $block $from $spine_bottom $to [expr {$spine_bottom + $depth}]]
@@ -64,6 +66,7 @@ foreach {west east} {0 1 1 2 2 3 4 5 5 6 6 7} {
     set blockage [odb::dbBlockage_create $block $from [expr {$spine_top - $depth}] $to $spine_top]
   }
   $blockage setSoft
+  lappend ring_keepouts $blockage
 }
 
 # The count router is the densest logic in the spine, and the congested gcells of the first route lay in and beside it.
@@ -85,6 +88,35 @@ odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
 odb::dbGroup_destroy $west_group
 odb::dbRegion_destroy $west_region
+
+# The repair steps after this one put about 600 buffers into the keepouts, whose wires took the rows beside the ring
+# hops over the reserve again, so the keepouts turn hard once the cells are spread. Each row of a keepout is cut
+# around the taps that stand in it, since a fixed cell may not lie under a hard blockage.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach keepout $ring_keepouts {
+  set box [$keepout getBBox]
+  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+    set taken {}
+    foreach inst [$block getInsts] {
+      set cell [$inst getBBox]
+      if {![$inst isFixed] || [[$inst getMaster] isBlock] || [$cell yMax] <= $y || [$cell yMin] >= $y + $row_height
+          || [$cell xMax] <= [$box xMin] || [$cell xMin] >= [$box xMax]} {
+        continue
+      }
+      lappend taken [list [$cell xMin] [$cell xMax]]
+    }
+    set x [$box xMin]
+    foreach span [lsort -integer -index 0 $taken] {
+      if {[lindex $span 0] > $x} {
+        odb::dbBlockage_create $block $x $y [lindex $span 0] [expr {$y + $row_height}]
+      }
+      set x [expr {max($x, [lindex $span 1])}]
+    }
+    if {$x < [$box xMax]} {
+      odb::dbBlockage_create $block $x $y [$box xMax] [expr {$y + $row_height}]
+    }
+  }
+}
 
 write_db $build/6_place.odb
 write_def $build/6_place.def

@@ -19,6 +19,7 @@ set spine_layers {M4 M6}
 set routing_derate 0.7
 set spine_logic_density 0.5
 set layout_growth 1.3
+set frozen_spine_height 55.89
 set core_margin 1.08
 
 # pins
@@ -52,6 +53,8 @@ set m9_sink_gap 1.0
 set m7_strap_width 0.544
 set m7_strap_pitch 0.616
 set m7_band_pairs 8
+set m7_side_pitch 10.8
+set m7_side_start 1
 set partition_m8_width 2.0
 set partition_m8_pitch 6.0
 set partition_m8_offset 0.5
