@@ -3,7 +3,6 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include flow/top.mk
-include flow/eco.mk
 include flow/handoff.mk
 -include tb/tb.mk
 -include model/model.mk
@@ -11,18 +10,16 @@ include tests/tests.mk
 
 SIGNOFF_OUT = build/signoff
 
-.PHONY: help check lint check-design check-early clean signoff signoff-base readme-picture change-picture report-cells report-hold-causes
+.PHONY: help check lint check-design check-early clean signoff readme-picture report-cells report-hold-causes
 
 help:
 	@echo "make check        tests run on every landing (the README's test command)"
 	@echo "make bench        testbench runs on the RTL"
 	@echo "make model        count protocol model checks (outside CI)"
-	@echo "make signoff      release 1.3.1: both levels' base, the change in metal, its sign-off runs and the project's own checks"
-	@echo "make signoff-base release 1.3's sign-off runs and checks on the base layouts"
+	@echo "make signoff      both levels to GDS, their sign-off runs, flat timing and the project's own checks"
 	@echo "make part-flow    partition from RTL to global placement"
 	@echo "make top-flow     top level from RTL to global placement, partitions as abstracts"
 	@echo "make report-cells the routed top's cells by class"
-	@echo "make change-picture the wiring that release 1.3.1 changed at each level, in doc/figures"
 	@echo "make check-spares the spare cells' clusters of both routed levels and their reach to the registers"
 	@echo "make report-hold-causes what asks for the hold delay on each input line"
 	@echo "make handoff      hand-off views, standalone SDC and manifest in build/handoff (HANDOFF_RUN=name)"
@@ -31,13 +28,10 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Isim --top-module khdr_top \
 	  rtl/khdr_pkg.sv $(filter-out rtl/khdr_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(wildcard sim/*.sv)
 
-# sign-off's own checks on the sources, each run in a folder of its own; coverage from the RTL freeze on, and the
-# patched copy of release 1.3.1 at both levels
-check-design: eco-src
+# sign-off's own checks on the sources, each run in a folder of its own; coverage from the RTL freeze on
+check-design:
 	signoff run signoff/khdr_top.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/top_function -j $(FLOW_THREADS)
 	signoff run signoff/khdr_part.toml --only lock,design --out $(SIGNOFF_OUT)/part_design -j $(FLOW_THREADS)
-	signoff run signoff/khdr_top_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/top_eco_function -j $(FLOW_THREADS)
-	signoff run signoff/khdr_part_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/part_eco_function -j $(FLOW_THREADS)
 
 # the placement stage writes its DEF beside its database
 $(PART_BUILD)/9_resize.def: $(PART_BUILD)/9_resize.odb ;
@@ -58,23 +52,11 @@ readme-picture: $(TOP_FINAL)/khdr_top.def $(PART_FINAL)/khdr_part.def
 	python3 scripts/spare_picture.py $(PART_FINAL)/khdr_part.def doc/figures/part_spares.png 600 \
 	  $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x128.lef fakeregfile_128x64.lef fakeram7_64x28.lef)
 
-# the wiring that release 1.3.1's change in metal changed at each level, from the base's and the change's final DEFs
-CELL_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef)
-
-change-picture: $(ECO_PART_FINAL)/khdr_part.def $(ECO_TOP_FINAL)/khdr_top.def
-	python3 scripts/eco_picture.py $(PART_FINAL)/khdr_part.def $(ECO_PART_FINAL)/khdr_part.def $(ECO_PART)/touched.txt \
-	  doc/figures/part_change.png 700 $(CELL_LEFS)
-	python3 scripts/eco_picture.py $(TOP_FINAL)/khdr_top.def $(ECO_TOP_FINAL)/khdr_top.def $(ECO_TOP)/touched.txt \
-	  doc/figures/top_change.png 700 $(CELL_LEFS) $(ECO_PART_FINAL)/khdr_part.lef
-
-# Release 1.3.1 from the checkout: both levels' base to GDS by the frozen scripts, the change in metal on each, the
-# sign-off runs of both changed levels and the project's own checks on them; -k reports every miss
+# every level from the checkout to GDS, the sign-off runs of both, flat timing and the project's own checks on the
+# routed databases; -k reports every miss
 signoff:
-	$(MAKE) -k eco-part-signoff eco-top-signoff eco-checks
-
-# release 1.3's own sign-off runs and checks, on the base layouts
-signoff-base:
-	$(MAKE) -k part-signoff top-route top-signoff flat-timing check-latency check-xstate check-resets check-internal prove-mutants check-scan check-spares check-vt-share check-idle-power
+	$(MAKE) -k part-signoff top-route top-signoff flat-timing check-latency check-xstate check-resets check-internal \
+	  prove-mutants check-scan check-spares check-vt-share check-idle-power
 
 check: check-design ci-flow check-early check-latency check-xstate check-resets check-internal prove-mutants
 	@echo "check: sign-off function checks, partition flow, proof and early checks passed"

@@ -1,8 +1,7 @@
 HANDOFF = build/handoff
-# release 1.3.1: the changed layouts, and the changed partition's views under the top
-HANDOFF_PART_FINAL = $(ECO_PART_FINAL)
-HANDOFF_TOP_FINAL = $(ECO_TOP_FINAL)
-HANDOFF_PART_VIEWS = $(ECO_PART_VIEWS)
+HANDOFF_PART_FINAL = $(PART_FINAL)
+HANDOFF_TOP_FINAL = $(TOP_FINAL)
+HANDOFF_PART_VIEWS = $(PART_VIEWS)
 HANDOFF_RUN ?=
 HANDOFF_COMMIT = $(shell git rev-parse HEAD)
 HANDOFF_TREE = $(if $(shell git status --porcelain),dirty,clean)

@@ -1,4 +1,4 @@
-include = "signoff/khdr_part.limits.toml"
+include = ["signoff/khdr_part.limits.toml", "signoff/khdr_part.feed.toml"]
 design = "designs/khdr_part.json"
 patience = 2
 
@@ -157,3 +157,9 @@ says = "u_grant_order_check: granted index 33"
 patch = "tests/faults/free_valid_without_reset.patch"
 command = "make check-internal"
 says = "u_free_valid_check: valid is"
+
+# a take in a hand-out edge, which eight co_ credits make reachable, keeps every credit only through the hand-out's delay
+[[fault]]
+patch = "tests/faults/handout_ignores_take.patch"
+command = "make prove-mutants COUNT_FAULTS= PROOF_TASKS=count_handout:registered"
+says = "FAIL count_handout registered"

@@ -244,6 +244,16 @@ patch = "tests/faults/packet_count_bit_26_stuck.patch"
 command = "make prove-mutants COUNTER_FAULTS= PROOF_TASKS=top_counters:counting"
 says = "FAIL top_counters counting"
 
+# the partition's mismatch counter after 2^17 events, which the directed run's flood of stray payloads also reaches
+[[fault]]
+patch = "tests/faults/mismatch_count_bit_17_stuck.patch"
+command = "make prove-mutants PART_COUNTER_FAULTS= PROOF_TASKS=part_counters:counting"
+says = "FAIL part_counters counting"
+
+# the partition's IR run is fed where the top's M7 straps cross its M6 pins, as the top's grid stage writes them
+[[rebuilt]]
+committed = "signoff/khdr_part.feed.toml"
+built = "build/top/khdr_part.feed.toml"
 
 # supply bumps on M9, 72 for each rail, in columns 53.184 um apart (three to a partition column) and rows 54 um apart
 # each partition draws its current on its centre column, which lies midway between a VDD column 12 um to its west and a VSS
