@@ -805,12 +805,13 @@ package khdr_model_pkg;
 
       // address map
       if (station == 0) begin
-        if (frame.write() || address > TOP_REG_ID) begin
+        if (frame.write() || (address > TOP_REG_ID && address != TOP_REG_REVISION)) begin
           if (status != STATUS_ADDRESS_ERROR)
             return $sformatf("top station access %h expected status 3 got %0d", request, status);
           return "";
         end
-      end else if (address > PART_REG_FREES || (frame.write() && address > PART_REG_LABEL_LAST)) begin
+      end else if ((address > PART_REG_FREES && address != PART_REG_REVISION) ||
+                   (frame.write() && address > PART_REG_LABEL_LAST)) begin
         if (status != STATUS_ADDRESS_ERROR)
           return $sformatf("pipe %0d station access %h expected status 3 got %0d", station - 1, request, status);
         return "";
@@ -821,6 +822,12 @@ package khdr_model_pkg;
       if (station == 0 && address == TOP_REG_ID) begin
         if (data != TOP_ID_VALUE)
           return $sformatf("ID read %h expected %h", data, TOP_ID_VALUE);
+        return "";
+      end
+      if (address == (station == 0 ? TOP_REG_REVISION : PART_REG_REVISION)) begin
+        if (data != REVISION_VALUE)
+          return $sformatf("%s REVISION read %h expected %h", station == 0 ? "top" : $sformatf("pipe %0d", station - 1),
+                           data, REVISION_VALUE);
         return "";
       end
       if (station != 0 && address <= PART_REG_LABEL_LAST) begin
