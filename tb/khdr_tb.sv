@@ -45,8 +45,8 @@ module khdr_tb;
   // packets of one home queued on pipe 0 in the count router fairness test, and how many of them
   // can free ahead of pipe 1's: the top's free FIFO, the home's free queue, its operation buffer and
   // update pipeline, and one more from the round robin
-  localparam int FAIRNESS_STREAM = 24;
-  localparam int FAIRNESS_AHEAD = FREE_FIFO_DEPTH + 4 + OPERATION_BUFFER_DEPTH + 2 + 1;
+  localparam int FAIRNESS_STREAM = 32;
+  localparam int FAIRNESS_AHEAD = FREE_FIFO_DEPTH + 8 + OPERATION_BUFFER_DEPTH + 2 + 1;
 
   // workload figures: a copy counts as queued this long after acceptance, and its payload as waiting
   // this long after it is first offered
@@ -55,6 +55,11 @@ module khdr_tb;
 
   // the copy interval is measured only while the next copy's pipe had this many queue entries to spare
   localparam int CREDIT_MARGIN = 8;
+
+  // held payloads start this many cycles after the last copy was accepted, and one home's frees in the
+  // free burst come from this many packets
+  localparam int BURST_DELAY = 20;
+  localparam int FREE_BURST_PACKETS = 16;
 
   typedef struct {
     bit [1:0] kind;
@@ -234,6 +239,8 @@ module khdr_tb;
   bit core_run_early = 1'b0;
   bit ready_seen = 1'b0;
   int free_latency_limit = 0;
+  bit record_frees = 1'b0;
+  longint free_cycles [$];
   bit measure = 1'b0;
   longint copy_interval_max = 0;
   longint copy_intervals = 0;
@@ -426,6 +433,8 @@ module khdr_tb;
       fail($sformatf("free_pointer %h or free_length %h unknown with free_valid", free_pointer, free_length));
     error = model.free(free_pointer, free_length, latency);
     check(error);
+    if (record_frees)
+      free_cycles.push_back(model.cycle);
     if (free_latency_limit > 0 && latency > free_latency_limit)
       fail($sformatf("free of pointer %h came %0d cycles after its last copy finished, limit %0d",
                      free_pointer, latency, free_latency_limit));
@@ -2230,6 +2239,135 @@ module khdr_tb;
     $display("count fairness: at most %0d packets of pipe 0 freed ahead of pipe 1's, limit %0d", ahead_most, FAIRNESS_AHEAD);
   endtask
 
+  // a packet whose BitString is zero, so that every copy is discarded
+  function automatic pointer_t push_discarded(copy_plan_t plan [$], int length);
+    ingress_item_t items [$];
+    pointer_t pointer;
+    build_packet(plan, length, items, pointer);
+    items[1].data = '0;
+    foreach (items[index])
+      ingress_queue.push_back(items[index]);
+    return pointer;
+  endfunction
+
+  // copies on the first pipes in turn, at most a copy queue's worth on each
+  function automatic void plan_alternating(int copies, int first, int pipes, output copy_plan_t plan [$]);
+    plan.delete();
+    if (copies > pipes * COPY_QUEUE_DEPTH)
+      copies = pipes * COPY_QUEUE_DEPTH;
+    for (int index = 0; index < copies; index++)
+      plan.push_back(plan_copy(first + index % pipes, neighbor_pool[0], 0));
+  endfunction
+
+  // the held payload sources of pipes 0 to pipes - 1 start a cycle apart, BURST_DELAY cycles after the last
+  // copy was accepted, and the run waits for the frees
+  task automatic release_staggered(int pipes, output longint latency);
+    wait_accepted();
+    wait_cycles(BURST_DELAY);
+    model.free_latency_max = 0;
+    for (int pipe = 0; pipe < pipes; pipe++) begin
+      source_hold[pipe] = 1'b0;
+      @(posedge clk);
+    end
+    drain();
+    latency = model.free_latency_max;
+  endtask
+
+  // Every copy of one packet is discarded, alternating between pipes 0 and 1, and the one-beat payloads
+  // are held until the last copy is in. Pipe 0's then come back to back and pipe 1's a cycle later, so a
+  // decrement of the one handle reaches the count router at every cycle. The same copies split into two
+  // packets, one on each pipe, take two homes.
+  task automatic count_burst(int copies, output longint one_home, output longint two_homes);
+    copy_plan_t plan [$];
+    pointer_t pointer;
+    int length;
+    length = stimulus.range(1, BEAT_BYTES);
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      plan_alternating(copies / 2, pipe, 1, plan);
+      source_hold[pipe] = 1'b1;
+      pointer = push_discarded(plan, length);
+    end
+    release_staggered(2, two_homes);
+    wait_cycles(20);
+    plan_alternating(copies, 0, 2, plan);
+    source_hold[0] = 1'b1;
+    source_hold[1] = 1'b1;
+    pointer = push_discarded(plan, length);
+    release_staggered(2, one_home);
+    wait_cycles(20);
+  endtask
+
+  task automatic count_bursts();
+    longint one_home [$];
+    longint two_homes [$];
+    longint latency;
+    longint two_latency;
+    copy_plan_t plan [$];
+    pointer_t pointer;
+    free_latency_limit = FREE_LATENCY_LIMIT;
+    for (int copies = 20; copies <= 80; copies += 20) begin
+      count_burst(copies, latency, two_latency);
+      one_home.push_back(latency);
+      two_homes.push_back(two_latency);
+      $display("count burst: %0d copies, freed %0d cycles after the last payload with one home, %0d with two",
+               copies, latency, two_latency);
+    end
+
+    // 44 copies on each pipe, the pipes released a cycle apart, so that merged decrements of the one
+    // handle reach the count router at every cycle
+    plan_alternating(44 * NUM_PIPES, 0, NUM_PIPES, plan);
+    for (int pipe = 0; pipe < NUM_PIPES; pipe++)
+      source_hold[pipe] = 1'b1;
+    pointer = push_discarded(plan, stimulus.range(1, BEAT_BYTES));
+    release_staggered(NUM_PIPES, latency);
+    $display("count burst: %0d copies, %0d on each pipe, freed %0d cycles after the last payload", plan.size(),
+             plan.size() / NUM_PIPES, latency);
+    free_latency_limit = 0;
+
+    // one handle's decrements reach its home at one a cycle, so one home frees as soon as two do, and
+    // two homes free alike at every copy count
+    foreach (one_home[index]) begin
+      if (one_home[index] > two_homes[index])
+        fail($sformatf("count burst: %0d copies of one handle freed after %0d cycles, %0d with two homes",
+                       20 * (index + 1), one_home[index], two_homes[index]));
+      if (two_homes[index] != two_homes[0])
+        fail($sformatf("count burst: two homes freed %0d copies after %0d cycles and 20 copies after %0d",
+                       20 * (index + 1), two_homes[index], two_homes[0]));
+    end
+  endtask
+
+  // Sixteen one-copy packets of one home, every eighth packet, wait on pipes 0 to 6 while the other
+  // homes' packets pass on pipe 7. Once those have been freed the seven pipes are released together,
+  // and the home's frees must be presented on free_ at one a cycle.
+  task automatic free_burst();
+    pointer_t pointer;
+    for (int pipe = 0; pipe < NUM_PIPES - 1; pipe++)
+      source_hold[pipe] = 1'b1;
+    for (int index = 0; index < FREE_BURST_PACKETS * NUM_PIPES; index++)
+      if (index % NUM_PIPES == 0)
+        pointer = push_packet('{plan_copy(index / NUM_PIPES % (NUM_PIPES - 1), neighbor_pool[0], 1)},
+                              stimulus.range(1, BEAT_BYTES));
+      else
+        pointer = push_packet('{plan_copy(NUM_PIPES - 1, neighbor_pool[0], 1)}, stimulus.range(1, BEAT_BYTES));
+    wait_accepted();
+    while (model.live.size() > FREE_BURST_PACKETS)
+      @(posedge clk);
+    wait_cycles(BURST_DELAY);
+
+    free_cycles.delete();
+    record_frees = 1'b1;
+    drain();
+    record_frees = 1'b0;
+    if (free_cycles.size() != FREE_BURST_PACKETS)
+      fail($sformatf("free burst: %0d frees after the release, expected %0d", free_cycles.size(), FREE_BURST_PACKETS));
+    for (int index = 1; index < free_cycles.size(); index++)
+      if (free_cycles[index] != free_cycles[index - 1] + 1)
+        fail($sformatf("free burst: free %0d of one home came %0d cycles after free %0d, expected one a cycle",
+                       index + 1, free_cycles[index] - free_cycles[index - 1], index));
+    $display("free burst: %0d frees of one home on %0d consecutive cycles", free_cycles.size(),
+             free_cycles[$] - free_cycles[0] + 1);
+  endtask
+
   task automatic run_count_protocol();
     pointer_t pointer;
     ingress_gap_pct = 0;
@@ -2256,6 +2394,13 @@ module khdr_tb;
 
     count_free_overflow(400, 16);
     count_free_overflow(600, 1);
+
+    // one handle's decrements and one home's frees at one a cycle, with the labels written and one-beat payloads
+    setup_labels(neighbor_pool);
+    fixed_offset = 0;
+    count_bursts();
+    free_burst();
+    fixed_offset = -1;
     wait_cycles(50);
     check_counters(1);
   endtask
