@@ -98,7 +98,7 @@ The mean ``clk`` arrival at the top's registers is 471 ps after the ``clk`` port
 Clocks, resets and test
 -----------------------
 
-``clk`` (1.06 GHz) and ``ring_clk`` (100 MHz) are asynchronous, and every crossing passes a two-flop synchronizer or a held request and acknowledge. The resets may be asserted at any time. With both clocks running, ``rst_n`` must stay low for at least 40 ns and ``ring_rst_n`` for at least 20 ns. The two resets may overlap in any way and be released in either order. After ``rst_n`` rises, each partition clears its 128 count entries before it hands out handles and credits, so ``ing_ready`` first rises about 140 ``clk`` cycles later. The payload sources and the buffer manager must be reset with the core reset, and the lookup stage need not be.
+``clk`` (1.06 GHz) and ``ring_clk`` (100 MHz) are asynchronous, and every crossing passes a two-flop synchronizer or a held request and acknowledge. The resets may be asserted at any time. With both clocks running, ``rst_n`` must stay low for at least 40 ns and ``ring_rst_n`` for at least 20 ns. The two resets may overlap in any way and be released in either order. After ``rst_n`` rises, each partition clears its 128 count entries before it hands out handles and credits, so ``ing_ready`` first rises at the 138th ``clk`` edge after the rise. The payload sources and the buffer manager must be reset with the core reset, and the lookup stage need not be.
 
 Scan shift runs at 100 MHz with ``test_mode`` and ``scan_en`` at 1. The top has 36 chains: chains 0 to 3 are the top's own, and chains 4 + 4N to 7 + 4N are partition N's. Chain 3 and each partition's last chain hold the ``ring_clk`` flops and shift on ``ring_clk``. Every scan flop has an inverting output, so each chain inverts once per flop. The spare flops are scan flop masters with every input tied low; they are on no chain, and the scan check counts them apart (24 in each partition, 50 at the top).
 

@@ -124,7 +124,9 @@ The partition pairs the payload at the head of its input with the copy at the he
 * The tag equals the copy's pointer, and the copy is discarded: the payload is consumed and not sent.
 * The tag differs: the payload is consumed and not sent, the register ``MISMATCHES`` counts it, and the copy waits for the next payload.
 
-``payN_ready`` is a register output, ANDed with ``rst_n``. It is 0 while the partition's copy queue is empty, and it can fall for a cycle while ``payN_valid`` is 0. The partition takes the first beat after an end of payload, or after the core reset, as the first beat of the next payload, so ``payN_sop`` is not checked.
+A payload that is not sent is consumed when the partition pairs it with the copy at the head of its queue or, for a discarded copy, when its last beat is taken if that comes later. Pairing can come long after the payload's beats were taken, for example while the copy waits at ingress behind another pipe's full queue.
+
+``payN_ready`` is a register output, ANDed with ``rst_n``. It is 0 while the partition's copy queue holds no entry. An entry is freed when its copy's decrement leaves on ``cd_``, which waits for a decrement credit, and its credit is returned on ``cr_valid`` in the next cycle, so ``payN_ready`` can stay 1 after every copy of the pipe has finished. It is also 0, with ``payN_valid`` at 1, while the partition holds two payload beats that egress has not taken (for example while egress sends a copy's header beats), and it can fall for a cycle while ``payN_valid`` is 0. The partition takes the first beat after an end of payload, or after the core reset, as the first beat of the next payload, so ``payN_sop`` is not checked.
 
 Frees
 -----
@@ -152,7 +154,7 @@ A station that receives a frame with status 0 and hop 0 performs the access, hol
 
 The ring master keeps one frame in the ring at a time. A station whose core domain has been out of reset for at least ten ``ring_clk`` cycles sends an access frame that is alone in the ring on at most five ``ring_clk`` cycles after the frame reaches it. A frame that reaches a station at or before the edge at which the station sends a held frame on is lost, and a frame that arrives after that edge is handled.
 
-Top station registers (hop 0). All are read-only. ``ID`` and ``REVISION`` are constants, and the others are 32-bit counters that wrap and are cleared by the core reset. ``PACKETS``, ``COPIES`` and ``DISCARDS`` count a transfer when the copy sequencer takes it from the ingress buffer, which holds at most two transfers, so they can trail ``ing_`` by two transfers for as long as the sequencer waits (for a handle, a credit or room for a SET). The other counters trail their port events by a few cycles. Every counter is exact once traffic has stopped for 64 ``clk`` cycles.
+Top station registers (hop 0). All are read-only. ``ID`` and ``REVISION`` are constants, and the others are 32-bit counters that wrap and are cleared by the core reset. ``PACKETS``, ``COPIES`` and ``DISCARDS`` count a transfer when the copy sequencer takes it from the ingress buffer, which holds at most two transfers, so they can trail ``ing_`` by two transfers for as long as the sequencer waits (for a handle, a credit or room for a SET). The other counters trail their port events by at most three ``clk`` cycles, and ``DISCARDED`` and ``MISMATCHES`` count a payload when it is consumed (see Payload). Every counter is exact once traffic has stopped for 64 ``clk`` cycles.
 
 =======  ===================  ==========================================================
 Addr     Name                 Contents
@@ -214,13 +216,13 @@ registers running again                  fifth ``clk`` edge after         fifth 
 
 The core reset (``rst_n``) drops every packet, copy, count and free in flight, clears all counters and all link credits, and leaves the label tables as they were. The payload sources and the buffer manager must be reset with it, because the payloads and pointers of dropped packets are lost. The lookup stage need not be. It may offer the rest of a packet that the reset cut off (beat 1 or copy transfers) after the reset, and since the ingress then expects beat 0, those transfers are accepted, ignored and counted in ``INGRESS_ERRORS``.
 
-``ing_ready`` and every ``payN_ready`` are 0 from the moment ``rst_n`` is 0, so no transfer is taken in the edges before the registers are cleared. Egress can go on sending the copy in progress until then, and every valid output of the core domain is 0 from the edge at which the registers are cleared. The buffer manager, in reset with the core, takes no free in those edges. After the registers run again, each partition clears its 128 count entries (128 cycles) and only then hands out its handles and copy-queue credits, so ``ing_ready`` first rises roughly 140 ``clk`` cycles after ``rst_n`` rises.
+``ing_ready`` and every ``payN_ready`` are 0 from the moment ``rst_n`` is 0, so no transfer is taken in the edges before the registers are cleared. Egress can go on sending the copy in progress until then, and every valid output of the core domain is 0 from the edge at which the registers are cleared. The buffer manager, in reset with the core, takes no free in those edges. After the registers run again, each partition clears its 128 count entries (128 cycles) and only then hands out its handles and copy-queue credits, so ``ing_ready`` first rises at the 138th ``clk`` edge after ``rst_n`` rises, one edge later where the rise falls within a sampling window.
 
-The ring side of each station takes ``rst_n`` through a synchronizer of its own and resamples it for its frame logic. It answers every frame for the station with status 2 at once from the fifth ``ring_clk`` edge after ``rst_n`` falls to the sixth after it rises, one edge later at each end where ``rst_n`` changes within a sampling window.
+The ring side of each station takes ``rst_n`` through a synchronizer of its own and resamples it for its frame logic. It answers every frame for the station with status 2 from the fifth ``ring_clk`` edge after ``rst_n`` falls to the sixth after it rises, one edge later at each end where ``rst_n`` changes within a sampling window. Such a frame is not held, and it leaves the station one ``ring_clk`` cycle after it arrives, as a passing frame does.
 
 The ring reset (``ring_rst_n``) clears the ring stations' frame registers and handshakes. It leaves traffic, counters and label tables untouched. The stations pass frames as usual until their registers are cleared, and ``ring_o_valid`` is 0 from that edge on. A frame that is in the ring when the registers are cleared is lost, and a label write that it carried may or may not have been done. A frame that arrives while ``ring_rst_n`` is 0, or at one of the first five ``ring_clk`` edges after it rises, may be lost. A frame that arrives at the sixth edge or later is handled.
 
-Minimum lengths, with both clocks running: ``rst_n`` must stay 0 for at least 40 ns (four ``ring_clk`` cycles) and ``ring_rst_n`` for at least 20 ns (two ``ring_clk`` cycles). The two resets may overlap in any way.
+Minimum lengths, with both clocks running: ``rst_n`` must stay 0 for at least 40 ns (four ``ring_clk`` cycles) and ``ring_rst_n`` for at least 20 ns (two ``ring_clk`` cycles). The two resets may overlap in any way. ``ring_clk`` may be stopped while ``ring_rst_n`` is held at 0, because the core domain does not need it. The ring then works once ``ring_clk`` runs and ``ring_rst_n`` has been held at 0 for its minimum length with it running.
 
 Requests that meet
 ------------------
@@ -244,7 +246,7 @@ Requests that meet
    * - Free against a grant in one home
      - A handle index freed at one edge can be granted from the next edge on. A handle is never granted while in use.
    * - Ring access against a core reset
-     - An access overlapped by a core reset answers with status 2, and a write may or may not have been done. A reset that begins less than five ``ring_clk`` cycles before the answer leaves may instead let it leave with status 1 and the data read before the reset. A read never returns data cleared by the reset with status 1. A frame that reaches the station while the station answers status 2 (see Resets) is answered at once.
+     - An access overlapped by a core reset answers with status 2, and a write may or may not have been done. A reset that begins less than five ``ring_clk`` cycles before the answer leaves may instead let it leave with status 1 and the data read before the reset. A read never returns data cleared by the reset with status 1. A frame that reaches the station while the station answers status 2 (see Resets) leaves it with status 2 one ``ring_clk`` cycle after it arrives, as a passing frame does.
    * - Ring access against a ring reset
      - The frame may be lost (see Resets).
    * - Two frames at one station
@@ -302,6 +304,6 @@ Header bus. A sent copy is two consecutive beats: beat 0 with ``hb_first`` = 1 a
 
 Counts. Each partition is the home of 128 handles and keeps, for each, a signed count, a set flag, the pointer and the length. SET adds the number of copy transfers, sets the flag and stores pointer and length. A decrement subtracts its amount. When the count is zero and the flag is 1 the entry is cleared, the free is sent on ``pf_`` and the index returns to the home's free list. Each copy transfer produces exactly one decrement on its pipe's ``cd_``, when its last egress beat leaves or when its discarded payload has been consumed. SET is sent when the last copy transfer of the packet is accepted.
 
-Grants. A home grants the lowest free index whenever it holds a grant credit. On beat 0 the top takes a handle from the grant FIFO of a home chosen round-robin among those with a handle waiting: with a handle waiting in every home, home N + 1 follows home N, and home 0 follows home 7.
+Grants. A home grants the lowest free index whenever it holds a grant credit. On beat 0 the top takes a handle from the grant FIFO of a home chosen round-robin among those with a handle waiting: with a handle waiting in every home, home N + 1 follows home N, and home 0 follows home 7. The first packet after the core reset takes a handle of home 0.
 
 Count order. The count router passes the operations for each home from the SET buffer and the eight decrement buffers in round-robin order, so an operation at the head of its buffer waits for at most one operation from each other buffer for the same home.

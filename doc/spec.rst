@@ -14,7 +14,7 @@ Data flow
 4. Header bus. One 256-bit trunk runs east along the spine, registered at the west end and once at mid-spine. Each partition has its own select line. Beat 0 leaves one edge after the copy is accepted, with neighbor, handle, entry kind and pointer, and beat 1 (the new BitString) follows on the next edge.
 5. Partition receive. The partition registers the bus at its pins, reads the 64x28 label table with the neighbor from that register, merges the label into bits 255:228 of beat 0, and writes the two beats into a slot in two consecutive cycles.
 6. Header store. 256 slots of 64 bytes. Bank 0 holds the even slots and bank 1 the odd ones, and each bank is two 256x128 macros side by side (256 bits a row, two rows a slot). A read-bank register takes the bank of each read at the edge of the read, holds it at every other edge, and selects the bank whose data egress takes. The slot allocator writes into the bank that egress will not read in those two cycles, and egress defers a read by one cycle where it would meet a write in progress. A slot is taken only against a queue credit, so at most ``COPY_QUEUE_DEPTH`` slots are in use and each bank always has at least 80 free.
-7. Copy queue. A FIFO of ``COPY_QUEUE_DEPTH`` entries {kind, slot, handle, pointer}. An entry is freed, and its credit returned to the top, when its copy's last beat leaves or its discarded payload has been consumed.
+7. Copy queue. A FIFO of ``COPY_QUEUE_DEPTH`` entries {kind, slot, handle, pointer}. An entry is freed, and its credit returned to the top, once its copy has finished and its decrement has left on ``cd_``, which waits for a decrement credit.
 8. Egress joiner. It reads the head copy's header while the previous copy's payload is still leaving, sends the two header beats, and then the payload realigned by a byte shifter so that the payload bytes follow the header with no gap. Payloads are paired with copies by their tag, the payload pointer.
 9. Counts. Each finished copy sends a decrement for its handle to the top. When the last copy transfer of a packet is accepted, the sequencer sends SET with the number of copy transfers, the pointer and the length. The count router delivers one operation a cycle to each home, merging decrements of one handle that arrive in the same cycle.
 10. Count unit. The home's 128x64 two-port table holds {count, set flag, pointer, length} per handle. Each operation is read in one cycle and written in the next, and the result is forwarded to an operation on the same handle in the following cycle. A count of zero with the set flag frees the pointer (``pf_``) and returns the handle index to the free list.
