@@ -11,7 +11,7 @@ An operation that the partition's ``co_`` pin register holds after edge 0 moves 
 ====  ==================================================================================
 Edge  Event
 ====  ==================================================================================
-1     operation written into the input buffer (four entries)
+1     operation written into the input buffer (eight entries)
 2     operation taken into the read stage, ``co_credit`` set for it
 3     table read data registered, operation in the update stage
 4     table row written, free queued, index back in the free list, result kept for forwarding
@@ -25,9 +25,48 @@ Rules of the design
 
 Table access. The table is read one edge after an operation is taken and written one edge later. An operation taken one edge after another on the same index has its address sampled at the edge at which the first is written. The design takes the read data in that case as unknown (the simulation model of the macro returns the old row), and the update stage uses the previous operation's result instead. Whether the indices match is registered when the second operation enters the update stage. Operations two or more edges apart read the table normally.
 
-Taking an operation. A free cannot wait in the update stage, so an operation is taken only while the free queue's occupancy plus the operations in the read and update stages is less than the queue's depth of four. With the queue holding at most one free, operations are taken at one a cycle.
+Taking an operation. A free cannot wait in the update stage, so an operation is taken only while the free queue's occupancy plus the operations in the read and update stages is less than the queue's depth of eight. With the queue holding at most five frees, operations are taken at one a cycle.
 
-Credits. After the core reset the partition holds four ``cd_``, four ``pf_`` and four ``hg_`` credits. It clears its 128 table rows, one a cycle, and then hands out four ``co_`` credits, one a cycle, and starts granting. An operation taken during the hand-out delays the rest of it by a cycle, so that ``co_credit`` carries one credit a cycle. A partition keeps every decrement until it holds a ``cd_`` credit, and never drops one.
+Credits. After the core reset the partition holds four ``cd_``, eight ``pf_`` and four ``hg_`` credits. It clears its 128 table rows, one a cycle, and then hands out eight ``co_`` credits, one a cycle, and starts granting. An operation taken during the hand-out delays the rest of it by a cycle, so that ``co_credit`` carries one credit a cycle. A partition keeps every decrement until it holds a ``cd_`` credit, and never drops one.
+
+Each link's credits cover its round trip at its rate. A credit's round trip runs from the cycle in which it is used to the first cycle in which it can be used again, through every register on the way out and back:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 56 14 10
+
+   * - Link
+     - Credits
+     - Round trip
+     - Rate
+     - Needs
+   * - ``co_``
+     - 8
+     - 6 cycles: router output register, unit pin register, input buffer and take, ``co_credit``, router credit register, credit counter
+     - 1 a cycle
+     - 6
+   * - ``pf_``
+     - 8
+     - 6 cycles: ``pf_valid``, merge pin register, FIFO and pop, ``pf_credit``, unit credit register, credit counter
+     - 1 a cycle
+     - 6
+   * - ``cd_``
+     - 4
+     - 7 cycles: ``cd_valid``, router pin register, buffer, pop, ``cd_credit``, queue credit register, credit counter (5 for a merged decrement)
+     - 1 in 2
+     - 3.5
+   * - ``hg_``
+     - 4
+     - 7 cycles at the least: ``hg_valid``, grant pin register, FIFO, handle register, ``hg_credit``, list credit register, credit counter
+     - 1 in 4
+     - 1.75
+   * - ``cr_``
+     - 48
+     - 11 cycles at the least (12 east of mid-spine), for a discarded copy whose payload is waiting
+     - 1 in 2
+     - 6
+
+A pipe finishes at most one copy every two cycles, since a sent copy takes at least three beats and a discarded one is paired every second cycle, and a packet takes at least four cycles at ingress, so ``cd_``, ``hg_`` and ``cr_`` hold more credits than their round trips need.
 
 Merge and decrement credits. Decrements of one handle that reach the count router in the same cycle become one operation in the buffer of the lowest-numbered pipe among them, and the other pipes get their credits back at once. A pipe can thereby earn two credits in one cycle (one for a popped entry, one for a merged decrement), so the router counts the credits that it owes each pipe and returns one a cycle.
 

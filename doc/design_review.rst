@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan, each working concrete cases through it. Rows R16 to R22 come from a reading of the signed-off design as it would be handed to chip integration, row R23 from the top's whole sign-off run after their closure, row R24 from the idle power of the released design with random data on its idle lines, row R25 from the hand-over of the released layouts as the frozen base for changes in metal, and row R26 from a driver that reads stores of release 1.3 and of a later metal revision. Each row gives the failing case that was shown, its severity, the change made to the plan, the test or run that covers it, and where that cover stands.
+The plan was reviewed before design work by readers who had only the requirements and the plan, each working concrete cases through it. Rows R16 to R22 come from a reading of the signed-off design as it would be handed to chip integration, row R23 from the top's whole sign-off run after their closure, row R24 from the idle power of the released design with random data on its idle lines, row R25 from the hand-over of the released layouts as the frozen base for changes in metal, row R26 from a driver that reads stores of release 1.3 and of a later metal revision, and rows R27 and R28 from bursts of count operations on one home and from the supply path between the levels. Each row gives the failing case that was shown, its severity, the change made to the plan, the test or run that covers it, and where that cover stands.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +108,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - moderate
      - The top has four chains (``TOP_SCAN_CHAINS``, 36 chains in all): three for ``clk``, each a band of the spine by height walked east along its south half and back along its north half, and one for ``ring_clk``. Each chain holds one clock, so none needs a lockup latch. The constraints' chain lists, the interface specification and the integration notes follow.
      - Scan shift simulation through all 36 chains of the top and the four of the partition at 10 ns (``make check-scan``), which now also fails when a top chain is longer than the longest partition chain.
-     - Passes on runs part-10, top-17 and top-18: top chains of 1,896, 1,896, 1,895 and 74 flops, longest chain 1,969 (a partition's), 19.7 us a pattern.
+     - Fails on release 1.4 (runs part-16 and top-23): every chain shifts, but the top's ``clk`` chains hold 2,312 flops against a partition's 2,099, 23.1 us a pattern, since the free merge's eight-entry FIFOs added 1,216 ``clk`` flops at the top and the locked constraints fix its four chains (pending list). It passed on runs part-10 to part-15 and top-17 to top-22, with top chains of up to 1,896 flops.
    * - R17
      - Five mutants of the top's draw (and five of the partition's) survived sign-off. Each changes only a register, a memory pin or a reset synchronizer edge that no port shows, such as a header SRAM enable held at 1 or a core reset released on the third edge, and the sign-off bench may not reach inside the design.
      - minor
@@ -162,10 +162,22 @@ The plan was reviewed before design work by readers who had only the requirement
      - serious
      - Both levels carry spare cells in their base layers, in clusters of a planned mix (inverters and buffers of two strengths, NAND and NOR of two to four inputs, AOI, OAI, XOR, XNOR, an AO22 as the 2:1 multiplexer, tie cells and two scan flops), on tiles that cover the standard-cell area and denser beside the ring stations and their register blocks, the event counters, the count unit, the copy sequencer and the payload gates. The cluster beside each ring station holds a pack for two changes of the size of the revision register. Inputs are tied, outputs open, gates and ties kept through repair, the tree, routing and fill; the spare flops stand outside the scan chains. They are placed once the design's cells are legalized, so that no cell of the design moves for them.
      - The cluster report (``make check-spares``), which fails when a register lies beyond the stated reach from every cluster (40 um in the partition, 60 um at the top), and the whole sign-off runs of both levels with the spares, with flat timing, scan, idle power and the fresh-clone rebuild of the release commit.
-     - Runs part-13 and top-20: SIGNOFF PASS at both levels with 329 and 654 spare cells (1.32% and 1.95% of the levels' cells), no register farther than 36.4 um from a cluster in the partition and 57.8 um at the top, the outlines of release 1.2, and the store at 58.46 mW at full load (release 1.2: 58.90 mW) and 12.1% in idle with random lines. ``make check-spares`` was seen to fail on a partition whose spares had no supply yet, with a reach of 30 um, and on release 1.2's partition. No change in metal has yet been made through the spares (run record Spare cells for changes in metal).
+     - Release 1.4 (runs part-16 and top-23): 329 and 579 spare cells (1.25% and 1.60% of the levels' cells), none in use, no register farther than 35.9 um from a cluster in the partition and 55.2 um at the top. ``make check-spares`` was seen to fail on a partition whose spares had no supply yet, with a reach of 30 um, and on release 1.2's partition. Release 1.3.1 made its change in metal through release 1.3's spares (run records Spare cells for changes in metal, and Release 1.3.1, a revision register made in metal).
    * - R26
      - A driver reads a store of release 1.3 and one of a later metal revision and cannot tell them apart, because both read ``ID`` as 0x4B484452 and no register gives the release.
      - moderate
-     - The read-only ``REVISION`` register at 0x06 in the top station and 0x44 in each partition station reads the release (0x00010301 for release 1.3.1), and release 1.3 answers status 3 at both addresses. It is made in metal on release 1.3 with that release's spare cells, and a write to it answers status 3 and changes nothing.
-     - The testbench patch's reads of ``REVISION`` at all nine stations (the value, a write answered with status 3, and the value unchanged after it) and its probes of unused addresses. The ``[frozen]`` check of both changed configurations (no cell added, removed, moved or resized, and the unchanged layers). The sign-off runs of both changed configurations.
-     - Release 1.3.1, signed off at both levels (layouts part-14 and top-21, sign-off runs part-15 and top-22): see the run record Release 1.3.1, a revision register made in metal
+     - The read-only ``REVISION`` register at 0x06 in the top station and 0x44 in each partition station reads the release (0x00010301 for release 1.3.1, made in metal on release 1.3, and 0x00010400 for release 1.4, in the RTL), and release 1.3 answers status 3 at both addresses. A write to it answers status 3 and changes nothing.
+     - The testbench's reads of ``REVISION`` at all nine stations (the value, a write answered with status 3, and the value unchanged after it) and its probes of unused addresses, and the whole sign-off runs of both levels.
+     - Release 1.4 (layouts part-16 and top-23); release 1.3.1 was signed off at both levels on its change in metal (run record Release 1.3.1, a revision register made in metal)
+   * - R27
+     - Each home's ``co_`` link held four credits against a round trip of six cycles (the router's output register, the count unit's pin register, its input buffer, the take, the ``co_credit`` register, the router's credit register and its counter), so a home took at most four operations in six cycles. Eighty discarded copies of one packet, alternating pipes 0 and 1 with their payloads consumed a cycle apart, freed the pointer 55 cycles after the last payload beat against 32, and 352 discarded copies, 44 on each pipe, 243 cycles after. The ``pf_`` link had the same four credits against a six-cycle round trip, and sixteen frees of one home left at gaps of 1, 1, 1 and 3 cycles.
+     - serious
+     - ``OPERATION_BUFFER_DEPTH`` and ``FREE_FIFO_DEPTH`` are 8, and the count unit's free queue holds eight, so both links carry one operation or free a cycle. The ``cd_``, ``hg_`` and ``cr_`` links were checked against their rates and keep their depths.
+     - The rate cases at the end of the testbench's count-protocol run (the discard bursts of 20 to 352 copies and the sixteen frees of one home), which fail on the depths of four. The hand-out proof, which now checks that every ``co_`` credit is kept when an operation is taken in a hand-out edge.
+     - Release 1.4 (layouts part-16 and top-23)
+   * - R28
+     - A partition's IR run fed every point of its M6 supply pins, while the top ties to them only through its M7 band on the partition's centre column, so the drop along the pins from cells and macros up to 70 um east and west of the band was in neither run. Fed at the band alone, the partition dropped 7.62% on VDD and 6.67% on VSS against its 1.0% share.
+     - serious
+     - The top's grid adds an M7 pair every 10.8 um across each partition, tied to every M6 pin it crosses, and the partition's IR run is fed only at those crossings, as the top's grid stage writes them.
+     - The ``ir`` check of the partition's whole sign-off run, fed at the crossings, and sign-off's ``rebuilt`` check of the top, which compares the partition's committed feed points with the top's grid.
+     - Release 1.4 (layouts part-16 and top-23)

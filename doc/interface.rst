@@ -22,8 +22,8 @@ handles per home                  128         payload handles whose count a part
 slots per partition               256         64-byte header slots, even ones in bank 0
 ``GRANT_FIFO_DEPTH``              4           handles that the top holds per home
 ``DECREMENT_BUFFER_DEPTH``        4           decrements that the top buffers per partition
-``OPERATION_BUFFER_DEPTH``        4           count operations that a partition buffers
-``FREE_FIFO_DEPTH``               4           frees that the top buffers per home
+``OPERATION_BUFFER_DEPTH``        8           count operations that a partition buffers
+``FREE_FIFO_DEPTH``               8           frees that the top buffers per home
 copy transfers per packet         1 to 4095   more than 4095 is not allowed
 ================================  ==========  ===========================================
 
@@ -165,7 +165,7 @@ Addr     Name                 Contents
 0x03     ``FREES``            frees taken on the free interface
 0x04     ``INGRESS_ERRORS``   transfers ignored for an unexpected kind
 0x05     ``ID``               reads 0x4B484452
-0x06     ``REVISION``         release, reads 0x00010301 in release 1.3.1
+0x06     ``REVISION``         release, reads 0x00010400 in release 1.4
 =======  ===================  ==========================================================
 
 Partition station registers (hop N + 1). Labels are read and written in bits 27:0, and read 0 in bits 31:28. Counters are 32-bit, wrap, are cleared by the core reset and are read-only. ``REVISION`` is a read-only constant, the same as at the top station.
@@ -178,7 +178,7 @@ Addr         Name                 Contents
 0x41         ``DISCARDED``        discarded copies whose payload was consumed
 0x42         ``MISMATCHES``       payloads consumed for a tag that differed
 0x43         ``FREES``            frees sent by this home
-0x44         ``REVISION``         release, reads 0x00010301 in release 1.3.1
+0x44         ``REVISION``         release, reads 0x00010400 in release 1.4
 ===========  ===================  ==========================================================
 
 A write to a read-only register, or any access to another address, answers with status 3 and changes nothing. A write answer and a status 3 answer carry the request's data field unchanged. Label writes ignore bits 31:28. A label read or write answers with status 1 after the table has been accessed. A label table's contents are unknown after power-up until written.
@@ -186,11 +186,11 @@ A write to a read-only register, or any access to another address, answers with 
 ``REVISION`` gives the release of the store in three fields:
 
 =======  ==============  ==================
-Bits     Field           Release 1.3.1
+Bits     Field           Release 1.4
 =======  ==============  ==================
 31:16    major release   1
-15:8     minor release   3
-7:0      metal revision  1
+15:8     minor release   4
+7:0      metal revision  0
 =======  ==============  ==================
 
 Release 1.3 has no ``REVISION`` register and answers status 3 to reads and writes at 0x06 and 0x44, as at any unused address. ``ID`` reads 0x4B484452 in every release, so it cannot tell the releases apart. Software reads ``REVISION`` at the top station (hop 0), or at any other station. An answer with status 1 means release 1.3.1 or later, and its data gives the release. An answer with status 3 means release 1.3 or earlier.

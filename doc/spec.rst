@@ -105,7 +105,7 @@ Floorplan
 
 Partition. A rectangle of width to height 6:5 at 54% utilization, counting cells, taps and macros in the placed design. The first outline is about 150 x 125 um and is set again from the first placed run. In its own frame the spine edge is north and the outer edge south. Each bank's two SRAMs face each other across a channel, pins inward, one bank on the west side and one on the east side, with the bank's write and read registers in its channel. The receive logic, label table and count table sit along the north edge, and the copy queue, joiner and shifter along the south edge. Signals use M1 to M6. The power grid has M1 rails and M5 and M6 straps, with macro grids over the SRAMs, and the partition's supply pins are its M6 straps.
 
-Top. Two rows of four partitions around a central spine, with channels of at most 12 um between partitions and between a partition and the die edge. The spine is sized from its wiring: the bus trunk, the count, credit, grant and free links, the ring and the scan chains come to about 1,000 to 1,200 east-west wires in the widest section, about 45 um of routing on M4 and M6 at the usual routing derate, so the spine is about 60 um tall with the top's logic. The south row (pipes 0 to 3, west to east) is placed R0 and the north row (pipes 4 to 7, west to east) is mirrored about the x axis, so that every partition's spine edge faces the spine. Ingress, the sequencer and the west bus register sit at the west end of the spine, the count router in the middle, and the free merge and the top's ring station at the east end. Each pipe's payload and egress pins sit on the die edge beside its partition's outer edge. Signals use M1 to M7, and M8 and M9 carry power only.
+Top. Two rows of four partitions around a central spine, with channels of at most 12 um between partitions and between a partition and the die edge. The spine is sized from its wiring: the bus trunk, the count, credit, grant and free links, the ring and the scan chains come to about 1,000 to 1,200 east-west wires in the widest section, about 45 um of routing on M4 and M6 at the usual routing derate, so the spine is about 60 um tall with the top's logic. The spine of the frozen outline is 55.89 um, and a netlist whose cells would ask for more keeps it, with its cells packed denser. The south row (pipes 0 to 3, west to east) is placed R0 and the north row (pipes 4 to 7, west to east) is mirrored about the x axis, so that every partition's spine edge faces the spine. Ingress, the sequencer and the west bus register sit at the west end of the spine, the count router in the middle, and the free merge and the top's ring station at the east end. Each pipe's payload and egress pins sit on the die edge beside its partition's outer edge. Signals use M1 to M7, and M8 and M9 carry power only. Over each partition the top's M7 carries a band of supply straps on the partition's centre column and a pair every 10.8 um out to the ends of its M6 supply pins, tied to every pin that it crosses.
 
 Spare cells. Both levels keep spare cells in their base layers, so that a change found after the masks are made can be made in the metal layers alone. The placement stage places them once the design's own cells are legalized, on free sites, and no cell of the design moves for them, so that the clock tree and the repairs after it see the design's placement as it would be without spares. Legalized together with the design, they changed where the legalizer put the partition's own cells, and the tree builder made a tree one level deeper from those places (442 clock buffers against 374; with the spares taken out again before the tree it was still 442), which cost the store 1.7 mW at full load.
 
@@ -131,14 +131,14 @@ SDFHx1                    2        new register bits, of the scan flop master th
 
 The cluster beside each ring station and its register block also holds a station pack, sized for two changes of the size of a read-only revision register at the station's address (0x06 at the top, 0x44 in the partition): for each, an 8-bit address decode of two NOR4xp75 over the address bits with an INVx1 on each of the two bits that are one, and an AND2x2 of the two, and nine OR2x2 that OR the decode into the address-known term and into up to eight read-data bits that are one in the revision. The pack is 4 INVx1, 4 NOR4xp75, 2 AND2x2 and 18 OR2x2.
 
-The pack's decode assumed true register outputs, but the kit's scan flops give only an inverted output (QN). The revision register of release 1.3.1 therefore decodes its address with a NAND4xp75 and a NAND2x1 of the standard mix over the inverted outputs and one NOR4xp75 of the mix, with no inverter. In the partition it also takes an AND2x2 and five OR2x2 of the pack. At the top each gate comes from the cluster nearest to the cells that it joins, with NAND2x1 in place of OR2x2 on the read-data bits, and the top's pack is untouched (Koyukuk-HDR integration notes, section Spare cells and changes in metal).
+The pack's decode assumes true register outputs, but the kit's scan flops give only an inverted output (QN), so a decode made in metal takes a NAND4xp75 and a NAND2x1 of the standard mix over the inverted outputs and one NOR4xp75 of the mix, with no inverter, and each gate comes from the cluster nearest to the cells that it joins (Koyukuk-HDR integration notes, section Spare cells and changes in metal).
 
-Each cluster, and each station pack, has a tie-low cell of its own whose net holds every spare input; outputs are open. The spares are RVT, as most of the design's cells are, for the least leakage. The gates, the tie cells and the tie nets are ``dont_touch``, so that repair, the clock tree, routing and fill leave them; the spare flops are not, because a kept flop stops the tree builder, and with clock and data tied low they are no sink of the tree and stand outside the scan chains. The partition holds 329 spare cells in 12 clusters (42.2 um2, 1.32% of its 24,877 cells) and the top 654 in 25 clusters (84.8 um2, 1.95% of its 33,621 cells). ``make check-spares`` reports each cluster's place, contents and the registers nearest to it on both routed levels, and fails when a register lies beyond the reach from every cluster.
+Each cluster, and each station pack, has a tie-low cell of its own whose net holds every spare input; outputs are open. The spares are RVT, as most of the design's cells are, for the least leakage. The gates, the tie cells and the tie nets are ``dont_touch``, so that repair, the clock tree, routing and fill leave them; the spare flops are not, because a kept flop stops the tree builder, and with clock and data tied low they are no sink of the tree and stand outside the scan chains. The partition holds 329 spare cells in 12 clusters (42.2 um2, 1.25% of its 26,246 cells) and the top 579 in 22 clusters (75.0 um2, 1.60% of its 36,113 cells), in release 1.4. ``make check-spares`` reports each cluster's place, contents and the registers nearest to it on both routed levels, and fails when a register lies beyond the reach from every cluster.
 
 Power
 -----
 
-Static IR drop is at most 3% of the supply per rail, shared as 1.0% inside a partition and 2.0% in the top's grid. Macro power is taken as 4 mW per 256x128, 2 mW per 128x64 and 0.5 mW per 64x28. Cells use RVT and LVT first, with SLVT at most 28% of cells.
+Static IR drop is at most 3% of the supply per rail, shared as 1.0% inside a partition and 2.0% in the top's grid. A partition's share is measured with its supply fed only where the top's M7 straps cross its M6 pins, and the top's with each partition's current drawn at the middle of its M6 pins. Macro power is taken as 4 mW per 256x128, 2 mW per 128x64 and 0.5 mW per 64x28. Cells use RVT and LVT first, with SLVT at most 28% of cells.
 
 Sizing
 ------
@@ -172,9 +172,9 @@ The top's own logic came to 15,609 cells at its first synthesis, against the pla
 Verification
 ------------
 
-The self-checking testbench of the top checks every port against the reference model in twelve runs: the sustained workload, three random runs, the directed cases (in release 1.3.1 ending with 2^17 stray payloads on every pipe, so that each partition's ``MISMATCHES`` counter passes bit 17 before it is read back), ring accesses, each reset alone and together at its minimum length, a core reset across ring accesses, the grant FIFO and the count protocol's counterexamples. The project's own checks add the header latency, a four-state run after reset, an edge check on every reset synchronizer, checkers inside the design for the behaviour that no port shows, proofs for three surviving mutants, scan shifts through every chain of both levels, idle power and the SLVT share. The testbench covers 100% of the RTL's lines and branches.
+The self-checking testbench of the top checks every port against the reference model in twelve runs: the sustained workload, three random runs, the directed cases (ending with 2^17 stray payloads on every pipe, so that each partition's ``MISMATCHES`` counter passes bit 17 before it is read back), ring accesses, each reset alone and together at its minimum length, a core reset across ring accesses, the grant FIFO, and the count protocol's counterexamples followed by the count links' rate cases (bursts of 20 to 352 discarded copies of one handle freed within 32 cycles of their last payload beat, and sixteen frees of one home on consecutive cycles). The project's own checks add the header latency, a four-state run after reset, an edge check on every reset synchronizer, checkers inside the design for the behaviour that no port shows, proofs for three surviving mutants, scan shifts through every chain of both levels, idle power and the SLVT share. The testbench covers 100% of the RTL's lines and branches.
 
-Sign-off draws 30 mutants over all modules and 20 in control logic at each level, and runs the partition's in partition 0 of the same testbench. In the whole sign-off runs of part-10 and top-19 the testbench catches 27 and 18 in the partition and 26 and 18 at the top. The top caught 27 of 30 up to release 1.1; the rewritten event counters of the top registers moved one draw onto a counter's bit 26, which changes only after 2^26 packets. On release 1.3.1's patched RTL the top's draw took bit 17 of a partition's mismatch counter in place of a caught mutant, and the directed run's flood catches it, so the counts stay 27 and 18, and 26 and 18 (part-15, top-22). The survivors change nothing that a port of the top shows in a run of the testbench, so they are answered by checks inside the design.
+Sign-off draws 30 mutants over all modules and 20 in control logic at each level, and runs the partition's in partition 0 of the same testbench. In the whole sign-off runs of part-10 and top-19 the testbench catches 27 and 18 in the partition and 26 and 18 at the top. The top caught 27 of 30 up to release 1.1; the rewritten event counters of the top registers moved one draw onto a counter's bit 26, which changes only after 2^26 packets. With the ``REVISION`` register in the RTL, the top's draw takes bit 17 of a partition's mismatch counter in place of a caught mutant, and the directed run's flood catches it. In release 1.4 the testbench catches 27 and 18 in the partition and 26 and 18 at the top. The survivors change nothing that a port of the top shows in a run of the testbench, so they are answered by checks inside the design.
 
 The internal check (``make check-internal``) binds checkers into the RTL and runs the twelve testbench runs with them. It fails a run on any of these:
 
@@ -225,8 +225,8 @@ The internal check (``make check-internal``) binds checkers into the RTL and run
      - the top's free merge is in reset at that edge
      - internal check
    * - hand-out credit lost at a take
-     - partition 103
-     - a take in the four edges of the hand-out needs an operation that the registered credit link cannot deliver so soon
+     - partition 102
+     - with eight credits the first operation is taken in the sixth edge of the hand-out, and the seven credits left still carry one operation a cycle
      - proved
    * - packet counter's increment with bit 26 stuck at 0
      - top 9
@@ -238,7 +238,7 @@ Each survivor that the internal check catches is a fault of the sign-off configu
 Four survivors are answered by ``make prove-mutants``, each proof unbounded (abc pdr) and from any start state:
 
 * The two lookup stage mutants give the receive stage's outputs unchanged at every edge outside reset, each valid output always and each field with its valid, for every reset of two edges or more, which the stated minimum length of a core reset covers. The proof assumes the header bus protocol (beat 1 only at the edge after a beat 0 that is not discarded) and takes the lookup label and the allocated slot as free inputs. With resets of one edge the valid mutant fails it.
-* The count unit never takes an operation at an edge of its credit hand-out, where the hand-out mutant alone differs, while the top registers the ``co_`` link at its end as the interface states. The count table's read data and the grant and free credits are free inputs. A top that used a credit in the cycle in which it leaves would fail it.
+* Every credit of the ``co_`` link is in exactly one place at each edge outside reset (not yet handed out, on its way to the top, held by the top, on its way back as an operation, or in the count unit's pin register or buffer), with the top registering the link at its end as the interface states and operations taken in hand-out edges. The count table's read data and the grant and free credits are free inputs. The hand-out mutant, which ends the hand-out a credit early at such a take, fails it, and sign-off's fault list runs it with that mutant applied.
 * Each of the top's five event counters adds exactly its registered event at every edge outside reset, whatever its count. The counter mutant fails it at once from a count of 2^26 - 1, and sign-off's fault list runs it with that mutant applied.
 
 RTL freeze
@@ -248,4 +248,4 @@ The RTL of both levels is frozen at commit ``56ac005``, after the changes that t
 
 One RTL change has been made since the freeze, at commit ``9e81a47``: the top has four scan chains in place of two (``TOP_SCAN_CHAINS``), so that no top chain is longer than a partition chain (design review R16). It widens ``scan_in`` and ``scan_out`` from 34 to 36 bits and changes no function. The die-area goals of the locked limits, 18,200 um2 for the partition and 212,000 um2 for the top, hold the outlines of the freeze.
 
-Release 1.3.1 is made in metal on release 1.3. It adds ``REVISION`` at every ring station with the spare cells that release 1.3 placed, on that release's signed-off databases, and changes only metal and via layers, so every cell of release 1.3 (fill included) keeps its master, place and orientation. Its RTL change is a patch that the build applies to a copy, and the frozen RTL and scripts above stay as they are and still rebuild release 1.3. Release 1.3.1 keeps the targets, limits and outlines of release 1.3.
+Release 1.4 changes the RTL twice more, each for a failing test. The read-only ``REVISION`` register, made in metal in release 1.3.1, is part of the RTL and reads 0x00010400 (design review R26). ``OPERATION_BUFFER_DEPTH`` and ``FREE_FIFO_DEPTH`` are 8 and the count unit's free queue holds eight, so that the ``co_`` and ``pf_`` links carry one operation or free a cycle (design review R27). The partition synthesizes to 17,121 cells and the top to 20,247, against planned sizes of 17,000 and 14,000 that sign-off lets a netlist exceed by half. Both levels keep the outlines of the freeze.
