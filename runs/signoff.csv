@@ -6,19 +6,19 @@ khdr_part,bench_idle_end_ns,6757
 khdr_part,bench_idle_start_ns,6001
 khdr_part,bench_workload_end_ns,5954
 khdr_part,bench_workload_start_ns,181
-khdr_part,cell_area_um2,4000.88
+khdr_part,cell_area_um2,4259.79
 khdr_part,core_area_um2,17590.2
 khdr_part,die_area_um2,18170.3
-khdr_part,excepted_endpoints,1588
+khdr_part,excepted_endpoints,1620
 khdr_part,exceptions,10
-khdr_part,hold_slack_ns,0.010059
+khdr_part,hold_slack_ns,0.012364
 khdr_part,max_delays_ns,10.943
 khdr_part,period_ns,0.943
-khdr_part,power_mw,44.5749
-khdr_part,setup_slack_ns,0.052493
-khdr_part,synth_cells,16096
-khdr_part,timed_endpoints,26209
-khdr_part,wire_length_um,212493
+khdr_part,power_mw,44.7488
+khdr_part,setup_slack_ns,0.043848
+khdr_part,synth_cells,17121
+khdr_part,timed_endpoints,27793
+khdr_part,wire_length_um,220809
 khdr_part_eco,bench_copy_interval_cycles,2
 khdr_part_eco,bench_cycles,7157
 khdr_part_eco,bench_egress_idle_cycles,0

@@ -10,9 +10,9 @@ set sram "through the SRAM macros use their typical-only Liberty views"
 set stages [list \
   khdr_part.lef {partition abstract (flow/khdr_part/abstract.tcl)} {} \
   khdr_part_*.lib {partition abstract (flow/khdr_part/abstract.tcl)} "estimate: arcs $sram" \
-  {khdr_part.odb khdr_part.def khdr_part.v khdr_part.spef} {partition change in metal (flow/eco/final.tcl)} {} \
+  {khdr_part.odb khdr_part.def khdr_part.v khdr_part.spef} {partition final (flow/khdr_part/final.tcl)} {} \
   khdr_part.gds {partition GDS (flow/khdr_part/gds.py)} {} \
-  {khdr_top.odb khdr_top.def khdr_top.v khdr_top.spef} {top change in metal (flow/eco/final.tcl)} {} \
+  {khdr_top.odb khdr_top.def khdr_top.v khdr_top.spef} {top final (flow/khdr_top/final.tcl)} {} \
   khdr_top.gds {top GDS (flow/khdr_top/gds.py)} {} \
   constraints/*.sdc {committed constraints} {} \
   sdc/*.sdc {hand-off SDC (scripts/handoff_sdc.tcl)} {} \
