@@ -6,7 +6,7 @@ Koyukuk-HDR is delivered as the top level ``khdr_top`` with eight instances of t
 Hand-off views
 --------------
 
-``make handoff HANDOFF_RUN=NAME`` builds both levels from the checkout where their files are out of date and collects the views that chip integration takes into ``build/handoff/``. They are release 1.3.1's: the layouts of the change in metal on release 1.3's databases, and the changed partition's views, under the top as well. ``NAME`` is the run that made the layouts (such as ``top-7``). It is required, and it goes into every row of the manifest and the header of every standalone SDC. The session logs are kept in ``build/handoff/logs/`` and are not part of the hand-off.
+``make handoff HANDOFF_RUN=NAME`` builds both levels from the checkout where their files are out of date and collects the views that chip integration takes into ``build/handoff/``. They are release 1.4's layouts of both levels from the RTL, and the partition's views that the top is built on. ``NAME`` is the run that made the layouts (such as ``top-7``). It is required, and it goes into every row of the manifest and the header of every standalone SDC. The session logs are kept in ``build/handoff/logs/`` and are not part of the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -17,28 +17,28 @@ Hand-off views
      - Rebuilt by
    * - ``khdr_part.lef``
      - abstract of the partition, pins and obstructions on M1 to M6
-     - ``flow/khdr_part/abstract.tcl``, SS session, on the changed partition
-     - ``make eco-part``
+     - ``flow/khdr_part/abstract.tcl``, SS session
+     - ``make part-abstract``
    * - ``khdr_part_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - timing views of the partition
-     - ``flow/khdr_part/abstract.tcl``, one corner a session, on the changed partition
-     - ``make eco-part``
+     - ``flow/khdr_part/abstract.tcl``, one corner a session
+     - ``make part-abstract``
    * - ``khdr_part.odb``, ``.def``, ``.v``, ``.spef``
-     - final database, DEF, netlist and extracted parasitics of the changed partition
-     - ``flow/eco/final.tcl``, on release 1.3's ``flow/khdr_part/final.tcl`` database
-     - ``make eco-part``
+     - final database, DEF, netlist and extracted parasitics of the partition
+     - ``flow/khdr_part/final.tcl``
+     - ``make part-route``
    * - ``khdr_part.gds``
-     - GDS of the changed partition
+     - GDS of the partition
      - ``flow/khdr_part/gds.py``
-     - ``make eco-part``
+     - ``make part-route``
    * - ``khdr_top.odb``, ``.def``, ``.v``, ``.spef``
-     - final database, DEF, netlist and extracted parasitics of the changed top, partitions as blocks
-     - ``flow/eco/final.tcl``, on release 1.3's ``flow/khdr_top/final.tcl`` database
-     - ``make eco-top``
+     - final database, DEF, netlist and extracted parasitics of the top, partitions as blocks
+     - ``flow/khdr_top/final.tcl``
+     - ``make top-route``
    * - ``khdr_top.gds``
-     - GDS of the changed top, with the changed partition's GDS placed eight times
+     - GDS of the top, with the partition's GDS placed eight times
      - ``flow/khdr_top/gds.py``
-     - ``make eco-top``
+     - ``make top-route``
    * - ``constraints/khdr_part/``, ``constraints/khdr_top/``
      - the committed constraint sets, ``func.sdc`` and ``shift.sdc``, each sourcing ``common.sdc``
      - committed
@@ -100,131 +100,68 @@ Clocks, resets and test
 
 ``clk`` (1.06 GHz) and ``ring_clk`` (100 MHz) are asynchronous, and every crossing passes a two-flop synchronizer or a held request and acknowledge. The resets may be asserted at any time. With both clocks running, ``rst_n`` must stay low for at least 40 ns and ``ring_rst_n`` for at least 20 ns. The two resets may overlap in any way and be released in either order. After ``rst_n`` rises, each partition clears its 128 count entries before it hands out handles and credits, so ``ing_ready`` first rises at the 138th ``clk`` edge after the rise. The payload sources and the buffer manager must be reset with the core reset, and the lookup stage need not be.
 
-Scan shift runs at 100 MHz with ``test_mode`` and ``scan_en`` at 1. The top has 36 chains: chains 0 to 3 are the top's own, and chains 4 + 4N to 7 + 4N are partition N's. Chain 3 and each partition's last chain hold the ``ring_clk`` flops and shift on ``ring_clk``. Every scan flop has an inverting output, so each chain inverts once per flop. The spare flops are scan flop masters with every input tied low; they are on no chain, and the scan check counts them apart (24 in each partition, 50 at the top).
+Scan shift runs at 100 MHz with ``test_mode`` and ``scan_en`` at 1. The top has 36 chains: chains 0 to 3 are the top's own, and chains 4 + 4N to 7 + 4N are partition N's. Chain 3 and each partition's last chain hold the ``ring_clk`` flops and shift on ``ring_clk``. Every scan flop has an inverting output, so each chain inverts once per flop. The spare flops are scan flop masters with every input tied low, two in each spare cluster. They are on no chain, and the scan check counts them apart.
 
 =================  ============  ============  ========================
 Chains             Level         Clock         Flops a chain
 =================  ============  ============  ========================
-0 to 2             top           ``clk``       1,896, 1,896 and 1,895
+0 to 2             top           ``clk``       2,312, 2,312 and 2,311
 3                  top           ``ring_clk``  74
-4 + 4N to 6 + 4N   partition N   ``clk``       1,969, 1,969 and 1,967
+4 + 4N to 6 + 4N   partition N   ``clk``       2,099, 2,099 and 2,099
 7 + 4N             partition N   ``ring_clk``  74
 =================  ============  ============  ========================
 
-A pattern shifts for the longest chain, a partition's 1,969 flops, which is 19.7 us at 100 MHz. Before the top's ``clk`` flops were shared over three chains they filled one chain of 5,687, which took 56.9 us a pattern.
+A pattern shifts for the longest chain, a top chain of 2,312 flops, which takes 23.1 us at 100 MHz. The top's chains are longer than a partition's (Koyukuk-HDR release note, Known weaknesses and listed misses).
 
 Spare cells and changes in metal
 --------------------------------
 
-Both levels hold spare cells in their base layers (Koyukuk-HDR specification, Floorplan), so that a change found after the masks are made can be made in the metal layers alone. The partition holds 329 in 12 clusters (1.32% of its 24,877 cells) and the top 654 in 25 (1.95% of its 33,621 cells), placed in runs part-13 and top-20. Every spare is named ``spare_cNN_LABEL_CELL_K``, where ``NN`` numbers the cluster and ``LABEL`` says why it stands there: ``grid`` for a tile of the standard-cell area, ``station``, ``counters``, ``countunit``, ``copyseq`` and ``pay0`` to ``pay7`` for the logic beside it, and ``reach`` for one added where a register was still out of reach. Each cluster's tie-low cell is ``spare_cNN_LABEL_tieN`` and its net ``spare_cNN_tieN``; the station pack's cells number from 100 and have a tie of their own. ``make check-spares`` prints every cluster's centre, cell count, spread, the registers for which it is the nearest and the farthest of them, and its contents; the largest distance from a register to its nearest cluster is 36.4 um in the partition (reach 40 um) and 57.8 um at the top (reach 60 um), Manhattan.
+Both levels hold spare cells in their base layers (Koyukuk-HDR specification, Floorplan), so that a change found after the masks are made can be made in the metal layers alone. The partition holds 329 in 12 clusters (1.25% of its 26,246 cells) and the top 579 in 22 (1.60% of its 36,113 cells), placed in runs part-16 and top-23. None of them is in use. Each spare is named ``spare_cNN_LABEL_CELL_K``, where ``NN`` numbers the cluster and ``LABEL`` says why it stands there: ``grid`` for a tile of the standard-cell area, ``station``, ``counters``, ``countunit``, ``copyseq`` and ``pay0`` to ``pay7`` for the logic beside it, and ``reach`` for one added where a register was still out of reach. Each cluster's tie-low cell is ``spare_cNN_LABEL_tieN`` and its net ``spare_cNN_tieN``; the station pack's cells number from 100 and have a tie of their own. ``make check-spares`` prints every cluster's number, centre, cell count, spares in use and left, spread, the registers for which it is the nearest and the farthest of them, and its contents. The largest distance from a register to its nearest cluster is 35.9 um in the partition (reach 40 um) and 55.2 um at the top (reach 60 um), Manhattan.
 
-=========  ============================  =================================================================================
-Level      Cluster                       Centre (um) and what it serves
-=========  ============================  =================================================================================
-partition  ``c09_station``               26.8, 107.2: ring station and register block, with the station pack
-partition  ``c10_counters``              26.0, 101.9: the event counters
-partition  ``c11_countunit``             89.2, 105.9: the count unit
-top        ``c11_station``               600.2, 153.3: ring station and register block, with the station pack
-top        ``c12_counters``              582.4, 149.2: the event counters
-top        ``c13_copyseq``               111.4, 159.4: the copy sequencer
-top        ``c14_pay0`` to ``c21_pay7``  beside each pipe's payload gates, in the outer channel at the pipe's payload pins
-=========  ============================  =================================================================================
+The clusters beside the logic that a change is most likely to touch are these:
 
-A change in metal starts from the release's final databases, which ``make signoff`` rebuilds from the release commit with the same netlists, parasitics and final DEFs, and keeps that commit's RTL and scripts as they are. Its RTL or test change is a patch, and the change itself is a script on the frozen database:
+=========  ======================  ==========================================================
+Level      Label                   What it serves
+=========  ======================  ==========================================================
+partition  ``station``             ring station and register block, with the station pack
+partition  ``counters``            the event counters
+partition  ``countunit``           the count unit
+top        ``station``             ring station and register block, with the station pack
+top        ``counters``            the event counters
+top        ``copyseq``             the copy sequencer
+top        ``pay0`` to ``pay7``    each pipe's payload gates
+=========  ======================  ==========================================================
+
+A change in metal starts from the release's final databases, rebuilt at the release commit by ``make part-route`` and ``make top-route``. A rebuild can be compared with the SHA-256 that the release's hand-off manifest gives each file, and the change keeps that commit's RTL and scripts as they are. Its RTL or test change is a patch, and the change itself is a script on the frozen database:
 
 * for each spare taken, clear ``dont_touch`` on the cell and its tie net, disconnect its inputs from the tie net and connect them and its output to the changed logic; the other spares stay tied;
+* each gate is taken from the cluster nearest to the cells that it joins, which need not be the cluster named for that logic, because a gate that stands away from them adds its wire on the way out and again on the way back;
+* the kit's scan flops give only an inverted output, so a decode of register outputs takes the standard mix's NAND and NOR gates in place of the station pack's decode (Koyukuk-HDR specification, Floorplan);
 * a spare flop's ``CLK`` goes to the nearest leaf net of the clock tree, since a change in metal can add no clock buffer, and its ``SE`` and ``SI`` stay tied low, so it stays out of the scan chains;
 * only the changed nets are routed again; cells, fill and the base layers stay, and no cell can change its threshold voltage;
 * the change has a sign-off configuration of its own, whose ``[frozen]`` table names the frozen database and keeps ``base_layers`` (with the logic, pins and outline that the change leaves as they are).
 
-The spares draw leakage alone while unused: 0.4 uW for the 3,286 of the store at the typical corner (``make check-idle-power``). The tie nets hold up to 60 pins each and have no timing; the repair leaves them as they are.
-
-Release 1.3.1
-~~~~~~~~~~~~~
-
-Release 1.3.1 adds the read-only ``REVISION`` register at every ring station (Koyukuk-HDR interface specification, section Register ring) as a change in metal on release 1.3's signed-off databases. Each level's edit script finds the station's registers by name and the spares by cluster and master, and joins them as the patched RTL describes.
-
-In the partition the read data at 0x44 was ``free_count``'s value in release 1.3, the default of the counter multiplexer. The change raises the select that drops ``free_count`` from every read-data bit on a ``REVISION`` access, and then ORs the same access into the four bits that are one (16, 9, 8 and 0). The access loads the read-data register only where no label answer comes in the same cycle, so a label answer still goes first. The error term is masked for a read at 0x44 and kept for a write.
-
-At the top every read-data bit is zero at an unknown address, so the change ORs the decode of 0x06 into bits 16, 9, 8 and 0 and clears the error term at 0x06 for reads. Each bit's D pin is driven through an inverter of its own, so each OR is a NAND of that inverter's input and the inverted decode, placed beside the register. The top's station cluster ``c11_station`` stands about 45 um west of the station's registers, and a first build that took its OR gates there missed setup by 6.5 ps, on the way out and back. Each gate is therefore taken from the cluster nearest to the cells that it joins.
-
-The spares in use, as ``make check-spares`` reports them on the changed layouts:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 16 12 46 16
-
-   * - Level
-     - Cluster
-     - Centre (um)
-     - Spares in use
-     - Left
-   * - partition
-     - ``c09_station``
-     - 26.8, 107.2
-     - NAND4xp75 (address bits 7, 5, 4 and 3), NAND2x1 (bits 1 and 0), NOR4xp75 (the decode, with bits 6 and 2), NAND2x1 and NOR2x1 (the load, only on an access with no label answer), and from the station pack an AND2x2 (the error mask) and five OR2x2 (the ``free_count`` select and read-data bits 0, 8, 9 and 16)
-     - 43 of 54
-   * - partition
-     - ``c02_grid``
-     - 28.7, 108.7
-     - NAND2x1 (the write term of the error mask), because both NAND2x1 of ``c09_station`` are taken
-     - 24 of 25
-   * - partition
-     - all 12
-     -
-     - 12
-     - 317 of 329
-   * - top
-     - ``c10_grid``
-     - 622.0, 163.1
-     - NAND4xp75, NAND2x1 and NOR4xp75 (the decode), INVx1 (the inverted decode), NAND2x1 (read-data bit 9)
-     - 20 of 25
-   * - top
-     - ``c22_reach``
-     - 642.9, 110.2
-     - two NAND2x1 (read-data bits 0 and 8), INVx1 and AOI21x1 (the error mask)
-     - 21 of 25
-   * - top
-     - ``c11_station``
-     - 600.2, 153.3
-     - NAND2x1 (read-data bit 16)
-     - 53 of 54
-   * - top
-     - all 25
-     -
-     - 10
-     - 644 of 654
-
-The partition's station pack keeps 4 INVx1, 4 NOR4xp75, 1 AND2x2 and 13 OR2x2 for the next change, and the top's pack is untouched (4 INVx1, 4 NOR4xp75, 2 AND2x2 and 18 OR2x2). The decode takes standard-mix gates in place of the pack's, because the kit's scan flops give only an inverted output (Koyukuk-HDR specification, Floorplan).
-
-The edit touches 32 nets in the partition and 31 at the top: the spares' inputs and outputs, the moved driver and D pins, the outputs of the address, valid, label-done and write registers that gained a load, and the tie nets of the clusters used. These nets are routed again on M2 to M5 in a scratch session that holds every other net as special wiring, and no other net's wiring changes. The masks that change are these:
-
-=========  ============================  =============================================
-Level      Changed                       Unchanged
-=========  ============================  =============================================
-partition  M1 to M5, V1 to V4            base layers, V5 to M9, pad
-top        M1 to M7, V1 to V6            base layers, V7 to M9, pad
-=========  ============================  =============================================
-
-At the top, M6, M7, V5 and V6 only lose the old wiring of the touched nets. The sign-off configuration of each changed level starts its ``[frozen]`` table from release 1.3's final DEF, and fails on a cell added, removed, moved or resized and on a change in any of the unchanged layers.
+The unused spares draw leakage alone: 0.4 uW for the 3,211 of the store at the typical corner (``make check-idle-power``). The tie nets hold up to 60 pins each and have no timing; the repair leaves them as they are.
 
 The next metal revision
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A new metal revision changes only bits 7:0 of ``REVISION``, so its change moves the decode onto the bits that differ. A bit that turns to one takes a spare gate fed by the existing decode (``eco_revision_load`` in the partition, the decode or its inverse at the top). A bit that turns to zero has its gate's decode input moved to a tie, a tie-low on the OR input in the partition and a tie-high on the NAND input at the top, so that the gate passes the base's data. For 0x00010302, bit 0 turns to zero and bit 1 to one.
+A metal revision of release 1.4 changes only bits 7:0 of ``REVISION`` (0x00010401 for the first). In release 1.4 the register's value is ``REVISION_VALUE``, which synthesis has built into the read-data logic of ``khdr_part_registers`` and ``khdr_top_registers``, and no spare cell takes part in it. The change therefore needs an edit script of its own on release 1.4's final databases. The gates that a changed bit needs are found from the synthesized read-data logic of the two register blocks, and they are taken from the spares and the station pack of each level's station cluster, or from the cluster nearest to the cells that they join. The rest follows the flow of ``flow/eco/``: a patch of ``REVISION_VALUE``, which the testbench also reads, scratch routing of the touched nets, the final stage, the GDS and the partition's views from the levels' own scripts, and a sign-off configuration for each changed level whose ``[frozen]`` table starts from release 1.4's final DEF.
 
-The change follows the flow of release 1.3.1: a patch of ``REVISION_VALUE`` in the RTL, an edit script on the released database, scratch routing of the touched nets, and a sign-off configuration whose ``[frozen]`` table starts from the previous release's final DEF.
+Release 1.3.1's change in metal on release 1.3 is kept in ``flow/eco/`` and ``eco/`` as an example of that flow. Its edit scripts are written for release 1.3's netlists, and its make targets run at commit ``25301d9``.
 
 Telling releases apart
 ----------------------
 
-Software reads ``REVISION`` at the top station (hop 0, address 0x06), or at any partition station (address 0x44), which answers the same value. An answer with status 1 comes from release 1.3.1 or later, and its data gives the release (0x00010301 for release 1.3.1). An answer with status 3 comes from release 1.3 or earlier, which have no such register. ``ID`` at 0x05 reads 0x4B484452 in every release, so it cannot tell the releases apart. A write to ``REVISION`` answers with status 3 and changes nothing. The field layout is given in the Koyukuk-HDR interface specification, section Register ring.
+Software reads ``REVISION`` at the top station (hop 0, address 0x06), or at any partition station (address 0x44), which answers the same value. An answer with status 1 comes from release 1.3.1 or later, and its data gives the release (0x00010301 for release 1.3.1, 0x00010400 for release 1.4). An answer with status 3 comes from release 1.3 or earlier, which have no such register. ``ID`` at 0x05 reads 0x4B484452 in every release, so it cannot tell the releases apart. A write to ``REVISION`` answers with status 3 and changes nothing. The field layout is given in the Koyukuk-HDR interface specification, section Register ring.
 
 Power
 -----
 
-Each partition's static IR drop is held to 1.0% of the supply and the top's grid to 2.0%, so that the two add up to at most 3%. A partition draws its current on the centre column of its M6 supply pins, 73.791 um from its west edge. Over each partition the top's grid has a band of M7 straps on that column, tied to every M6 pin, and dense M8 straps, and its M9 straps are aligned so that both rails pass next to every column. It is fed from bumps on M9 in columns 12 um either side of each partition's centre column. Under the spine's own cells the M1 rails of each supply reach an M3 strap every 7.2 um, and each M3 strap reaches the M8 straps through one-row stacks. The top's drop is 1.42% on VDD and 1.344% on VSS (run top-18), worst at a clock buffer of the header bus at the spine's west end, and a partition's is 0.59% (run part-10). The partition IR runs draw the assumed macro power (4 mW per 256x128, 2 mW per 128x64 and 0.5 mW per 64x28) plus the Liberty's own clock-pin energy, which is carried as margin.
+Each partition's static IR drop is held to 1.0% of the supply and the top's grid to 2.0%, so that the two add up to at most 3%. Over each partition the top's M7 carries a band of 16 supply straps on the partition's centre column, 73.791 um from its west edge, and a VDD and VSS pair every 10.8 um east and west of the band out to the ends of the partition's M6 supply pins. The straps are 0.544 um wide, and the two straps of a pair, like neighbouring straps of the band, are 0.616 um apart. Each M7 strap is tied to every M6 pin of its net that it crosses. Dense M8 straps lie over the partitions, and the top's M9 straps are aligned so that both rails pass next to every centre column. The grid is fed from bumps on M9 in columns 12 um either side of each partition's centre column. Under the spine's own cells the M1 rails of each supply reach an M3 strap every 7.2 um, and each M3 strap reaches the M8 straps through one-row stacks.
 
-The store meets the idle-power limit whatever its sources drive on their data lines while valid is low. The ingress holds its lines at zero behind their port buffers while ``ing_valid`` is low, and the top passes each pipe's payload lines to its partition only while ``payN_ready`` is high, so idle data switches only the 2,642 port buffers of these lines. With random data on the idle lines the store idles at 13.4% of its full-load standard-cell power (7.90 of 58.90 mW), against the specification's limit of 15%, and at 11.7% with the lines held (``make check-idle-power`` on runs part-10 and top-19, typical corner). The ring's ``ring_i_data`` is left random in both runs, at 100 MHz.
+The partition's IR run is fed only where the top's M7 straps cross its M6 pins, at the same points in the partition's own frame for all eight instances. The top's grid stage (``flow/khdr_top/grid.tcl``) writes these points, the partition's sign-off configuration reads them from the committed copy (``signoff/khdr_part.feed.toml``), and sign-off of the top compares that copy with the points that its grid stage wrote. The top's IR run draws each partition's current at the middle of its M6 pins. A partition drops 0.903% on VDD and 0.871% on VSS (run part-16), worst at the label table, whose current reaches the M5 straps over it through a single M6 pin. The top's grid drops 1.264% on VDD and 1.264% on VSS (run top-23), worst at a clock leaf buffer at the spine's west end. The partition IR runs draw the assumed macro power (4 mW per 256x128, 2 mW per 128x64 and 0.5 mW per 64x28) plus the Liberty's own clock-pin energy, which is carried as margin.
 
-A partition has no such gate of its own: it sees its payload lines as the top drives them. Inside the release 1.1 store, whose top passed the lines ungated, each partition idled at 22.6% to 25.3% of its own full load with random idle lines; behind the top's gates it idles at 7.6% to 8.6%.
+The store meets the idle-power limit whatever its sources drive on their data lines while valid is low. The ingress holds its lines at zero behind their port buffers while ``ing_valid`` is low, and the top passes each pipe's payload lines to its partition only while ``payN_ready`` is high, so idle data switches only the 2,642 port buffers of these lines. With random data on the idle lines the store idles at 13.1% of its full-load standard-cell power (8.00 of 61.27 mW), against the specification's limit of 15%, and at 11.5% with the lines held (``make check-idle-power`` on runs part-16 and top-23, typical corner). The ring's ``ring_i_data`` is left random in both runs, at 100 MHz.
+
+A partition has no such gate of its own: it sees its payload lines as the top drives them. Inside the release 1.1 store, whose top passed the lines ungated, each partition idled at 22.6% to 25.3% of its own full load with random idle lines; behind the top's gates it idles at 7.6% to 8.5%.

@@ -46,19 +46,19 @@ khdr_top,bench_idle_end_ns,6757
 khdr_top,bench_idle_start_ns,6001
 khdr_top,bench_workload_end_ns,5954
 khdr_top,bench_workload_start_ns,181
-khdr_top,cell_area_um2,4622.5
+khdr_top,cell_area_um2,5306.62
 khdr_top,core_area_um2,209795
 khdr_top,die_area_um2,211906
-khdr_top,excepted_endpoints,11328
+khdr_top,excepted_endpoints,11456
 khdr_top,exceptions,12
-khdr_top,hold_slack_ns,0.005178
+khdr_top,hold_slack_ns,0.009024
 khdr_top,max_delays_ns,10.943
 khdr_top,period_ns,0.943
-khdr_top,power_mw,369.372
-khdr_top,setup_slack_ns,0.043112
-khdr_top,synth_cells,18106
-khdr_top,timed_endpoints,39325
-khdr_top,wire_length_um,738479
+khdr_top,power_mw,371.94
+khdr_top,setup_slack_ns,0.039675
+khdr_top,synth_cells,20239
+khdr_top,timed_endpoints,44381
+khdr_top,wire_length_um,760521
 khdr_top_eco,bench_copy_interval_cycles,2
 khdr_top_eco,bench_cycles,7157
 khdr_top_eco,bench_egress_idle_cycles,0
