@@ -134,26 +134,26 @@ Flat timing meets in both modes at both corners. The worst setup slack is +23.5 
 Flat slack in every context
 ---------------------------
 
-The tables above give the worst slack of each port group over all eight instances. To show that the one constraint set holds in every context, flat timing also reports each group's worst instance and the worst slack of the south row (``u_part0`` to ``u_part3``, placed R0) against the mirrored north row (``u_part4`` to ``u_part7``, placed MX). These figures are from flat timing of runs part-10 and top-19 under the revised budget, in mode ``func``, in ps.
+The tables above give the worst slack of each port group over all eight instances. To show that the one constraint set holds in every context, flat timing also reports each group's worst instance and the worst slack of the south row (``u_part0`` to ``u_part3``, placed R0) against the mirrored north row (``u_part4`` to ``u_part7``, placed MX). These figures are from flat timing of runs part-16 and top-23 (release 1.4) under the revised budget, in mode ``func``, in ps.
 
 ========  =====  ===============  ===========  ===================  ==============  ===========  ===============
 Group     Pins   SS setup, worst  instance     south / north        FF hold, worst  instance     south / north
 ========  =====  ===============  ===========  ===================  ==============  ===========  ===============
-``hb_``   in     44.6             u_part3      44.6 / 45.5          61.1            u_part5      73.0 / 61.1
-``co_``   in     159.1            u_part3      159.1 / 213.8        48.7            u_part5      58.5 / 48.7
-``co_``   out    256.6            u_part3      256.6 / 322.7        36.5            u_part5      38.9 / 36.5
-``cd_``   in     210.4            u_part3      210.4 / 300.2        74.7            u_part5      82.1 / 74.7
-``cd_``   out    98.8             u_part3      98.8 / 119.4         28.5            u_part1      28.5 / 32.8
-``hg_``   in     412.0            u_part0      412.0 / 450.4        69.7            u_part2      69.7 / 84.8
-``hg_``   out    291.4            u_part4      296.1 / 291.4        22.0            u_part2      22.0 / 27.0
-``pf_``   in     67.4             u_part0      67.4 / 70.9          76.2            u_part3      76.2 / 85.3
-``pf_``   out    46.1             u_part4      53.3 / 46.1          10.3            u_part3      10.3 / 11.3
-``cr_``   out    69.7             u_part3      69.7 / 159.2         78.0            u_part1      78.0 / 83.0
-``pay_``  in     44.8             u_part1      44.8 / 49.0          29.4            u_part3      29.4 / 29.4
-``pay_``  out    35.0             u_part3      35.0 / 45.0          53.9            u_part2      53.9 / 54.4
-``egr_``  out    134.6            u_part3      134.6 / 134.7        31.5            u_part2      31.5 / 31.9
-ring      in     8,551.9          u_part4      8,649.9 / 8,551.9    133.3           u_part3      133.3 / 136.1
-ring      out    5,431.2          u_part7      8,551.9 / 5,431.2    113.4           u_part7      133.3 / 113.4
+``hb_``   in     126.1            u_part7      128.2 / 126.1        68.3            u_part0      68.3 / 72.0
+``co_``   in     227.4            u_part3      227.4 / 251.7        54.3            u_part5      54.3 / 54.3
+``co_``   out    307.3            u_part7      350.5 / 307.3        31.4            u_part1      31.4 / 35.6
+``cd_``   in     229.9            u_part7      230.9 / 229.9        62.7            u_part5      67.3 / 62.7
+``cd_``   out    124.1            u_part7      191.6 / 124.1        18.6            u_part5      21.1 / 18.6
+``hg_``   in     251.4            u_part4      337.4 / 251.4        65.4            u_part1      65.4 / 67.9
+``hg_``   out    295.7            u_part3      295.7 / 327.7        23.3            u_part6      25.6 / 23.3
+``pf_``   in     194.8            u_part5      233.0 / 194.8        78.0            u_part7      101.8 / 78.0
+``pf_``   out    136.0            u_part0      136.0 / 165.3        12.8            u_part7      14.4 / 12.8
+``cr_``   out    180.4            u_part3      180.4 / 247.5        60.7            u_part5      65.8 / 60.7
+``pay_``  in     15.0             u_part0      15.0 / 67.4          22.6            u_part3      22.6 / 27.6
+``pay_``  out    15.0             u_part0      15.0 / 61.3          65.7            u_part4      66.6 / 65.7
+``egr_``  out    161.1            u_part3      161.1 / 165.7        31.8            u_part1      31.8 / 32.1
+ring      in     8,531.9          u_part4      8,697.9 / 8,531.9    120.3           u_part3      120.3 / 120.7
+ring      out    5,366.0          u_part7      8,531.9 / 5,366.0    100.7           u_part7      120.3 / 100.7
 ========  =====  ===============  ===========  ===================  ==============  ===========  ===============
 
-Every group meets in every instance at both corners. The rows differ most in setup on the count operations and decrements into the partitions and the copy credits out of them (``co_`` and ``cd_`` in, ``cr_`` out), where the south row's instances take 55 to 90 ps more than the north row's, with at least 69 ps left. The least setup slack at a partition pin is 35.0 ps, on the reset's bound to ``pay_ready``, then 44.6 ps on the header bus and 44.8 ps on the payload inputs. The least hold slack at a partition pin is 10.3 ps, on the free links out of the partitions, and 22.0 ps on the grants out of them, which now also open the handle grants' clock gates. Over all paths the worst setup slack is +20.6 ps at SS, inside every partition on the count table's read into the count unit, and the worst hold slack +8.1 ps at FF. Mode ``shift`` gives the same hold and over 540 ps of setup slack. In top-18 these groups kept 26.4 to 468.3 ps of setup and 8.8 to 129.3 ps of hold; the top's placement has moved since, with its new gates and its spine sized from the cells that stand in it.
+Every group meets in every instance at both corners. The rows differ most in setup on the grants into the partitions, the decrements out of them and the copy credits (``hg_`` in, ``cd_`` and ``cr_`` out), by 67 to 86 ps, with at least 124 ps left. The least setup slack at a partition pin is 15.0 ps, on the reset's bound through the top's payload gates into ``u_part0``'s payload inputs, then 126.1 ps on the header bus. The least hold slack at a partition pin is 12.8 ps, on the free links out of the partitions, and 18.6 ps on the decrements out of them. Over all paths the worst setup slack is +15.0 ps at SS, on that reset path, and the worst hold slack +10.5 ps at FF. Mode ``shift`` gives the same hold and over 600 ps of setup slack.

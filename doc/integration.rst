@@ -71,7 +71,7 @@ The committed constraints count every port budget from the registers' mean clock
 
 The files source nothing. Their header names the script, the committed SDC, the corner, the run and the commit. The numbers hold for the layout that they were written from, so the files are written again with every layout.
 
-``make handoff`` times each final database at each corner and mode with the committed constraints and with its standalone file, and fails when the setup or hold slack of any endpoint differs by more than 1 ps. On the sign-off layouts of part-10 and top-19 all ten comparisons passed, with a largest difference of 0.001 ps over 13,133 partition and 19,722 top endpoints (and likewise on part-8 with top-6 and on part-10 with top-17 and top-18). The check was seen to fail with the maximum output delay of ``egr_valid`` in ``khdr_part_func_ss.sdc`` raised by 5 ps. The SS functional file of the partition was also read by OpenSTA (``sta``) with the hand-off netlist and SPEF, without an error, and the slacks of ``egr_valid``, ``pay_ready`` and ``hb_valid`` came within 0.2 ps of the committed constraints'.
+``make handoff`` times each final database at each corner and mode with the committed constraints and with its standalone file, and fails when the setup or hold slack of any endpoint differs by more than 1 ps. On the layouts of part-16 and top-23 all ten comparisons passed, with a largest difference of 0.001 ps over 13,949 partition and 22,290 top endpoints. The check was seen to fail with the maximum output delay of ``egr_valid`` in ``khdr_part_func_ss.sdc`` raised by 5 ps. The SS functional file of the partition was also read by OpenSTA (``sta``) with the hand-off netlist and SPEF, without an error, and the slacks of ``egr_valid``, ``pay_ready`` and ``hb_valid`` came within 0.2 ps of the committed constraints'.
 
 Estimates
 ~~~~~~~~~
@@ -84,16 +84,16 @@ Partition
 .. image:: figures/part_routed.png
    :width: 400
 
-The routed partition in its own frame (run part-10, drawn from its final DEF by ``make readme-picture``), with supply straps, taps and fill hidden: the four header SRAMs in two banks facing across their channels, the label table and count table along the north edge, and the spine pins on the north edge with the ring and free pins kept off its corners.
+The routed partition in its own frame (run part-16, drawn from its final DEF by ``make readme-picture``), with supply straps, taps and fill hidden: the four header SRAMs in two banks facing across their channels, the label table and count table along the north edge, and the spine pins on the north edge with the ring and free pins kept off its corners.
 
 The partition is a 147.6 x 123.0 um rectangle, routed on M1 to M6, with its supply pins on its M6 straps. In its own frame the spine pins (header bus, count, credit, grant and free links, ring, clocks, resets and scan) sit on the north edge and the payload and egress pins on the south edge. The north row of the top is the partition mirrored about the x axis, so one constraint set serves all eight instances.
 
-Its registers' mean ``clk`` arrival lies 221 ps behind its ``clk`` pin at SS and 123 ps at FF, and their mean ``ring_clk`` arrival 101 ps behind its ``ring_clk`` pin at SS and 55 ps at FF (run part-10, timed alone from its final netlist and parasitics). The top's tree is balanced against the partition's mean register arrival, which it measures on the partition's final netlist and parasitics.
+Its registers' mean ``clk`` arrival lies 232 ps behind its ``clk`` pin at SS and 127 ps at FF, and their mean ``ring_clk`` arrival 116 ps behind its ``ring_clk`` pin at SS and 63 ps at FF (run part-16, timed alone from its final netlist and parasitics). The top's tree is balanced against the partition's mean register arrival, which it measures on the partition's final netlist and parasitics.
 
 Top
 ---
 
-The mean ``clk`` arrival at the top's registers is 471 ps after the ``clk`` port at SS and 295 ps at FF, and each partition's registers lie between 12 ps earlier and 2 ps later at SS and 3 to 13 ps earlier at FF. The mean ``ring_clk`` arrival at the top's registers is 466 ps at SS and 292 ps at FF, and the partitions' lie 4 to 12 ps earlier at SS and 8 to 13 ps earlier at FF (flat timing of runs part-10 and top-19). The port budgets count from these mean arrivals, so the chip's tree must be balanced to them: the chip delivers each clock's edge to the ``clk`` and ``ring_clk`` ports that much ahead of the edge that its own registers see.
+The mean ``clk`` arrival at the top's registers is 489 ps after the ``clk`` port at SS and 308 ps at FF, and each partition's registers lie between 11 ps earlier and 3 ps later at SS and 4 to 14 ps earlier at FF. The mean ``ring_clk`` arrival at the top's registers is 456 ps at SS and 284 ps at FF, and the partitions' lie 12 to 18 ps earlier at SS and 11 to 20 ps earlier at FF (flat timing of runs part-16 and top-23). The port budgets count from these mean arrivals, so the chip's tree must be balanced to them: the chip delivers each clock's edge to the ``clk`` and ``ring_clk`` ports that much ahead of the edge that its own registers see.
 
 Clocks, resets and test
 -----------------------
