@@ -115,3 +115,11 @@ The top's worst setup path runs from ``free_ready`` into the free merge's output
 The free merge's FIFOs of eight added 1,216 ``clk`` flops at the top, and the locked constraints fix the top's four chains, so the rule stands open in the pending list. ``.ci/run`` on a clean clone of ``8849ac3`` with an empty HOME passed in 21 minutes, beside the top's record run. A clean clone of ``8849ac3`` rebuilt both levels with ``make part-route part-abstract top-route`` in 7 minutes, with the same synthesized netlists, final DEFs, netlists, SPEF, partition LEF and Liberty views and feed points (sha256), and GDS that klayout's layout comparison finds identical; the sign-off runs were not repeated in that clone.
 
 Not run: the count protocol's Murphi models (``make model``), whose sizes do not depend on the buffer depths.
+
+The release bars ran on both levels in runs of their own, each with ``--release`` and its own output folder::
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS khdr_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS khdr_top: 32 passed; not applicable: frozen, antenna

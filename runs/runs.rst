@@ -516,3 +516,93 @@ One row a run that reached placement or later, newest last. Slack is the worst s
      - 0 outside the stock rules
      - as top-21
      - Release 1.3.1, a revision register made in metal
+   * - part-16
+     - partition, release 1.4: eight ``co_`` and ``pf_`` credits, ``REVISION`` in the RTL, 147.6 x 123.1 um
+     - whole sign-off with ``--record`` and the release bars: SIGNOFF PASS, 29 and 30 checks passed (IR 0.903% and 0.871% fed at the top's M7 crossings, 44.75 mW); mutants 27 of 30 and 18 of 20
+     - +43.8; flow +39.6
+     - 0
+     - +12.4; flow +12.9
+     - none in the router
+     - 0 outside the stock rules
+     - 26,246 cells with the spares, 4,260 um2 of cells, 58.7%
+     - Release 1.4: count links at their rate and the partitions' supply feed
+   * - top-23a
+     - top on part-16, M7 pairs every 5.4 um, spine from its cells (57.78 um, die 213,135 um2)
+     - global route; stopped at the spine's reserve
+     - not read
+     - not read
+     - not read
+     - 9 gcells over the reserve, 5 after repair
+     - not run
+     - not read
+     - Release 1.4: count links at their rate and the partitions' supply feed
+   * - top-23b
+     - top-23a with the band alone
+     - global route; stopped at the spine's reserve
+     - not read
+     - not read
+     - not read
+     - 8 gcells over the reserve, 2 after repair
+     - not run
+     - not read
+     - Release 1.4: count links at their rate and the partitions' supply feed
+   * - top-23c
+     - top-23a with the spine of the frozen outline, 55.89 um
+     - global route; stopped at the spine's reserve
+     - not read
+     - not read
+     - not read
+     - 4 gcells over the reserve, 4 after repair
+     - not run
+     - not read
+     - Release 1.4: count links at their rate and the partitions' supply feed
+   * - top-23d
+     - top-23c with M7 pairs every 10.8 um
+     - global route; stopped at the first route
+     - not read
+     - not read
+     - not read
+     - 8 gcells over the reserve, 1 over the whole capacity, stopped at the first route
+     - not run
+     - not read
+     - Release 1.4: count links at their rate and the partitions' supply feed
+   * - top-23e
+     - top-23c with the band alone
+     - global route; stopped at the spine's reserve
+     - not read
+     - not read
+     - not read
+     - 5 gcells over the reserve, 2 after repair
+     - not run
+     - not read
+     - Release 1.4: count links at their rate and the partitions' supply feed
+   * - top-23f
+     - top-23d with the ring keepouts hard after placement, cut around the taps
+     - global route; stopped at the spine's reserve
+     - -19.1 after repair, before routing
+     - not read
+     - +5.3 before the routed repair
+     - 1 gcell over the reserve, 1 after repair
+     - not run
+     - not read
+     - Release 1.4: count links at their rate and the partitions' supply feed
+   * - top-23g
+     - top-23f with keepouts 8 um deep
+     - global route; stopped at the spine's reserve
+     - -18.9 after repair, before routing
+     - not read
+     - not read
+     - 1 gcell over the reserve, 1 after repair
+     - not run
+     - not read
+     - Release 1.4: count links at their rate and the partitions' supply feed
+   * - top-23
+     - top-23f with the keepouts from the ``pf_`` pins: release 1.4's top
+     - whole sign-off with ``--record`` and the release bars: SIGNOFF PASS, 31 and 32 checks passed (IR 1.264% on both supplies, 371.9 mW); mutants 26 of 30 and 18 of 20
+     - +39.7; flow +28.6; flat +15.0
+     - 0
+     - +9.0; flow +13.1; flat +10.5
+     - 3 gcells over the reserve at the first route, none after repair
+     - 0 outside the stock rules
+     - 36,113 top cells with the spares, 5,694 um2 of cells with taps
+     - Release 1.4: count links at their rate and the partitions' supply feed
