@@ -1,7 +1,7 @@
 Koyukuk-HDR release 1.4
 =======================
 
-Release 1.4 is a new layout of both levels from the RTL. Its count links carry one operation and one free a cycle to and from each home, its top grid feeds each partition's supply pins across the partition's width, and its ``REVISION`` register, made in metal in release 1.3.1, is part of the RTL. The ports, registers, clocks, modes and outlines are those of release 1.3.1. The release commit is named in the README (layouts and sign-off runs part-16 and top-23).
+Release 1.4 is a new layout of both levels from the RTL. Its count links carry one operation and one free a cycle to and from each home, its top grid feeds each partition's supply pins across the partition's width, and its ``REVISION`` register, made in metal in release 1.3.1, is part of the RTL. The ports, registers, clocks, modes and outlines are those of release 1.3.1. The release commit is ``07e4fd3`` (layouts and sign-off runs part-16 and top-23).
 
 Both levels pass their whole sign-off runs with ``--record`` and their release bars. One of the project's own checks is unmet, so the release is not signed off in full: the top's scan chains are longer than a partition's (below).
 
