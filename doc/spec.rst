@@ -98,7 +98,7 @@ The ring reset needs no such margin. Its synchronizers' first stages clear at on
 Scan
 ----
 
-Each partition has four scan chains and the top four. Flops are replaced by scan flops after the floorplan and stitched by placement after global placement. Each chain holds the flops of one clock, so no chain changes clock and none needs a lockup latch. The last chain of each level holds its ``ring_clk`` flops, and the ``clk`` flops are shared out evenly over the others. No top chain is longer than a partition chain, so the longest chain, and with it the shift time of a pattern, is a partition's. The top's ``clk`` chains each take a band of the spine by height, running east along the band's south half and back along its north half, so that both ends lie near the scan pins on the west edge. The ASAP7 scan flop has only an inverted output, so chains invert. The spare flops (see Floorplan) are scan flop masters with every input tied low, and stand outside the chains; the scan checks count them apart.
+Each partition has four scan chains and the top four. Flops are replaced by scan flops after the floorplan and stitched by placement after global placement. Each chain holds the flops of one clock, so no chain changes clock and none needs a lockup latch. The last chain of each level holds its ``ring_clk`` flops, and the ``clk`` flops are shared out evenly over the others. No top chain is to be longer than a partition chain, so that the longest chain, and with it the shift time of a pattern, is a partition's. In release 1.4 the top's ``clk`` chains hold 2,312 flops against a partition's 2,099, and the scan check fails on this rule (Koyukuk-HDR release note, Known weaknesses and listed misses). The top's ``clk`` chains each take a band of the spine by height, running east along the band's south half and back along its north half, so that both ends lie near the scan pins on the west edge. The ASAP7 scan flop has only an inverted output, so chains invert. The spare flops (see Floorplan) are scan flop masters with every input tied low, and stand outside the chains; the scan checks count them apart.
 
 Floorplan
 ---------

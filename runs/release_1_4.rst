@@ -22,7 +22,7 @@ two homes, the same copies                         17                     17
 sixteen frees of one home, gaps in cycles          1, 1, 1, 3 repeating   1 (16 consecutive)
 =================================================  =====================  =====================
 
-Latencies are in ``clk`` cycles from the last payload beat taken to the free. The figures of the depths of four come from a copy of the testbench with the 32-cycle limit off. The issue's sent-copy case of 352 copies cannot be built, since a BitString of 256 bits gives each sent copy its own bit, so the case is run with discarded copies.
+Latencies are in ``clk`` cycles from the last payload beat taken to the free. The figures of the depths of four come from a copy of the testbench with the 32-cycle limit off. A packet of 352 sent copies cannot be built, since a BitString of 256 bits gives each sent copy its own bit, so the case of 352 copies is run with discarded copies.
 
 The count protocol's fairness check bounds how far one pipe's frees may run ahead of another's by the buffers between them. With the count unit's free queue at eight it read 24 ahead against a bound of 23 that still counted four, and the bound now counts eight (27, with 26 read), with a stream of 32 packets so that it can still be exceeded.
 
